@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in two
+rounds, by reading alone: the first from three sides (ordinary operation,
+limits and mode changes, budgets), the second on resets, crossings and the
+host's view of the registers. Each finding below was shown with a failing
+case. The plan in the specification carries every fix. The last column
+names the testbench run (``+test=NAME``) or flow check that covers the
+case; "planned" marks a check that does not run yet.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A reset of one domain alone clears a crossing FIFO's pointer under
+       the other side's running synchronizer, which can see a non-empty
+       FIFO and pop a stale record, or leave the write pointer behind the
+       read pointer.
+     - serious
+     - Each FIFO side latches a stop request, the other side stops through
+       a synchronizer and clears, and neither side uses the FIFO until both
+       have cleared (specification, FIFO stop and clear).
+     - ``sclk_reset``, ``pclk_reset``, ``lclk_reset``: one- and two-cycle
+       pulses in mid-traffic, every word checked against the model
+   * - DR-2
+     - With accepts four crossings apart, the next window's pop and first
+       row overwrite the current window's gain flags and record while its
+       rows are still written to the derandomizer.
+     - serious
+     - Final flags and record fields are copied into write-side registers
+       when row 0 is copied.
+     - ``spacing``: accepts exactly four crossings apart, distinct event
+       numbers, saturation in the second window only
+   * - DR-3
+     - Register reads stall behind link backpressure, later requests
+       overflow the configuration FIFO and are lost silently, and an lclk
+       reset discards queued status records.
+     - serious
+     - Requests are popped at once and writes applied at once; one pending
+       read register; a read arriving while one is pending is dropped and
+       sets the lost-read bit, as does a cleared fragment FIFO.
+     - ``config`` (reads and writes with ``frg_ready`` low),
+       ``lclk_reset`` (status record queued)
+   * - DR-4
+     - A pclk reset alone returns the window offset to its default, and
+       the next accept is read at the wrong crossing with default weights.
+     - serious
+     - Run enable in CONTROL, off after reset. While off, ``busy`` is 1 and
+       accepts are dropped and counted. The first fragment after a pclk
+       reset has the pclk-reset flag.
+     - ``pclk_reset``: reset in mid-traffic, reprogramming, no window before
+       the run enable
+   * - DR-5
+     - An accept record written one sclk cycle after the accept register
+       puts row 6 in staging 14.12 pclk cycles after the accept, and 15.12
+       with a gated pop.
+     - serious
+     - The accept register is the FIFO write, the pointer's path into its
+       first synchronizer stage is bounded to 2 ns, and the reader's
+       control is ungated.
+     - ``latency`` and ``workload`` (window stamp of every fragment, figure
+       ``window_latency_cycles``); placed timing of the pointer path
+   * - DR-6
+     - Reader control gated in one part of the plan and ungated in another;
+       gated, the pop moves from edge 4 to edge 5.
+     - minor
+     - Control ungated, as DR-5.
+     - ``latency`` from an idle block
+   * - DR-7
+     - The engine's input buffer is refilled while a two-pass chi-square
+       still needs the last channel's samples.
+     - minor
+     - Chi-square in one pass from the sums of y squared and y times the
+       pulse shape.
+     - ``workload``: back-to-back windows, every quality checked
+   * - DR-8
+     - The two clocks' buses cannot be kept in separate SRAM channels,
+       since each SRAM port has pins on three sides.
+     - minor
+     - The claim is dropped. Each read address is routed as one bus over
+       three sides.
+     - floorplan check (pin sides); congestion map of the first global
+       route (planned)
+   * - DR-9
+     - The first outline was neither 2:1 nor on the 27.2 um grid, and the
+       met5 offset was counted from the die.
+     - minor
+     - Die 3,916.8 x 1,958.4 um, core inside a 20 um margin, met5 straps at
+       13.6 + 27.2k um from the die origin.
+     - floorplan check at every CI run
+   * - DR-10
+     - The pclk insertion estimate of 2.7 ns left out about 0.5 ns for the
+       farthest sinks.
+     - minor
+     - Carry 3.3 ns and keep pclk logic out of the far corners.
+     - clock report at the first tree (planned)
+   * - DR-11
+     - The whole 3% IR limit was given to the block, though the chip grid
+       drops too.
+     - minor
+     - Plan the block for 1.5% and give the rest to the top level. The
+       locked limit stays 3%.
+     - IR figure of the first sign-off run (planned)
+   * - DR-12
+     - Port behaviour in the first cycles of a reset was stated as
+       something that cannot be built.
+     - minor
+     - ``busy`` by the fourth sclk edge after a pclk reset; accepts before
+       it counted as dropped by the sclk side.
+     - ``pclk_reset``: an accept in each of the first four sclk cycles
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The FIFO clear and the enable flop meant to protect the running side
+       were both in the other domain's asynchronous reset, so the running
+       side could capture a split state (row counter started, record not
+       popped) or go metastable.
+     - serious
+     - The clear is never asynchronous to the running side: it stops
+       through a two-flop synchronizer and clears on its own clock (DR-1's
+       protocol).
+     - ``sclk_reset``, ``lclk_reset`` pulses in mid-traffic; the crossing
+       check of the sign-off run (planned)
+   * - DR-14
+     - A pclk reset dropped ``frg_valid`` with a word offered and a
+       fragment half sent, which breaks valid/ready and leaves the framer
+       expecting channel words.
+     - serious
+     - The lclk output register is kept out of the pclk reset, an offered
+       word stays until taken, and an abort trailer closes an open
+       fragment.
+     - ``pclk_reset``: reset with ``frg_ready`` low and a word offered
+   * - DR-15
+     - The event number of an accept dropped during a pclk reset, and of
+       an accept in the crossing of an ECR, was not defined, so blocks
+       could disagree on every later number.
+     - serious
+     - Every accept seen outside an sclk reset advances the event counter.
+       An ECR applies from the next crossing, so an accept in its crossing
+       takes the old number.
+     - ``config`` (ECR and BCR in the crossing of an accept),
+       ``pclk_reset`` (numbers after dropped accepts)
+   * - DR-16
+     - A configuration write lost while the FIFO's write side is held
+       after a pclk reset goes unnoticed, and the block later runs with a
+       default offset.
+     - serious
+     - A lost-request flag in the decoder travels with every later request
+       until cleared by a command, and a CONTROL write that carries it
+       cannot set the run enable.
+     - ``config``: request lost around a pclk reset, run enable refused
+       until 0x05
+   * - DR-17
+     - A write popped after a pending read of the same register changed
+       the value that the read later returned.
+     - minor
+     - The value is captured with the address when the read is popped.
+     - ``config``: read then write with the packer stalled

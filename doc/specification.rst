@@ -1,0 +1,403 @@
+Conon-FEX specification
+=======================
+
+Conon-FEX takes eight photomultiplier channels of two-gain 12-bit samples
+on every bunch crossing, holds them for the trigger latency, and on each
+accept turns a seven-crossing window into energy, time and quality per
+channel. The read-out ASIC carries six copies, one for each eight channels
+of a 48-channel module. The block is built flat, as one level
+``conon_fex``, in sky130hd at the slow corner (ss, 1.60 V, 100 C), at
+about 37,000 cells with ten 512 x 32 SRAMs.
+
+What is seen at the ports and registers is defined in the interface note
+(Conon-FEX interface). This document is the plan: data flow, units,
+memories, clocks, fixed latency, resets, floorplan, power grid and scan,
+with the sizes and margins derived.
+
+Clocks and modes
+----------------
+
+======  ==========  =========  ==========================================
+Clock   Frequency   Period     Use
+======  ==========  =========  ==========================================
+sclk    40.08 MHz   24.950 ns  sample and command ports, pipeline writes
+pclk    85 MHz      11.764 ns  window read, fit, packing, configuration
+lclk    80.16 MHz   12.475 ns  link words
+======  ==========  =========  ==========================================
+
+pclk comes from a local PLL and is asynchronous to both others. lclk is
+locked to sclk, but no path joins them in this block. Setup uncertainty is
+3% of each period (0.749, 0.353 and 0.375 ns) and hold uncertainty 50 ps.
+
+The block has two modes. ``func`` is operation, with ``scan_en`` = 0.
+``shift`` runs every clock port at 25 MHz with ``scan_en`` = 1, every
+clock gate open through its test enable, every reset synchronizer output
+held inactive and every SRAM chip select held inactive.
+
+Data flow
+---------
+
+The west port delivers 192 sample bits and the command bytes on sclk.
+``fex_sample_capture`` registers the samples at the port and writes one
+row of the six pipeline SRAMs every crossing (each SRAM holds 32 of the
+192 bits). ``fex_cmd_decoder`` registers the command port, keeps the bunch
+and event counters and parses configuration packets. The register that
+captures ``cmd_accept`` is the write of the accept FIFO.
+
+On pclk, ``fex_window_reader`` pops an accept record and reads the
+seven window rows from port 1 of the pipeline SRAMs into the 1,344-bit
+staging register (7 rows x 192 bits). ``fex_gain_select`` accumulates the
+saturation flags as rows arrive, then writes one 128-bit row per cycle
+into the four derandomizer SRAMs: 96 sample bits of the chosen gains, 8
+gain flags and 24 tag bits. ``fex_derandomizer`` keeps the write and read
+pointers and the occupancy, raises the busy request, and reads each
+window's rows into the fit engines' input buffers.
+
+``ENGINES`` fit engines (planned 2) each take the channels c with
+c mod ENGINES equal to their index. An engine subtracts the pedestal,
+applies the seven-tap weights of the chosen gain and finishes one channel
+every 8 cycles. ``fex_packer`` zero-suppresses the results, builds the
+fragment and the status records, and writes the fragment FIFO, which
+``fex_link_out`` reads on lclk.
+
+Units
+-----
+
+=====================  =====  ===============  ==============================================
+Unit                   Clock  pclk region      Job
+=====================  =====  ===============  ==============================================
+fex_sample_capture     sclk                    port registers, pipeline writes, write row,
+                                               fill counter
+fex_cmd_decoder        sclk                    command port, counters, packets, accept
+                                               record, lost-request flag, drop count
+fex_async_fifo (x3)    two                     accept records (depth 4), configuration
+                                               requests (depth 4), fragment words (depth 16)
+fex_window_reader      pclk   ungated control  pop, read address, row counter, stale test,
+                              window datapath  staging register
+fex_gain_select        pclk   window           saturation flags, derandomizer write rows
+fex_derandomizer       pclk   ungated          pointers, occupancy, busy, read schedule
+fex_fit_engine         pclk   engine k         pedestal, filters, divider, chi-square
+fex_packer             pclk   packer           zero suppression, fragments, status records
+fex_config_regs        pclk   config           registers, pending read
+fex_clock_control      pclk   ungated          enable registers, regional gates
+fex_link_out           lclk                    fragment FIFO read, east port register,
+                                               abort trailer
+=====================  =====  ===============  ==============================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers ``fex_sram_512x32``, ``fex_clock_gate``, ``fex_sync`` and
+``fex_reset_sync``.
+
+Memories
+--------
+
+============  =====  ===========================================  ==================================
+Group         Count  Port 0 (read-write)                          Port 1 (read)
+============  =====  ===========================================  ==================================
+Pipeline      6      written on sclk every crossing               read on pclk, window rows
+Derandomizer  4      written on pclk, one window row per cycle    read on pclk, rows for the engines
+============  =====  ===========================================  ==================================
+
+All ten are ``sky130_sram_2kbyte_1rw1r_32x512_8``. The pipeline holds 512
+crossings (12.8 us) of 192 bits. The derandomizer holds 73 windows of 7
+rows of 128 bits (511 of its 512 rows); window w occupies rows 7w to
+7w+6.
+
+The SRAMs have a typical Liberty view only. We derate them by 10% and
+treat every figure that rests on them as an estimate. They capture their
+inputs at the rising edge and give read data after the falling edge
+(about 0.4 ns in the typical view). Their chip selects are held inactive
+while ``scan_en`` is 1, and a pipeline SRAM is not written during an sclk
+reset.
+
+Pipeline row and fill counter
+-----------------------------
+
+The samples of crossing n are registered at the port at sclk edge n and
+written at edge n+1 into row w(n), the write row, which counts up by one
+every crossing and wraps at 512. After an sclk reset the first crossing
+goes to row 0. The fill counter f(n) is the number of crossings before
+crossing n since the sclk reset, saturating at 511.
+
+The accept record holds the event number (24 bits), the bunch number (12),
+the write row w(m) of the accept's crossing (9), the fill count f(m) (9)
+and the number of accepts dropped on the sclk side since the previous
+record (8, saturating), 62 bits in all.
+
+Window reader and the offset range
+----------------------------------
+
+The reader pops a record as soon as the accept FIFO shows one and at
+least 7 edges have passed since the previous pop. The record is dropped
+and counted when the run enable is off or the derandomizer is full;
+otherwise its window is started. Rows w(m) - OFFSET + k, k = 0 .. 6,
+are read one per cycle. A window is stale when f(m) < OFFSET: it reaches a
+row not written since the sclk reset, so its samples are forced to zero,
+the stale flag is set, and no unknown from an SRAM leaves the block.
+
+The offset must keep the read away from the write on both sides:
+
+* The last row of the window is crossing m - OFFSET + 6, written at sclk
+  edge m - OFFSET + 7. The first read can come as early as the third pclk
+  edge after sclk edge m. With OFFSET >= 7 the last row is written at edge
+  m at the latest, a whole write cycle ahead of the read.
+* The first row, crossing m - OFFSET, is overwritten at sclk edge
+  m - OFFSET + 513. The last read of a window that waits behind three
+  queued records (accepts closer than the specified four crossings) comes
+  at most 12 + 3 x 7 = 33 pclk edges, 15.6 sclk cycles, after edge m.
+  OFFSET <= 480 keeps 17 crossings of margin.
+
+The register clamps writes to 7 .. 480. The reset value 100 (2.5 us) is
+inside the range.
+
+Fixed latency
+-------------
+
+Counted in pclk edges after the sclk edge that registers ``cmd_accept``,
+worst case:
+
+=====================================================  ======
+Step                                                   Edge
+=====================================================  ======
+Gray write pointer through the two synchronizer stages  3
+read address (row minus offset) registered, record      4
+popped
+SRAM latches row 0, data after the falling edge         5
+row 0 in staging, row 6 six edges later                 6 to 12
+=====================================================  ======
+
+The requirement is 14. The pointer's path into its first synchronizer
+stage is bounded by set_max_delay to 2 ns, so it cannot cost an edge, and
+no stage may be added to this path. The edge that captures the accept
+also writes the record and the Gray write pointer (one register group), so
+the record is not a cycle later, and the reader's record, read address and
+row counter are ungated so that the pop does not wait for the window gate.
+
+Accepts at least four crossings apart are at least 8.5 pclk cycles apart,
+so windows start at least 7 edges apart after synchronization. Row k of
+the next window then lands in staging no earlier than the edge at which row
+k of the current window is copied into the derandomizer write register, so
+the staging register needs no second copy. The window's gain flags and
+record fields do need one: the next pop (from edge 11) and its first row
+(edge 13) come while the current window's rows are still written (edges 13
+to 19). They are copied into write-side registers when row 0 is copied.
+
+Throughput
+----------
+
+With two engines each does four channels of 8 cycles, 32 cycles per
+window, which is exactly the requirement of one accept per 32 pclk cycles
+(2.66 MHz sustained, against a 1 MHz average). The engine schedule
+therefore has no bubble: the next window's rows are read into each
+engine's input buffer during its last channel, and the chi-square is
+computed in one pass from the sums of y squared and y times the pulse
+shape, so no sample is needed after its own cycle. One engine would take
+64 cycles. A fragment has at most 19 words; at 80.16 MHz the link takes
+them in 237 ns, within the 376 ns of a window.
+
+Busy and the derandomizer
+-------------------------
+
+A window counts in the occupancy from its pop until the engines have read
+its seventh row. The busy request is set when the run enable is off or the
+occupancy exceeds BUSY_DEPTH (reset 64 of 73). The nine windows left above
+the default depth cover the accepts in flight while ``busy`` crosses to
+sclk (two sclk edges of synchronizer and the output register, then the
+trigger system's reaction) with room to spare. An accept whose record is
+popped while 73 windows are held is dropped and counted.
+
+Backpressure on ``frg_ready`` fills the fragment FIFO, stalls the packer
+and the engines, fills the derandomizer and ends in ``busy``.
+
+Configuration requests never wait for the link. Each request is popped as
+soon as it arrives and writes are applied at once. A read captures the
+register's value at the pop and waits in the single pending register for
+the packer's next fragment boundary.
+
+Crossings
+---------
+
+Every crossing goes through ``fex_async_fifo`` or ``fex_sync``: accept
+records and configuration requests (sclk to pclk), the busy request as a
+level (pclk to sclk), fragment words (pclk to lclk). The pipeline SRAMs are
+written on sclk and read on pclk; the offset range keeps the two ports on
+different rows. There are no paths between sclk and lclk. Each crossing is
+bounded in the SDC by set_max_delay -ignore_clock_latency with
+set_false_path -hold; there are no clock groups.
+
+FIFO stop and clear
+~~~~~~~~~~~~~~~~~~~
+
+A reset of one side must never change a pointer under the other side's
+running synchronizer, and the clear must never reach the other side's
+flops asynchronously. Each FIFO side therefore has three flags in its own
+clock domain:
+
+* ``request``: set asynchronously by its own domain's reset, cleared on
+  its own clock once that reset has ended and ``acknowledge`` is 1.
+* ``stop``: the other side's ``request`` through a two-flop synchronizer,
+  with no reset.
+* ``acknowledge``: the other side's ``stop`` through a two-flop
+  synchronizer, cleared by its own domain's reset.
+
+A side clears its pointer and its pointer synchronizer on its own clock in
+every cycle in which ``stop`` is 1, or ``request`` and ``acknowledge`` are
+both 1. The side's user logic ignores the FIFO while ``request`` or
+``stop`` is 1. The side in reset therefore holds its pointer until the
+other side has stopped (the request is latched, so a reset pulse of one
+cycle is still seen), then both clear, and neither uses the FIFO again
+until the other has cleared. Pointers change only in Gray steps while the
+other side's synchronizer is live, and the flags of the side that is not
+in reset change only on its own clock. Because the acknowledge
+synchronizer is cleared by its own reset, an acknowledge left over from an
+earlier reset is never taken for a new one.
+
+When the accept FIFO's sclk side stops, its records are counted as
+dropped, and any accept until it restarts is dropped and counted. When the
+configuration FIFO's sclk side stops with requests queued, or a request
+meets it stopped, the lost-request flag is set. When the fragment FIFO's
+pclk side stops, the packer drops the rest of the fragment, marks the next
+header as resumed and, if the FIFO held words, sets the lost-read bit.
+
+The lclk side keeps its output register out of the pclk reset. An offered
+word stays until taken; the side then sends the abort trailer if a
+fragment is open (it has sent a header 0 and no trailer since).
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through a
+two-flop synchronizer in its own domain. What a reset of one domain alone
+does is defined in the interface note (Resets). The logic that uses a
+crossing FIFO on the side that keeps running ignores it from its stop
+until the clear has ended.
+
+A pclk reset asserts the pclk-side request of the accept FIFO, whose sclk
+side stops two sclk edges later at most; ``busy`` is then set through the
+busy synchronizer or the stopped FIFO, and is at the port by the fourth
+sclk edge after the assertion. Accepts in those edges are either counted
+as dropped at the stop or meet the stopped write side.
+
+In shift mode ``scan_en`` holds every reset synchronizer output inactive.
+
+Clocks and regional gating
+--------------------------
+
+pclk is one planned trunk. It enters at the north middle, runs down the
+centre column to a branch point near the middle of the die, and splits
+into a branch per regional gate: window read and gain select, each
+engine, the packer and the configuration registers, and one ungated
+branch through an always-enabled gate of the same cell, so every branch
+has the same structure. The gates are ``sky130_fd_sc_hd__sdlclkp_4`` with
+their test enable on ``scan_en``, placed by script at the branch point.
+Below each gate the tree builder builds a conventional subtree.
+
+Each enable is a flop on the ungated branch, placed beside its gate, and
+registered one cycle before its region's first edge from the derandomizer
+pointers, the accept FIFO state, the configuration FIFO and engine state.
+Its setup path runs from a leaf back to a gate near the root, so it loses
+the difference of insertion delays, about 2.6 ns of the 11.764 ns period.
+
+The pipeline SRAM read clocks and the derandomizer write clocks sit in the
+window region. The derandomizer read clocks and all control flops sit on
+the ungated branch. The regions hold about 92% of the pclk flops (staging
+1,344, engines about 750 each, configuration about 1,000, packer and
+fragment FIFO storage about 700, against about 360 ungated), above the
+85% target.
+
+Clock budgets at the slow corner with 5% OCV: insertion delay at most
+3.5 ns per clock, SRAM clock pins included, and skew at most 0.6 ns within
+each domain across all regions. The farthest pclk sinks are 3.5 to 3.9 mm
+of Manhattan distance from the port. A ``clkbuf_16`` stage over about
+900 um of met3 takes about 0.53 ns at the slow corner and ``sdlclkp_4``
+0.5 to 0.7 ns, so four stages, the leaf and the gate come to 3.0 to
+3.2 ns, and we carry 3.3 ns for pclk with derate. Every branch is padded
+to the longest, so pclk logic is kept out of the die's far corners. sclk
+and lclk get conventional trees from the same north-middle entry. The far
+sclk sinks are about 3.6 mm away, so the trunk wires run on met3 and met4
+with a non-default rule and strong buffers.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The ten SRAMs are 683.1 x 416.54 um
+(2.845 mm2), and synthesis is estimated at 0.45 mm2 of cells, so a
+starting utilization of 44% gives a core of about 7.5 mm2. The die sides
+are multiples of 27.2 um so that the met5 straps line up with the
+top-level grid: 3,916.8 x 1,958.4 um (144 x 72 pitches). Inside a 20 um
+margin the core is 3,876.8 x 1,917.6 um (705 rows of 2.72 um) at 44.3%.
+The outline is derived again from the synthesized area at RTL freeze.
+
+Coordinates are in the core, in um, from its south-west corner.
+
+==================  ================  ==============  =================================================
+Region              x                 y               Contents
+==================  ================  ==============  =================================================
+West margin         0 to 120          all             sample and command registers, ``busy`` register,
+                                                      west pins
+Pipeline array      120 to 1,547      60 to 1,510     2 columns x 3 rows, 60 um between columns,
+                                                      100 um between rows
+Centre column       1,547 to 2,290    all             clock entry and gates, read sides of the accept
+                                                      and configuration FIFOs, window reader, staging,
+                                                      gain select, derandomizer control
+Derandomizer array  2,290 to 3,717    490 to 1,424    2 columns x 2 rows, 100 um between rows
+Engines             2,290 to 3,717    above 1,424,    one engine beside each derandomizer row's read
+                                      below 490       side
+East strip          3,717 to 3,877    480 to 1,450    packer, configuration registers, fragment FIFO,
+                                                      lclk logic, east pins
+==================  ================  ==============  =================================================
+
+The SRAMs stay unrotated, so their met4 supply rings run north-south and
+every met5 strap that crosses one picks it up. Every SRAM keeps a channel
+on all four sides, since every side has pins. In the pipeline array the
+bottom row is upright (write data on the south edge, read data on the
+north), the middle row mirrored and the top row upright again, so the
+channel between the bottom and middle rows carries the read data buses
+(pclk) and the one between the middle and top rows the write data buses
+(sclk). The two clocks still meet in every channel, because the read
+address has pins on the north, east and south edges; each read address
+is routed as one bus over three sides. In the derandomizer array the two
+rows face their write pins into the channel between them, fed from gain
+select to the west, and their read pins out toward the engines.
+
+Power grid
+----------
+
+met1 follows the rows. met4 straps run north-south and met5 straps
+east-west, 1.6 um wide at a 27.2 um pitch, with the met5 straps at
+13.6 + 27.2k um from the die origin, which is the top-level grid. The met5
+straps are the block's supply pins, and the SRAM rings join them through
+via4 where they cross. Signals route on met1 to met4.
+
+The static limit is 3% per rail with 5 mW per SRAM at full activity. The
+chip grid that feeds the met5 pins drops too, so we plan the block for at
+most 1.5% and leave the rest to the top level (see the integration
+notes). A first estimate of the met5 straps alone at 100 mW is about
+0.5%.
+
+Scan
+----
+
+Eight chains, stitched by location after the first global placement, never
+cross a clock domain: one sclk chain, one lclk chain and six pclk chains.
+No chain ends on a synchronizer's first stage. In shift mode every gate is
+open through its test enable, and the shift SDC holds ``scan_en`` at 1 by
+case analysis. The functional SDC leaves ``scan_en`` free in the flow, so
+that shift paths get hold repair, and holds it at 0 at sign-off.
+``scan_out`` is tied low in the RTL until the chains are stitched.
+
+Risks
+-----
+
+* Insertion delay over a 3.9 x 1.9 mm die from one north-middle entry,
+  carried at 3.3 ns of 3.5. Measured at the first clock tree.
+* Enable paths into gates near the root. The enable flops sit beside
+  their gates.
+* Staging fan-out through gain select into the 128-bit write path. The
+  select lines are registered and buffered per row group.
+* Multipliers at the slow corner take most of a cycle. The engine has 8
+  cycles per channel, so every multiply is pipelined over two stages.
+* SRAM figures are typical-only estimates. The kit's only 100 C view, of
+  a smaller sibling macro, shows a far longer clock-to-output than its
+  typical view, so the read path is given as much slack as the floorplan
+  allows.
