@@ -1,0 +1,208 @@
+// Gray-pointer crossing FIFO with a request, stop and acknowledge handshake on each side.
+module fex_async_fifo #(
+  parameter WIDTH = 32,
+  parameter DEPTH_LOG2 = 2
+) (
+  input  wire                  write_clk,
+  input  wire                  write_rst_n,
+  input  wire                  write_enable,
+  input  wire [WIDTH-1:0]      write_data,
+  output wire                  write_full,
+  output wire                  write_active,
+  output wire [DEPTH_LOG2:0]   write_level,
+  input  wire                  read_clk,
+  input  wire                  read_rst_n,
+  input  wire                  read_enable,
+  output wire [WIDTH-1:0]      read_data,
+  output wire                  read_empty,
+  output wire                  read_active
+);
+
+  localparam DEPTH = 1 << DEPTH_LOG2;
+  localparam [DEPTH_LOG2:0] FULL_MASK = 3 << (DEPTH_LOG2 - 1);  // top two Gray bits differ when full
+
+  function [DEPTH_LOG2:0] gray_to_binary(input [DEPTH_LOG2:0] gray);
+    integer i;
+    begin
+      gray_to_binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
+      for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1)
+        gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
+    end
+  endfunction
+
+  // HANDSHAKE FLAGS
+
+  reg  write_request;
+  reg  read_request;
+  reg  write_closing;
+  reg  read_closing;
+  wire write_stop;
+  wire read_stop;
+  reg  write_stopped;
+  reg  read_stopped;
+  wire write_acknowledge;
+  wire read_acknowledge;
+
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n)
+      write_request <= 1'b1;
+    else if (write_acknowledge && !write_closing)
+      write_request <= 1'b0;
+  end
+
+  always @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n)
+      read_request <= 1'b1;
+    else if (read_acknowledge && !read_closing)
+      read_request <= 1'b0;
+  end
+
+  // After a handshake the request seen by the other side stays low until the acknowledge
+  // has fallen, even if a new reset sets the request. The other side then never misses a
+  // short low, and a late acknowledge of the old handshake is never taken for the new one.
+  // The flag has no reset for that reason.
+  always @(posedge write_clk) begin
+    if (!write_acknowledge)
+      write_closing <= 1'b0;
+    else if (write_request)
+      write_closing <= 1'b1;
+  end
+
+  always @(posedge read_clk) begin
+    if (!read_acknowledge)
+      read_closing <= 1'b0;
+    else if (read_request)
+      read_closing <= 1'b1;
+  end
+
+  // both inputs change in the same direction, so the gate cannot glitch
+  wire write_request_out = write_request && !write_closing;
+  wire read_request_out  = read_request && !read_closing;
+
+  fex_sync u_write_stop_sync (
+    .clk      (write_clk),
+    .rst_n    (1'b1),
+    .data_in  (read_request_out),
+    .data_out (write_stop)
+  );
+
+  fex_sync u_read_stop_sync (
+    .clk      (read_clk),
+    .rst_n    (1'b1),
+    .data_in  (write_request_out),
+    .data_out (read_stop)
+  );
+
+  // The other side is acknowledged from stop delayed by one edge, the first clear edge.
+  // Taken from stop itself, a fast side can see the acknowledge within one period of a
+  // slow side and take up its pointer before the slow side has cleared.
+  always @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n)
+      write_stopped <= 1'b0;
+    else
+      write_stopped <= write_stop;
+  end
+
+  always @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n)
+      read_stopped <= 1'b0;
+    else
+      read_stopped <= read_stop;
+  end
+
+  fex_sync u_write_acknowledge_sync (
+    .clk      (write_clk),
+    .rst_n    (1'b1),
+    .data_in  (read_stopped),
+    .data_out (write_acknowledge)
+  );
+
+  fex_sync u_read_acknowledge_sync (
+    .clk      (read_clk),
+    .rst_n    (1'b1),
+    .data_in  (write_stopped),
+    .data_out (read_acknowledge)
+  );
+
+  wire write_clear = write_stop || (write_request && write_acknowledge && !write_closing);
+  wire read_clear  = read_stop || (read_request && read_acknowledge && !read_closing);
+
+  assign write_active = !write_request && !write_stop;
+  assign read_active  = !read_request && !read_stop;
+
+  // WRITE SIDE
+
+  // The pointers and their synchronizers have no asynchronous reset. They are cleared on
+  // their own clock by the handshake, because a reset would move them under the other
+  // side's running synchronizer.
+  reg [DEPTH_LOG2:0] write_binary;
+  reg [DEPTH_LOG2:0] write_gray;
+  reg [DEPTH_LOG2:0] read_gray_stage1;
+  reg [DEPTH_LOG2:0] read_gray_stage2;
+  reg [DEPTH_LOG2:0] read_binary;
+  reg [DEPTH_LOG2:0] read_gray;
+  reg [DEPTH_LOG2:0] write_gray_stage1;
+  reg [DEPTH_LOG2:0] write_gray_stage2;
+  reg [WIDTH-1:0]    storage [0:DEPTH-1];
+
+  wire [DEPTH_LOG2:0] write_binary_next = write_binary + 1'b1;
+  wire                write_full_pointer = (write_gray ^ read_gray_stage2) == FULL_MASK;
+  wire                write_push = write_enable && !write_full;
+
+  assign write_full  = !write_active || write_full_pointer;
+  assign write_level = write_binary - gray_to_binary(read_gray_stage2);
+
+  always @(posedge write_clk) begin
+    if (write_clear) begin
+      write_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+      write_gray   <= {(DEPTH_LOG2 + 1){1'b0}};
+    end else if (write_push) begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always @(posedge write_clk) begin
+    if (write_clear) begin
+      read_gray_stage1 <= {(DEPTH_LOG2 + 1){1'b0}};
+      read_gray_stage2 <= {(DEPTH_LOG2 + 1){1'b0}};
+    end else begin
+      read_gray_stage1 <= read_gray;
+      read_gray_stage2 <= read_gray_stage1;
+    end
+  end
+
+  always @(posedge write_clk) begin
+    if (write_push)
+      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  end
+
+  // READ SIDE
+
+  wire [DEPTH_LOG2:0] read_binary_next = read_binary + 1'b1;
+  wire                read_pop = read_enable && !read_empty;
+
+  assign read_empty = !read_active || (read_gray == write_gray_stage2);
+  assign read_data  = storage[read_binary[DEPTH_LOG2-1:0]];
+
+  always @(posedge read_clk) begin
+    if (read_clear) begin
+      read_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+      read_gray   <= {(DEPTH_LOG2 + 1){1'b0}};
+    end else if (read_pop) begin
+      read_binary <= read_binary_next;
+      read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (read_clear) begin
+      write_gray_stage1 <= {(DEPTH_LOG2 + 1){1'b0}};
+      write_gray_stage2 <= {(DEPTH_LOG2 + 1){1'b0}};
+    end else begin
+      write_gray_stage1 <= write_gray;
+      write_gray_stage2 <= write_gray_stage1;
+    end
+  end
+
+endmodule
