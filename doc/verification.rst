@@ -1,0 +1,274 @@
+Conon-FEX verification
+======================
+
+The block is verified at its ports by one self-checking testbench,
+``conon_fex_tb``, against a reference model written from the interface note
+(Conon-FEX interface) before the RTL. The testbench instantiates
+``conon_fex`` once as ``dut`` with its default parameters and touches
+nothing inside it. Each run is selected with ``+test=NAME``. A run ends with
+``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the first
+failure, and every failed check prints what it expected and what it saw.
+
+Testbench
+---------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - First rising edge
+   * - ``sclk``
+     - 24.950 ns, or ``+period_ns``
+     - 7.001 ns
+   * - ``pclk``
+     - 11.764 ns
+     - 3.000 ns
+   * - ``lclk``
+     - 12.475 ns
+     - 5.003 ns
+
+Both the sclk and pclk periods are even numbers of picoseconds and their
+first edges are an odd number of picoseconds apart, so an sclk edge never
+coincides with a pclk edge. This keeps the latency count unambiguous.
+
+Every reset is asserted and released 0.3 of its own clock period after a
+rising edge. We take the third rising edge after a release as the first edge
+at which the domain works, since each reset leaves through a two-flop
+synchronizer. That edge carries crossing 0 after an sclk reset, and it ends
+the pclk cycle in which the cycle counter is 0. A pclk reset is asserted in
+the first half of an sclk cycle, so that accepts can be placed at each of the
+sclk edges that follow it.
+
+Stimulus
+~~~~~~~~
+
+* Samples change every crossing. Each channel carries its pedestal, noise of
+  plus or minus 3 counts and random pulses of the programmed pulse shape. The
+  low gain sees one eighth of the high-gain signal. Large pulses saturate the
+  high gain, some crossings have ``smp_valid`` low, and some runs force
+  4095 into chosen samples of either gain.
+* Command bytes come from a queue, optionally with random gaps between
+  strobes. Registers are written and read only through packets.
+* Accepts are placed by a background trigger at a random spacing, which holds
+  them while ``busy`` is 1 unless told to ignore it, or at chosen crossings.
+* ``frg_ready`` is always 1, random, or held low.
+
+Checking
+~~~~~~~~
+
+The reference model sees every crossing that the block takes. It keeps the
+bunch and event counters, the pipeline rows and the fill count, parses the
+command stream and holds the register file in packet order. On an accept it
+builds the fragment of that window with the registers in force. Header 0 is
+compared without its dropped, pclk-reset and resumed flags and header 1
+without its stamp, because those follow timing that the testbench tracks
+itself. All other words are compared exactly, in order.
+
+Fragments are matched to accepts by event number in accept order. An accept
+without a fragment is allowed only when the block may drop or lose it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition at the accept
+     - Allowed outcome
+     - Counted in DROP_COUNT
+   * - ``busy`` was 1, or the run enable was written within 400 ns
+     - dropped
+     - yes
+   * - a pclk reset is in progress, or the run enable is off
+     - must be dropped
+     - yes
+   * - a later reset of any domain came before the fragment
+     - lost
+     - no
+
+Further rules:
+
+* The dropped flag must be on a fragment received after the dropped accept,
+  at the latest on the first fragment after the gap. Over a run, fragments
+  with the flag may not outnumber the dropped accepts.
+* The pclk-reset flag must be on the first fragment written after each pclk
+  reset, power-on included, and on no other. A header taken from the port
+  within three lclk periods of the reset, or the word on offer at the reset,
+  is exempt.
+* The resumed flag must be on the first fragment after each lclk reset and
+  on no other. After power-on it is not checked.
+* An abort trailer is accepted only for a fragment open at a pclk reset,
+  and no word of a fragment may follow an lclk reset that cut it.
+* Once ``frg_valid`` is 1 the word must stay until taken, across a pclk
+  reset too. ``frg_valid`` must be 0 from the assertion of an lclk reset to
+  the third edge after its release. ``busy`` must be 1 during an sclk reset
+  and from the fourth sclk edge of a pclk reset until the run enable is set
+  again.
+* Status records must arrive between fragments and in read order, with the
+  register value captured in packet order and the lost-request bit of their
+  own read. A read dropped while another is pending must be reported by the
+  lost-read bit within two records, and the bit may not be set without a
+  dropped read or an lclk reset.
+* STATUS is checked for its run enable, its lost-request bit and a busy
+  request that agrees with the windows held. The number of windows held is
+  checked where the run knows it. DROP_COUNT and FRAGMENT_COUNT are checked
+  against the bounds that the scoreboard can state when the read lands.
+
+A run that compares no fragment and no status record fails.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - What it does and checks
+     - Review cases
+   * - ``workload``
+     - Accepts every four crossings whenever ``busy`` is 0, ``frg_ready`` at 1.
+       The derandomizer fills up to the busy depth and stays there. Both
+       figures, no drop, the counters at the end. This run gives the
+       activity for power.
+     - DR-5, DR-7
+   * - ``spacing``
+     - Bursts of accepts exactly four crossings apart with distinct event
+       numbers. One crossing that only the second window reaches is
+       saturated in chosen channels. The threshold sends every channel.
+     - DR-2
+   * - ``latency``
+     - Accepts from an idle block and in bursts at offsets 7 and 480, four
+       accepts one crossing apart at offset 480, OFFSET writes of 3, 0, 481
+       and 511 and BUSY_DEPTH writes of 0, 100 and 72, each read back and used.
+     - DR-5, DR-6
+   * - ``sclk_reset``
+     - A two-cycle reset that cuts a write packet after its address, an accept
+       and a read opcode in the first cycle after it, stale windows at fill
+       counts 40, 60 and 96 and fresh ones at 100 and 104. Three one-cycle
+       resets with accepts running through them. A one-cycle reset at offset 7
+       with accepts at fill counts 6 (stale) and 10.
+     - DR-1, DR-12
+   * - ``pclk_reset``
+     - One- and two-cycle resets in mid-traffic with an accept at each of the
+       first four sclk edges. The second reset comes while a word of an open
+       fragment is held at the port with ``frg_ready`` low. Reprogramming, an
+       accept with the run enable off, then the run enable. Flags, the abort
+       trailer, ``busy`` and DROP_COUNT.
+     - DR-1, DR-4, DR-12, DR-14, DR-15
+   * - ``lclk_reset``
+     - One- and two-cycle resets inside a fragment, a two-cycle reset with a
+       status record queued behind a stalled link, and a reset of an idle
+       link. ``frg_ready`` is 1 at the first edge after each reset.
+     - DR-1, DR-3
+   * - ``config``
+     - ECR and BCR in the crossing of an accept. With the link stalled and
+       the fragment FIFO full: an OFFSET write used by the next accept, a
+       read, a write of the same register (the read returns the old value)
+       and a second read that must be dropped. A write lost during a pclk
+       reset, the refused run enable, STATUS and CONTROL with the
+       lost-request bit, then 0x05.
+     - DR-3, DR-15, DR-16, DR-17
+   * - ``full``
+     - A busy depth of 3 with the link stalled and ``busy`` obeyed, then
+       the link stalled and ``busy`` ignored until the derandomizer holds 73
+       windows and drops. STATUS in both states, DROP_COUNT and its clear.
+     - full derandomizer
+   * - ``registers``
+     - Every address from 0x00 to 0x4F and three unlisted ones: reset values,
+       all ones, all zeros and random values written twice. Clear-on-write
+       and read-only registers after real drops.
+     - register map
+   * - ``fit``
+     - Six register sets: random, two with extreme weights and pedestals,
+       a high threshold, time weights that reach both time clamps, and the
+       standard set with pulses aligned to their windows so that the quality
+       leaves its clamp. Saturation in either gain and crossings without
+       samples.
+     - arithmetic
+   * - ``commands``
+     - Unknown opcodes, packet bytes equal to opcodes, gaps between strobes,
+       a BCR and an ECR in traffic and one bunch-counter wrap at 3564.
+     - command stream
+   * - (every run)
+     - The model's own arithmetic on eight cases worked by hand, before the
+       block is started.
+     -
+
+Figures
+-------
+
+``FIGURE window_latency_cycles`` is the largest window latency over the
+accepts of a run that were not queued behind a closer accept. The latency of
+a window is counted in pclk edges from the sclk edge that registered the
+accept (edge 1 is the first pclk edge after it) to the edge that captured the
+window's last row, which is the stamp plus three. Every such window must be
+within 14 edges.
+
+``FIGURE accept_interval_cycles`` is measured in the workload once ``busy``
+has held accepts back and 2 us more have passed. It is the pclk cycles
+between the arrival of the headers of 48 consecutive fragments, less 3, over
+48 and rounded up. The arrival of a header at the east port spreads by up to
+one lclk period through the fragment FIFO synchronizer and by one pclk cycle
+at each end of our own count, and the 3 cycles take that spread out. A rate
+one cycle slower than 32 would still read 33. The limit is 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - RTL
+   * - ``window_latency_cycles``
+     - 14
+     - 11
+   * - ``accept_interval_cycles``
+     - 32
+     - 32 (1,537 cycles for 48 windows)
+
+Results
+-------
+
+Every run passes on the RTL in Verilator and in the team simulator, from
+zero, random and all-ones initial states and with three other seeds. All
+runs together take about 1 s of processor time in Verilator. The sign-off
+bench check passes with the figures above, and its coverage check reports
+99.7% of lines and 99.2% of branches.
+
+The sign-off mutant check could not draw mutants. With no mutant on, the
+workload fails on the RTL as Yosys reads it. Every second window arrives
+with header 0 and header 1 zero (event, flags, bunch and stamp), while its
+channel words are correct. The same RTL passes in both simulators, so the
+design is read differently by synthesis, which must be resolved in the RTL
+before mutants or gate-level runs mean anything.
+
+Two things seen in the runs are allowed by the interface note and are
+recorded here:
+
+* After an sclk reset of two cycles or more, ``busy`` stays 1 until about
+  13 sclk cycles after the assertion. After a one-cycle reset it falls 6
+  cycles after the assertion. An accept in the first cycle after either
+  reset therefore meets ``busy`` at 1 and is dropped and counted.
+* The lost-read bit of a read dropped behind a pending one is set in the
+  pending read's own record.
+
+Not checked
+-----------
+
+* Counter wraps other than the bunch counter: the 24-bit event counter, the
+  16-bit stamp and FRAGMENT_COUNT, and saturation of DROP_COUNT and of the
+  sclk-side drop count.
+* OFFSET and BUSY_DEPTH writes with bits set above their fields. The
+  interface note does not say whether those bits take part in the clamp, and
+  the block clamps the whole 16-bit value.
+* An OFFSET write against an accept in flight and a DROP_COUNT clear in the
+  cycle of a drop, whose outcomes are free or lose the drop.
+* A CONTROL write with the lost-request flag while the run enable is
+  already 1, and whether an sclk reset clears the lost-request flag.
+* Requests completing within 400 ns before a pclk reset, within three sclk
+  edges after it, or within 16 sclk cycles after its release. The testbench
+  fails a run that places one there.
+* How long ``busy`` stays 1 after an sclk reset, and the resumed flag of the
+  first fragment after power-on.
+* Scan. ``scan_en`` and ``scan_in`` are held at 0.
