@@ -1,0 +1,102 @@
+NUM_CORES ?= 8
+BUILD := build/flow
+include tools/tools.mk
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+RESULTS := $(CURDIR)/$(BUILD)/orfs/results/sky130hd/conon_fex/base
+FLOW_REPORTS := $(CURDIR)/$(BUILD)/orfs/reports/sky130hd/conon_fex/base
+REPORTS := $(CURDIR)/$(BUILD)/reports
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  NUM_CORES=$(NUM_CORES) $(PNR_FLOW_VARS)
+DEFS := $(BUILD)/results
+DEF = mkdir -p $(DEFS) && ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(DEFS)/$(1).def $(PNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+RTL := $(sort $(wildcard rtl/*.v))
+VIEWS := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LIB := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+NETLIST := $(BUILD)/synth/conon_fex.v
+FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/taps.tcl \
+  flow/clock_gates.tcl flow/scan_swap.tcl
+
+.PHONY: all synth floorplan place ci-place picture check-floorplan clean FORCE
+all: place picture check-floorplan
+synth: $(NETLIST)
+floorplan: $(DEFS)/2_floorplan.def
+place: $(DEFS)/3_place.def $(REPORTS)/placed_func.rpt $(REPORTS)/placed_shift.rpt $(REPORTS)/congestion.log
+picture: doc/figures/placed.png
+ci-place: $(DEFS)/3_place.def
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a stage reruns only
+# then, and never for a new date alone.
+define stamp
+$(BUILD)/stamps/$(1).sha: FORCE | $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp,views,flow/sram_views.sh))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(VIEWS)))
+$(eval $(call stamp,floorplan,$(NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS),$(NETLIST)))
+$(eval $(call stamp,place,$(DEFS)/2_floorplan.def flow/config.mk flow/scan_stitch.tcl flow/detail_place.tcl,$(DEFS)/2_floorplan.def))
+$(eval $(call stamp,reports,$(DEFS)/3_place.def constraints/func.sdc constraints/shift.sdc flow/report_timing.tcl \
+  flow/congestion.tcl,$(DEFS)/3_place.def))
+
+# SRAM VIEWS
+$(VIEWS): $(BUILD)/stamps/views.sha
+	flow/sram_views.sh $(BUILD)/views
+
+# SYNTHESIS
+$(NETLIST): $(BUILD)/stamps/synth.sha
+	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" SYNTH_SDC=constraints/func.sdc SRAM_LIB=$(SRAM_LIB) \
+	SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	$(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
+
+# FLOORPLAN
+# The flow starts from our netlist and SDC, copied in as its synthesis results.
+$(DEFS)/2_floorplan.def: $(BUILD)/stamps/floorplan.sha
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	$(call DEF,2_floorplan)
+	mkdir -p $(REPORTS)
+	cp $(FLOW_REPORTS)/pin_order.txt $(REPORTS)/pin_order.txt
+
+# PLACEMENT
+$(DEFS)/3_place.def: $(BUILD)/stamps/place.sha
+	$(FLOW) do-place
+	$(call DEF,3_3_place_gp)
+	$(call DEF,3_4_place_resized)
+	$(call DEF,3_place)
+
+$(REPORTS)/placed_func.rpt $(REPORTS)/placed_shift.rpt &: $(BUILD)/stamps/reports.sha
+	mkdir -p $(REPORTS)
+	for mode in func shift; do \
+	  ODB_FILE=$(RESULTS)/3_place.odb MODE=$$mode SDC=constraints/$$mode.sdc REPORT=$(REPORTS)/placed_$$mode.rpt \
+	  SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) -exit flow/report_timing.tcl > $(BUILD)/timing_$$mode.log 2>&1 || exit 1; \
+	done
+
+# A first global route of the placed design, as the congestion estimate.
+$(REPORTS)/congestion.log: $(BUILD)/stamps/reports.sha
+	mkdir -p $(REPORTS)
+	ODB_FILE=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/congestion SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -exit flow/congestion.tcl > $@ 2>&1
+
+# PICTURE
+doc/figures/placed.png: $(DEFS)/3_place.def flow/picture.tcl
+	mkdir -p doc/figures $(REPORTS)
+	DEF_FILE=$(CURDIR)/$(DEFS)/3_place.def IMAGE=$(CURDIR)/$@ CONGESTION_IMAGE=$(REPORTS)/congestion.png \
+	SRAM_LEF=$(CURDIR)/$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# FLOORPLAN CHECK
+check-floorplan: $(DEFS)/3_place.def
+	DEF_FILE=$(DEFS)/3_place.def CONFIG=flow/config.mk SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
