@@ -1,6 +1,6 @@
 // Conon-FEX read-out block: pipeline, window read, fit engines and fragment link.
 module conon_fex #(
-  parameter ENGINES = 2                   // 2 or 3
+  parameter ENGINES = 3                   // 2 or 3
 ) (
   input  wire         sclk,
   input  wire         pclk,

@@ -3,8 +3,69 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/conon_fex.v"
-def = "build/flow/orfs/results/sky130hd/conon_fex/base/6_final.def"
-gds = "build/flow/orfs/results/sky130hd/conon_fex/base/6_final.gds"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# PORT BUDGETS NOT IN THE LIMITS
+# Scan ports are driven and read by the tester; chain 0 is on sclk, chain 1 on lclk, chains 2 to 7 on pclk.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# The functional ports keep their budgets in shift, where every clock runs at 40 ns.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = "busy"
+modes = ["shift"]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = "frg_ready"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "frg_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*", "*.u_macro/din0*", "*.u_macro/csb0", "*.u_macro/csb1", "*.u_macro/web0"]
+reason = "the SRAM view limits input slew to 0.04 ns, which no cell meets; the SDC's 0.75 ns limit holds there instead"
