@@ -250,7 +250,8 @@ Registers
 
 Registers are 16 bits wide, at 8-bit addresses. Bits not listed read 0
 and ignore writes. Addresses not listed read 0 and ignore writes. A
-write of a value outside a register's range stores the nearest limit.
+write whose 16-bit value, taken as unsigned, lies outside a register's
+range stores the nearest limit.
 
 ===========  =================  ======  ========  ===============================================
 Address      Name               Access  Reset     Content
