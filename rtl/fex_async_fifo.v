@@ -57,27 +57,29 @@ module fex_async_fifo #(
       read_request <= 1'b0;
   end
 
-  // After a handshake the request seen by the other side stays low until the acknowledge
-  // has fallen, even if a new reset sets the request. The other side then never misses a
-  // short low, and a late acknowledge of the old handshake is never taken for the new one.
-  // The flag has no reset for that reason.
+  // The request reaches the other side through a register without reset. Once a handshake
+  // is done it stays low until the acknowledge has fallen, even if a new reset sets the
+  // request, so the other side never misses a short low and an acknowledge left over from
+  // the old handshake is never taken for the new one. A reset within the cycle after the
+  // handshake leaves it high, and the other side then never leaves its stop.
+  reg write_request_out;
+  reg read_request_out;
+
   always @(posedge write_clk) begin
+    write_request_out <= write_request && !write_closing;
     if (!write_acknowledge)
       write_closing <= 1'b0;
-    else if (write_request)
+    else if (write_request_out && !write_request)
       write_closing <= 1'b1;
   end
 
   always @(posedge read_clk) begin
+    read_request_out <= read_request && !read_closing;
     if (!read_acknowledge)
       read_closing <= 1'b0;
-    else if (read_request)
+    else if (read_request_out && !read_request)
       read_closing <= 1'b1;
   end
-
-  // both inputs change in the same direction, so the gate cannot glitch
-  wire write_request_out = write_request && !write_closing;
-  wire read_request_out  = read_request && !read_closing;
 
   fex_sync u_write_stop_sync (
     .clk      (write_clk),
