@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup figures of
+the functional mode at the slow corner in ns (pclk, the worst clock),
+hold is the worst hold slack, overflow is global-route overflow in tracks,
+area is the standard-cell area in um2 without the SRAMs. Timing figures
+rest on the typical-only SRAM view and are estimates.
+
+==================  ==============  ======  =====  ======  ========  ===  =======  ==========================
+Run                 Stage reached   WNS     TNS    Hold    Overflow  DRC  Area     Record
+==================  ==============  ======  =====  ======  ========  ===  =======  ==========================
+trial-synthesis-2   synthesis       n/a     n/a    n/a     n/a       n/a  325,430  ``trial-synthesis.rst``
+trial-synthesis-3   synthesis       n/a     n/a    n/a     n/a       n/a  386,646  ``trial-synthesis.rst``
+trial-placement     placement       +0.71   0.00   n/a     44 (est)  n/a  386,646  ``trial-placement.rst``
+==================  ==============  ======  =====  ======  ========  ===  =======  ==========================
