@@ -230,27 +230,45 @@ FIFO stop and clear
 
 A reset of one side must never change a pointer under the other side's
 running synchronizer, and the clear must never reach the other side's
-flops asynchronously. Each FIFO side therefore has three flags in its own
-clock domain:
+flops asynchronously. Each FIFO side therefore runs a request and
+acknowledge handshake with the other, on flags in its own clock domain:
 
 * ``request``: set asynchronously by its own domain's reset, cleared on
-  its own clock once that reset has ended and ``acknowledge`` is 1.
-* ``stop``: the other side's ``request`` through a two-flop synchronizer,
-  with no reset.
-* ``acknowledge``: the other side's ``stop`` through a two-flop
-  synchronizer, cleared by its own domain's reset.
+  its own clock once that reset has ended, ``acknowledge`` is 1 and
+  ``closing`` is 0.
+* the request line: ``request`` registered without reset and held low by
+  ``closing``, so that the other side never sees a glitch or a short low.
+* ``closing``: set when the request line falls after a handshake, cleared
+  once ``acknowledge`` has fallen. It has no reset.
+* ``stop``: the other side's request line through a two-flop
+  synchronizer, with no reset.
+* ``stopped``: ``stop`` delayed by one edge, which is the side's first
+  clear edge.
+* ``acknowledge``: the other side's ``stopped`` through a two-flop
+  synchronizer, with no reset.
 
 A side clears its pointer and its pointer synchronizer on its own clock in
 every cycle in which ``stop`` is 1, or ``request`` and ``acknowledge`` are
-both 1. The side's user logic ignores the FIFO while ``request`` or
-``stop`` is 1. The side in reset therefore holds its pointer until the
-other side has stopped (the request is latched, so a reset pulse of one
-cycle is still seen), then both clear, and neither uses the FIFO again
-until the other has cleared. Pointers change only in Gray steps while the
-other side's synchronizer is live, and the flags of the side that is not
-in reset change only on its own clock. Because the acknowledge
-synchronizer is cleared by its own reset, an acknowledge left over from an
-earlier reset is never taken for a new one.
+1 and ``closing`` is 0. The side's user logic ignores the FIFO while
+``request`` or ``stop`` is 1. The side in reset therefore holds its
+pointer until the other side has stopped (the request is latched, so a
+reset pulse of one cycle is still seen), then both clear, and neither
+uses the FIFO again until the other has cleared. Pointers change only in
+Gray steps while the other side's synchronizer is live, and the flags of
+the side that is not in reset change only on its own clock.
+
+Two details come from simulation with unrelated clocks and random phases:
+
+* The acknowledge is taken from ``stopped`` rather than ``stop``. Taken
+  from ``stop``, a fast side can be acknowledged within one period of a
+  slow side and take up its pointer before the slow side has cleared.
+* ``closing`` keeps an acknowledge left over from one handshake from being
+  taken for the next, when a side is reset again just after a handshake.
+  A reset in the cycle right after the handshake keeps the request line
+  high, so the two resets merge into one handshake.
+
+With the request line registered, the sclk side of the accept FIFO stops
+within one pclk edge and two sclk edges of a pclk reset.
 
 When the accept FIFO's sclk side stops, its records are counted as
 dropped, and any accept until it restarts is dropped and counted. When the
@@ -272,11 +290,13 @@ does is defined in the interface note (Resets). The logic that uses a
 crossing FIFO on the side that keeps running ignores it from its stop
 until the clear has ended.
 
-A pclk reset asserts the pclk-side request of the accept FIFO, whose sclk
-side stops two sclk edges later at most; ``busy`` is then set through the
-busy synchronizer or the stopped FIFO, and is at the port by the fourth
-sclk edge after the assertion. Accepts in those edges are either counted
-as dropped at the stop or meet the stopped write side.
+A pclk reset sets the busy request asynchronously, and the busy
+synchronizer and the output register put ``busy`` at the port by the
+fourth sclk edge after the assertion. It also raises the pclk-side request
+of the accept FIFO, whose sclk side stops within one pclk edge and two
+sclk edges. Accepts before the stop are counted as dropped when the stop
+throws their records away, and accepts after it meet the stopped write
+side and are counted there.
 
 In shift mode ``scan_en`` holds every reset synchronizer output inactive.
 
