@@ -1,0 +1,68 @@
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FLOW_LOGS := $(BUILD)/orfs/logs/sky130hd/conon_fex/base
+
+.PHONY: equivalence scan-sim four-state
+
+# NETLISTS FROM THE LAYOUT
+$(CHECKS)/netlist/full/%.v $(CHECKS)/netlist/no_scan/%.v: $(DEFS)/%.def scripts/write_netlist.tcl
+	mkdir -p $(CHECKS)/netlist/full $(CHECKS)/netlist/no_scan
+	ODB_FILE=$(RESULTS)/$*.odb NETLIST=$(CHECKS)/netlist/full/$*.v NETLIST_NO_SCAN=$(CHECKS)/netlist/no_scan/$*.v \
+	$(PNR) -exit scripts/write_netlist.tcl > $(CHECKS)/netlist/$*.log 2>&1 || (tail -5 $(CHECKS)/netlist/$*.log; exit 1)
+
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link, and build/ is one, so it runs in the real
+# folder behind it. It also refuses inputs in its own folder, so they lie one folder below.
+EQUIVALENCE_NETLIST ?= $(CHECKS)/netlist/no_scan/3_place.v
+EQUIVALENCE_RUN := $(shell realpath -m build)/checks/equivalence
+
+equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST)
+	rm -rf $(EQUIVALENCE_RUN)
+	mkdir -p $(EQUIVALENCE_RUN)/inputs
+	gatesyn ref --top conon_fex --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_RUN)/reference.findings -o $(EQUIVALENCE_RUN)/inputs/reference.v $(RTL) \
+	  > $(EQUIVALENCE_RUN)/reference.log 2>&1 || (cat $(EQUIVALENCE_RUN)/reference.log; exit 1)
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_RUN)/inputs/stages
+	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_RUN)/inputs/netlist.v
+	cp $(SLOW_LIB) $(SRAM_LIB) $(EQUIVALENCE_RUN)/inputs/
+	cp tools/equivalence.yaml $(EQUIVALENCE_RUN)/job.yaml
+	cd $(EQUIVALENCE_RUN) && timeout 1500 eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h "Verdict\|diagnosis" $(EQUIVALENCE_RUN)/eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL, exit $$status, see $(EQUIVALENCE_RUN)"; exit 1; fi
+	grep -q "Verdict: EQUIVALENT (exit 0)" $(EQUIVALENCE_RUN)/eqcheck.out
+	@echo "equivalence: pass, $(EQUIVALENCE_NETLIST) against the RTL"
+
+# SIMULATION
+# Flops get one unit of delay, so that a flop whose clock comes a few zero-delay buffers later
+# than its neighbour's never takes the neighbour's new value in the same step.
+SIMULATION = timeout $(1) poppy sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --threads $(CHECK_THREADS) --seed 1 \
+  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
+
+# SCAN SHIFT
+SCAN_NETLIST ?= $(CHECKS)/netlist/full/3_place.v
+SCAN_STITCH_LOG ?= $(FLOW_LOGS)/3_3_place_gp.log
+SCAN_RUN := $(CHECKS)/scan_sim
+
+scan-sim: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_RUN)
+	tclsh scripts/scan_lengths.tcl $(SCAN_STITCH_LOG) $(SCAN_NETLIST) > $(SCAN_RUN)/lengths.txt
+	$(call SIMULATION,1200) --top scan_shift_tb $(SCAN_NETLIST) tests/scan_shift/scan_shift_tb.sv \
+	  $$(cat $(SCAN_RUN)/lengths.txt) > $(SCAN_RUN)/simulation.log 2>&1; status=$$?; \
+	  grep -h "^chain\|^ *[0-9]\|^FATAL\|^scan shift" $(SCAN_RUN)/simulation.log; \
+	  if [ $$status -ne 0 ]; then echo "scan-sim: FAIL, exit $$status, see $(SCAN_RUN)/simulation.log"; exit 1; fi
+	grep -q "^scan shift: pass" $(SCAN_RUN)/simulation.log
+
+# FOUR-STATE
+FOUR_STATE_RTL ?= $(RTL)
+FOUR_STATE_RUN := $(CHECKS)/four_state
+
+four-state: $(FOUR_STATE_RTL)
+	mkdir -p $(FOUR_STATE_RUN)
+	$(call SIMULATION,600) --top four_state_tb $(FOUR_STATE_RTL) tests/four_state/four_state_tb.sv \
+	  > $(FOUR_STATE_RUN)/simulation.log 2>&1; status=$$?; \
+	  grep -h "is unknown\|^checked\|^FATAL\|^four-state" $(FOUR_STATE_RUN)/simulation.log; \
+	  if [ $$status -ne 0 ]; then echo "four-state: FAIL, exit $$status, see $(FOUR_STATE_RUN)/simulation.log"; exit 1; fi
+	grep -q "^four-state: pass" $(FOUR_STATE_RUN)/simulation.log
