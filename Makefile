@@ -100,3 +100,5 @@ check-floorplan: $(DEFS)/3_place.def
 
 clean:
 	rm -rf $(BUILD)
+
+include tools/checks.mk

@@ -1,0 +1,34 @@
+lassign $argv stitch_log netlist
+
+# PLANNED LENGTHS
+# The stitch step reports each chain as it is built, and these lengths are what the shift
+# simulation must measure on any later netlist.
+set lengths {}
+set file [open $stitch_log]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {Scan chain ([0-9]+): ([0-9]+) flops} $line -> chain length]} {
+    dict set lengths $chain $length
+  }
+}
+close $file
+
+set total 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  if {![dict exists $lengths $chain]} {
+    puts stderr "$stitch_log reports no length for scan chain $chain"
+    exit 1
+  }
+  incr total [dict get $lengths $chain]
+}
+
+# SCAN FLOPS IN THE NETLIST
+# Every scan flop must sit in one of the chains.
+set file [open $netlist]
+set flops [regexp -all -line {^\s*sky130_fd_sc_hd__se?df\S+\s} [read $file]]
+close $file
+if {$flops != $total} {
+  puts stderr "$netlist has $flops scan flops, the chains hold $total"
+  exit 1
+}
+
+puts [join [lmap chain [lsort -integer [dict keys $lengths]] { string cat "+length$chain=" [dict get $lengths $chain] }]]
