@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Landing check: sign-off front end, flow to placement, equivalence,
+# early sign-off, floorplan check, scan flush and four-state run.
+set -u
+cd "$(dirname "$0")/.."
+threads="${CI_THREADS:-8}"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAIL"
+    fi
+}
+
+# A run that ends without a verdict line, or with FAIL or ERROR, fails.
+signoff_step() {
+    local out="$1"
+    shift
+    signoff run signoff/conon_fex.toml "$@" -j "$threads" --out "$out" > "$out.log" 2>&1
+    local status=$?
+    grep -vE "^\s+pass" "$out.log" | tail -40
+    [ $status -eq 0 ] && tail -1 "$out.log" | grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+mkdir -p build/ci
+
+# SIGN-OFF FRONT END
+step signoff-front signoff_step build/ci/front --only lock,design,bench,mutants
+
+# FLOW TO PLACEMENT
+step flow make -s NUM_CORES="$threads" ci-place
+step equivalence make -s equivalence
+step signoff-early signoff_step build/ci/early --early build/flow/results/3_place.def
+step floorplan-check make -s check-floorplan
+step scan-sim make -s scan-sim
+step four-state make -s four-state
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed:$failures"
+    exit 1
+fi
