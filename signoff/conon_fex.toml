@@ -69,3 +69,37 @@ output_ns = [0.0, 5.0]
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*", "*.u_macro/din0*", "*.u_macro/csb0", "*.u_macro/csb1", "*.u_macro/web0"]
 reason = "the SRAM view limits input slew to 0.04 ns, which no cell meets; the SDC's 0.75 ns limit holds there instead"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["sclk_rst_n", "pclk_rst_n", "lclk_rst_n"]
+to = ["u_sclk_reset_sync.stage1", "u_sclk_reset_sync.stage2", "u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2", "u_lclk_reset_sync.stage1", "u_lclk_reset_sync.stage2"]
+reason = "outside resets, asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_accept_fifo.read_request_out", "u_accept_fifo.read_stopped", "u_accept_fifo.write_request_out", "u_accept_fifo.write_stopped", "u_config_fifo.read_request_out", "u_config_fifo.read_stopped", "u_config_fifo.write_request_out", "u_config_fifo.write_stopped", "u_fragment_fifo.read_request_out", "u_fragment_fifo.read_stopped", "u_fragment_fifo.write_request_out", "u_fragment_fifo.write_stopped"]
+reason = "the FIFO stop and acknowledge handshake: levels that change once per reset and are held until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_derandomizer.busy_request"]
+reason = "the busy request, a level carried to sclk through u_busy_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_accept_fifo.write_gray", "u_config_fifo.write_gray", "u_fragment_fifo.write_gray"]
+gated_by = ["u_accept_fifo.read_request", "u_accept_fifo.read_closing", "u_accept_fifo.u_read_stop_sync.stage2", "u_accept_fifo.u_read_acknowledge_sync.stage2", "u_config_fifo.read_request", "u_config_fifo.read_closing", "u_config_fifo.u_read_stop_sync.stage2", "u_config_fifo.u_read_acknowledge_sync.stage2", "u_fragment_fifo.read_request", "u_fragment_fifo.read_closing", "u_fragment_fifo.u_read_stop_sync.stage2", "u_fragment_fifo.u_read_acknowledge_sync.stage2"]
+reason = "Gray write pointers; the read side clears its pointer synchronizer on its own clock while the handshake stops the FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_accept_fifo.read_gray", "u_config_fifo.read_gray", "u_fragment_fifo.read_gray"]
+gated_by = ["u_accept_fifo.write_request", "u_accept_fifo.write_closing", "u_accept_fifo.u_write_stop_sync.stage2", "u_accept_fifo.u_write_acknowledge_sync.stage2", "u_config_fifo.write_request", "u_config_fifo.write_closing", "u_config_fifo.u_write_stop_sync.stage2", "u_config_fifo.u_write_acknowledge_sync.stage2", "u_fragment_fifo.write_request", "u_fragment_fifo.write_closing", "u_fragment_fifo.u_write_stop_sync.stage2", "u_fragment_fifo.u_write_acknowledge_sync.stage2"]
+reason = "Gray read pointers; the write side clears its pointer synchronizer on its own clock while the handshake stops the FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_accept_fifo.storage", "u_config_fifo.storage", "u_fragment_fifo.storage"]
+reason = "FIFO words, written two pointer stages before the read side's synchronized write pointer selects them"
