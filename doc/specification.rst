@@ -345,8 +345,16 @@ The outline is a 2:1 rectangle. The ten SRAMs are 683.1 x 416.54 um
 starting utilization of 44% gives a core of about 7.5 mm2. The die sides
 are multiples of 27.2 um so that the met5 straps line up with the
 top-level grid: 3,916.8 x 1,958.4 um (144 x 72 pitches). Inside a 20 um
-margin the core is 3,876.8 x 1,917.6 um (705 rows of 2.72 um) at 44.3%.
-The outline is derived again from the synthesized area at RTL freeze.
+margin the core is about 3,876 x 1,915 um.
+At RTL freeze the outline is derived again from synthesis with three
+engines: 386,646 um2 of cells plus the SRAMs gives 3,232,031 um2, which at
+44% needs a core of 7.35 mm2. A 2:1 core of that area is 3,833 x 1,917 um,
+or a die of 3,873 x 1,957 um with the margin. The 2:1 dies on the 27.2 um
+grid nearest to it are 142 x 71 pitches (3,862.4 x 1,931.2 um, 44.7%)
+and 144 x 72 pitches (3,916.8 x 1,958.4 um, 43.5% on the rows that fit
+inside the margin). The second is nearer to 44% and is the outline. The
+rows sit on the 2.72 um grid from the die origin, so the core holds 704
+rows (20.24 to 3,896.66 by 21.76 to 1,936.64 um).
 
 Coordinates are in the core, in um, from its south-west corner.
 

@@ -35,7 +35,7 @@ signoff_step() {
 mkdir -p build/ci
 
 # SIGN-OFF FRONT END
-step signoff-front signoff_step build/ci/front --only lock,design,bench,mutants
+step signoff-front signoff_step build/ci/front --only lock,design,bench,coverage,mutants
 
 # FLOW TO PLACEMENT
 step flow make -s NUM_CORES="$threads" ci-place

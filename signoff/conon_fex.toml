@@ -1,10 +1,14 @@
 include = "signoff/conon_fex.limits.toml"
 design = "design.json"
 
+[vars]
+netlist = "build/flow/synth/conon_fex.v"
+layout = "build/flow/results"
+
 [files]
-synth = "build/flow/synth/conon_fex.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$netlist"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
