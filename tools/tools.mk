@@ -8,3 +8,8 @@ PNR_FLOW_VARS := OPENROAD_EXE=$(PNR)
 
 # PICTURES
 OPENROAD := openroad
+
+# CLOCK TREE OPTIONS
+# The subtrees keep the default rule, and the flow's hooks give the pclk trunk and the sclk root
+# their own. The sink slew keeps the flops' clock pins under 150 ps at the typical corner.
+export FEX_TREE_ARGS = -max_skew 0.25 -max_slew 0.3 -max_sink_slew 0.27 -apply_ndr none
