@@ -20,12 +20,19 @@ NETLIST := $(BUILD)/synth/conon_fex.v
 FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/taps.tcl \
   flow/clock_gates.tcl flow/scan_swap.tcl
 
-.PHONY: all synth floorplan place ci-place picture check-floorplan clean FORCE
+.PHONY: all synth floorplan place ci-place picture check-floorplan cts grt route final clock-report \
+  layout-pictures clean FORCE
 all: place picture check-floorplan
 synth: $(NETLIST)
 floorplan: $(DEFS)/2_floorplan.def
 place: $(DEFS)/3_place.def $(REPORTS)/placed_func.rpt $(REPORTS)/placed_shift.rpt $(REPORTS)/congestion.log
 picture: doc/figures/placed.png
+cts: $(DEFS)/4_cts.def
+grt: $(DEFS)/5_1_grt.def
+route: $(DEFS)/5_route.def
+final: $(DEFS)/6_final.def $(DEFS)/6_final.gds
+clock-report: $(REPORTS)/clock_report.txt
+layout-pictures: doc/figures/layout.png doc/figures/congestion.png
 ci-place: $(DEFS)/3_place.def
 
 # CONTENT STAMPS
@@ -41,6 +48,11 @@ $(eval $(call stamp,views,flow/sram_views.sh))
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(VIEWS)))
 $(eval $(call stamp,floorplan,$(NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS),$(NETLIST)))
 $(eval $(call stamp,place,$(DEFS)/2_floorplan.def flow/config.mk flow/scan_stitch.tcl flow/detail_place.tcl,$(DEFS)/2_floorplan.def))
+$(eval $(call stamp,cts,$(DEFS)/3_place.def flow/config.mk constraints/func.sdc flow/clock_trunk.tcl \
+  flow/clock_balance.tcl,$(DEFS)/3_place.def))
+$(eval $(call stamp,grt,$(DEFS)/4_cts.def flow/config.mk flow/global_route.tcl flow/antennas.tcl,$(DEFS)/4_cts.def))
+$(eval $(call stamp,route,$(DEFS)/5_1_grt.def flow/config.mk,$(DEFS)/5_1_grt.def))
+$(eval $(call stamp,final,$(DEFS)/5_route.def flow/config.mk flow/gds_pins.py,$(DEFS)/5_route.def))
 $(eval $(call stamp,reports,$(DEFS)/3_place.def constraints/func.sdc constraints/shift.sdc flow/report_timing.tcl \
   flow/congestion.tcl,$(DEFS)/3_place.def))
 
@@ -86,12 +98,51 @@ $(REPORTS)/congestion.log: $(BUILD)/stamps/reports.sha
 	ODB_FILE=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/congestion SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR) -exit flow/congestion.tcl > $@ 2>&1
 
+# CLOCK TREE
+$(DEFS)/4_cts.def: $(BUILD)/stamps/cts.sha
+	$(FLOW) do-cts
+	$(call DEF,4_cts)
+
+# ROUTING
+$(DEFS)/5_1_grt.def: $(BUILD)/stamps/grt.sha
+	$(FLOW) do-5_1_grt
+	$(call DEF,5_1_grt)
+
+$(DEFS)/5_route.def: $(BUILD)/stamps/route.sha
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call DEF,5_route)
+
+# FINAL DEF AND GDS
+PYTHON_EXE ?= python3
+$(DEFS)/6_final.def $(DEFS)/6_final.gds &: $(BUILD)/stamps/final.sha
+	$(FLOW) do-finish do-gds
+	cp $(RESULTS)/6_final.def $(DEFS)/6_final.def
+	$(PYTHON_EXE) flow/gds_pins.py $(RESULTS)/6_final.gds $(DEFS)/6_final.gds
+
+# CLOCK REPORT
+$(REPORTS)/clock_report.txt: $(DEFS)/6_final.def scripts/clock_report.tcl
+	mkdir -p $(REPORTS)
+	DEF_FILE=$(DEFS)/6_final.def SPEF_FILE=$(RESULTS)/6_final.spef SDC=constraints/func.sdc REPORT=$@ \
+	SRAM_LEF=$(VIEWS) SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -exit scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || (tail -5 $(BUILD)/clock_report.log; exit 1)
+
 # PICTURE
 doc/figures/placed.png: $(DEFS)/3_place.def flow/picture.tcl
 	mkdir -p doc/figures $(REPORTS)
 	DEF_FILE=$(CURDIR)/$(DEFS)/3_place.def IMAGE=$(CURDIR)/$@ CONGESTION_IMAGE=$(REPORTS)/congestion.png \
 	SRAM_LEF=$(CURDIR)/$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# LAYOUT PICTURES
+doc/figures/layout.png: $(DEFS)/6_final.def flow/layout_picture.tcl
+	mkdir -p doc/figures
+	DEF_FILE=$(DEFS)/6_final.def IMAGE=$@ SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1
+
+doc/figures/congestion.png: $(DEFS)/5_1_grt.def flow/layout_picture.tcl flow/global_route.tcl
+	mkdir -p doc/figures
+	DEF_FILE=$(DEFS)/5_1_grt.def CONGESTION_IMAGE=$@ FEX_HOME=$(CURDIR) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl > $(BUILD)/congestion_picture.log 2>&1
 
 # FLOORPLAN CHECK
 check-floorplan: $(DEFS)/3_place.def

@@ -50,3 +50,29 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FEX_HOME)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FEX_HOME)/flow/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The pclk trunk is placed by the PRE hook, which also hands the tree builder its list of nets.
+# The POST hook balances the branches and then repairs timing with the port budgets taken from
+# the tree, so the stage's own repair is skipped.
+export PRE_CTS_TCL = $(FEX_HOME)/flow/clock_trunk.tcl
+export POST_CTS_TCL = $(FEX_HOME)/flow/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# One clkbuf_16 at the port drives the 930 um of double-width met4 down to the gates. A second
+# stage halfway cost 0.26 ns of insertion, and the 0.33 ns slew that the gates' clock pins then
+# see at the slow corner is within their limits.
+export FEX_TRUNK_SEGMENT = 1000
+# The tree builder's own options come from the tool include as FEX_TREE_ARGS.
+export FEX_BALANCE_TOLERANCE = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FEX_HOME)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FEX_HOME)/flow/antennas.tcl
+# The POST hook repairs antennas with a margin in place of the stage's own repair.
+export SKIP_ANTENNA_REPAIR = 1
+
+# FINAL REPORT
+# The final parasitics use the kit's maximum-corner extraction rules, as sign-off does at the slow
+# corner, so that the clock report reads the same wire delays.
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
