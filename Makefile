@@ -153,3 +153,17 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+
+# SIGN-OFF
+# From a clean checkout: the layout to GDS, the project's own checks on the routed block, then the
+# sign-off command itself.
+FINAL_NETLIST := $(CHECKS)/netlist/full/6_final.v
+FINAL_NETLIST_NO_SCAN := $(CHECKS)/netlist/no_scan/6_final.v
+
+.PHONY: own-checks signoff
+own-checks: final clock-report check-floorplan four-state
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST_NO_SCAN)
+
+signoff: own-checks
+	signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
