@@ -167,9 +167,12 @@ in its own domain. While a domain is in reset its ports take nothing.
   configuration requests are lost. Registers return to their defaults with
   the run enable off, so ``busy`` stays 1 and accepts are dropped and
   counted until the host reloads the registers and sets the run enable.
-  The first fragment after the reset has the pclk-reset flag. A word
-  offered at the east port stays offered until it is taken. If a fragment
-  was open (its header sent and no trailer), the abort trailer follows.
+  The first fragment after the reset has the pclk-reset flag. Words
+  already in the fragment FIFO can still be loaded for the east port for
+  one pclk cycle and three lclk cycles after the assertion, while the
+  lclk side learns of the reset. A word offered at the east port stays
+  offered until it is taken. If a fragment was open (its header sent and
+  no trailer), the abort trailer follows.
 * lclk reset: ``frg_valid`` is 0 during the reset. The fragment FIFO is
   emptied. The packer drops the rest of the fragment it was writing and
   starts again at the next fragment boundary, whose header has the resumed

@@ -83,6 +83,9 @@ without a fragment is allowed only when the block may drop or lose it:
    * - a pclk reset is in progress, or the run enable is off
      - must be dropped
      - yes
+   * - the run enable is off, and is set again within 400 ns
+     - dropped, or read if the record is still queued when it is set
+     - if dropped
    * - a later reset of any domain came before the fragment
      - lost
      - no
@@ -94,8 +97,8 @@ Further rules:
   with the flag may not outnumber the dropped accepts.
 * The pclk-reset flag must be on the first fragment written after each pclk
   reset, power-on included, and on no other. A header taken from the port
-  within three lclk periods of the reset, or the word on offer at the reset,
-  is exempt.
+  within one pclk period and three lclk periods of the reset, or the word on
+  offer at the reset, is exempt (interface note, Resets).
 * The resumed flag must be on the first fragment after each lclk reset and
   on no other. After power-on it is not checked.
 * An abort trailer is accepted only for a fragment open at a pclk reset,
@@ -140,8 +143,10 @@ Runs
      - DR-2
    * - ``latency``
      - Accepts from an idle block and in bursts at offsets 7 and 480, four
-       accepts one crossing apart at offset 480, OFFSET writes of 3, 0, 481
-       and 511 and BUSY_DEPTH writes of 0, 100 and 72, each read back and used.
+       accepts one crossing apart at offset 480. OFFSET writes of 3, 0, 6, 8,
+       470, 481, 511, 0x0205 and 0xFE64, each read back and used by an
+       accept, and BUSY_DEPTH writes of 0, 2, 70, 73, 100, 72, 0x0105 and
+       0x8040, each read back.
      - DR-5, DR-6
    * - ``sclk_reset``
      - A two-cycle reset that cuts a write packet after its address, an accept
@@ -154,8 +159,13 @@ Runs
      - One- and two-cycle resets in mid-traffic with an accept at each of the
        first four sclk edges. The second reset comes while a word of an open
        fragment is held at the port with ``frg_ready`` low. Reprogramming, an
-       accept with the run enable off, then the run enable. Flags, the abort
-       trailer, ``busy`` and DROP_COUNT.
+       accept with the run enable off, then the run enable. A read whose
+       status record enters the fragment FIFO while the abort trailer waits
+       behind the held word. Then 56 pairs of one-cycle resets, the second
+       one 8 to 14 pclk edges after the first one's release and the pairs at
+       eight phases of sclk, with an accept at every crossing until the second
+       reset. Each pair is followed by the run enable and new accepts. Flags,
+       the abort trailer, ``busy`` and DROP_COUNT.
      - DR-1, DR-4, DR-12, DR-14, DR-15
    * - ``lclk_reset``
      - One- and two-cycle resets inside a fragment, a two-cycle reset with a
@@ -181,11 +191,12 @@ Runs
        and read-only registers after real drops.
      - register map
    * - ``fit``
-     - Six register sets: random, two with extreme weights and pedestals,
-       a high threshold, time weights that reach both time clamps, and the
+     - Seven register sets: random, two with extreme weights and pedestals,
+       a high threshold, time weights that reach both time clamps, the
        standard set with pulses aligned to their windows so that the quality
-       leaves its clamp. Saturation in either gain and crossings without
-       samples.
+       leaves its clamp, and pedestals 4 counts under the signal with weights
+       of a few units, so that Sa and Sb stay small and the time is not
+       clamped. Saturation in either gain and crossings without samples.
      - arithmetic
    * - ``commands``
      - Unknown opcodes, packet bytes equal to opcodes, gaps between strobes,
@@ -205,6 +216,12 @@ a window is counted in pclk edges from the sclk edge that registered the
 accept (edge 1 is the first pclk edge after it) to the edge that captured the
 window's last row, which is the stamp plus three. Every such window must be
 within 14 edges.
+
+Every window, queued or not, must also have a latency of at least 11 edges.
+The write pointer needs both synchronizer stages (edge 2 at the earliest),
+and the pop, the SRAM read, row 0 in staging and each of the six later rows
+take one edge each. A stamp that gives less than 11 was not taken at the
+capture of row 6.
 
 ``FIGURE accept_interval_cycles`` is measured in the workload once ``busy``
 has held accepts back and 2 us more have passed. It is the pclk cycles
@@ -231,17 +248,26 @@ Results
 -------
 
 Every run passes on the RTL in Verilator and in the team simulator, from
-zero, random and all-ones initial states and with three other seeds. All
-runs together take about 1 s of processor time in Verilator. The sign-off
-bench check passes with the figures above, and its coverage check reports
-99.7% of lines and 99.2% of branches.
+zero, random and all-ones initial states. All runs together take about
+1 s of processor time in Verilator. The sign-off bench check passes with
+the figures above, and its coverage check reports 99.7% of lines and 99.5%
+of branches.
 
-The sign-off mutant check could not draw mutants. With no mutant on, the
-workload fails on the RTL as Yosys reads it. Every second window arrives
-with header 0 and header 1 zero (event, flags, bunch and stamp), while its
-channel words are correct. The same RTL passes in both simulators, so the
-design is read differently by synthesis, which must be resolved in the RTL
-before mutants or gate-level runs mean anything.
+With the stimulus seed 2 (``+test=pclk_reset +seed=2``) the pclk_reset run
+failed at its first reset while the exemption was three lclk periods.
+Header 0 of event 16 left the port 38.1 ns after ``pclk_rst_n`` fell,
+later than the 37.4 ns exemption, and the abort trailer followed it::
+
+  12617.537 ns: pclk reset asserted with 4 accepts at its first sclk edges
+  ERROR 12655.667 ns: fragment of event 16 from before the pclk reset
+  ERROR 12668.143 ns: abort trailer f0000000 with no pclk reset during the fragment
+
+The header was in the fragment FIFO before the reset. The FIFO's request
+line is registered before its synchronizer (specification, FIFO stop and
+clear), which delays the stop at the lclk side by up to one pclk cycle
+beyond the two-flop synchronizer. The interface note now states that
+bound, and the exemption follows it. The cut fragment is still closed by
+the abort trailer. With the new bound every run passes with seeds 1 to 5.
 
 Two things seen in the runs are allowed by the interface note and are
 recorded here:
@@ -253,15 +279,114 @@ recorded here:
 * The lost-read bit of a read dropped behind a pending one is set in the
   pending read's own record.
 
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. Every survivor gets a test, or is listed below with the
+reason that no test at the ports can see it. For each mutant in the second
+list we compared the words at the port and their times in every run, with
+and without the mutant. Only the packer gate moved anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - seed 1, before
+     - 26 of 30
+     - 17 of 20
+   * - seed 1, now
+     - 28 of 30
+     - 17 of 20
+   * - seed 2, before
+     - 28 of 30
+     - 17 of 20
+   * - seed 2, now
+     - 29 of 30
+     - 19 of 20
+
+These survivors are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - fex_async_fifo.v:80
+     - ``read_closing`` of the accept FIFO is never set
+     - ``pclk_reset``, reset pairs. A second reset inside the first one's
+       handshake takes the old acknowledge, and the read side then pops
+       stale slots. Those read after the run enable give fragments from
+       before the reset.
+   * - fex_config_regs.v:105
+     - the OFFSET limit 480 reads as 352
+     - ``latency``. The write of 470 reads back 480.
+   * - fex_fit_engine.v:216
+     - ``time_sum[1]`` of engine 2 stuck at 1
+     - ``fit``, the small-sum set. Sb is a few units high, which moves the
+       time of channels 2 and 5 when Sa is small.
+   * - fex_window_reader.v:177
+     - the stamp is taken at every row but row 6
+     - every run, through the latency floor. The stamp gives 10 edges.
+   * - fex_link_out.v:30
+     - a FIFO word is read while the abort trailer is loaded
+     - ``pclk_reset``, the read behind the held word. Its status record
+       is lost.
+
+These cannot be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Mutant
+     - Change
+     - Reason
+   * - fex_link_out.v:36
+     - ``output_data`` is never reset
+     - It changes ``frg_data`` only while ``frg_valid`` is 0, which the
+       interface note leaves open.
+   * - conon_fex.v:70
+     - the window region gate is always enabled
+     - Every register in the region loads under its own condition, so the
+       extra edges load nothing. In the last seed 1 run the check set it
+       aside itself, as a change of idle SRAM pins.
+   * - fex_clock_control.v:37, fex_clock_gate.v:9
+     - the packer gate is always enabled
+     - A status record from an idle packer leaves one lclk cycle earlier,
+       because the packer no longer waits two edges for its FIFO flags. The
+       interface note sets no latency for status records.
+   * - fex_async_fifo.v:150
+     - the configuration FIFO's write pointer steps 0, 3, 4, 7
+     - Slots 1 and 2 are never written, and each odd request is followed by
+       two pops of them. From the all-ones start of the mutant runs they
+       hold a write to the unlisted address 0xFF, which changes nothing. The
+       FIFO also reads full after two requests instead of four, but a
+       request completes at most every second crossing and its pop is seen
+       at the write side within three sclk edges.
+   * - fex_packer.v:107
+     - one condition of the result store is never true
+     - It is engine 0 delivering channel 4 into slot 0, and engine 0 only
+       fits channels 0, 3 and 6.
+   * - fex_packer.v:280
+     - ``settle`` counts 0, 3, 2 instead of 0, 1, 2
+     - Only the value 2 is used, and it is still reached at the second edge.
+   * - fex_fit_engine.v:396
+     - ``channel_out`` of engine 2 is loaded in every cycle but the result
+       cycle
+     - ``post_channel`` does not change between a channel's sums and its
+       result cycle, so the channel is right whenever ``valid_out`` is 1.
+
 Not checked
 -----------
 
 * Counter wraps other than the bunch counter: the 24-bit event counter, the
   16-bit stamp and FRAGMENT_COUNT, and saturation of DROP_COUNT and of the
   sclk-side drop count.
-* OFFSET and BUSY_DEPTH writes with bits set above their fields. The
-  interface note does not say whether those bits take part in the clamp, and
-  the block clamps the whole 16-bit value.
 * An OFFSET write against an accept in flight and a DROP_COUNT clear in the
   cycle of a drop, whose outcomes are free or lose the drop.
 * A CONTROL write with the lost-request flag while the run enable is
