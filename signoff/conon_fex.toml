@@ -10,8 +10,11 @@ synth = "$netlist"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# The run-time copy of the SRAM's LEF carries antenna gate areas on its inputs, which the kit's
+# LEF lacks, so the antenna check also covers the nets into the SRAMs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # MODES
 [[mode]]
