@@ -13,5 +13,6 @@ Run                 Stage reached   WNS     TNS    Hold    Overflow  DRC  Area  
 trial-synthesis-2   synthesis       n/a     n/a    n/a     n/a       n/a  325,430  ``trial-synthesis.rst``
 trial-synthesis-3   synthesis       n/a     n/a    n/a     n/a       n/a  386,646  ``trial-synthesis.rst``
 trial-placement     placement       +0.71   0.00   n/a     44 (est)  n/a  386,646  ``trial-placement.rst``
-first-route         GDS             +0.563  0.00   +0.057  0         0    see rec  ``first-route.rst``
+first-route         GDS             +0.563  0.00   +0.057  0         0    503,928  ``first-route.rst``
+first-signoff       sign-off        +0.563  0.00   +0.057  0         0    503,928  ``first-signoff.rst``
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

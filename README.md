@@ -6,66 +6,76 @@ eight photomultiplier channels of two-gain 12-bit samples in a 512-crossing
 pipeline. On each trigger accept it reads the seven-crossing window at a
 programmed offset, chooses a gain per channel, queues the window in a
 73-window derandomizer, and fits energy, time and a chi-square quality with
-seven-tap optimal filters. Zero-suppressed fragments leave through an
-asynchronous FIFO to the link framer. The block is one flat sky130hd level,
-`conon_fex`, at 85 MHz (ss, 1.60 V, 100 C), with ten 512 x 32 SRAMs and a
-regionally gated pclk trunk.
+seven-tap optimal filters in three fit engines. Zero-suppressed fragments
+leave through an asynchronous FIFO to the link framer. The block is one
+flat sky130hd level, `conon_fex`, at 85 MHz (ss, 1.60 V, 100 C), with ten
+512 x 32 SRAMs and a regionally gated pclk trunk.
 
-![Placed layout](doc/figures/placed.png)
+![Routed layout](doc/figures/layout.png)
 
-The picture is the placed layout of the run recorded in
-`runs/trial-placement.rst`.
+The picture is the routed layout of the run in `runs/first-route.rst`.
 
 ## Targets and results
 
-Testbench figures are from the sign-off front end at the commit that last
-changed this table, placement figures from the run in
-`runs/trial-placement.rst`. SRAM
-timing rests on the typical-only view, so every timing figure here is an
-estimate.
+Figures come from the full sign-off run recorded in
+`runs/first-signoff.rst` and the project's own clock report, on the layout
+that `make final` builds at commit f6cadeb (a rebuild there gave the
+same DEF byte for byte). SRAM timing and power rest on the
+kit's typical-only SRAM view (derated 10%), so every timing, clock and IR
+figure here is an estimate.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
+| Setup, both modes, slow corner with OCV | no negative slack | +0.563 ns (func), +0.585 ns (shift) | met |
+| Hold, both modes, slow and fast corners | no negative slack | +0.057 ns (fast corner) | met |
+| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.404, sclk 2.211, lclk 1.239 ns | met, 0.1 ns margin on pclk |
+| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.262, sclk 0.130, lclk 0.049 ns | met |
+| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | met |
 | Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | met |
 | Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | met |
-| Setup at placement, func, slow corner, ideal clocks | no negative slack | pclk +0.71 ns, sclk +5.61, lclk +3.13 | met at placement |
-| Setup at placement, shift | no negative slack | pclk +15.09 ns | met at placement |
-| Cells | about 37,000 (ceiling 74,000) | 32,916 after synthesis | met |
-| Starting utilization | 44% | 43.5% (synthesized cells plus SRAMs over the core) | met |
-| Hold, both modes, both corners | no negative slack | not measured yet | open |
-| Clock insertion delay | at most 3.5 ns per clock | not measured yet | open |
-| Skew per domain | at most 0.6 ns | not measured yet | open |
-| pclk flops behind a regional gate | at least 85% | not measured yet | open |
-| Static IR drop | at most 3% per rail | not measured yet | open |
-| DRC and LVS | clean | not run yet | open |
+| Cells | ceiling 74,000, planned 37,000 | 32,896 | met |
+| Starting utilization | 44% | 43.5% (synthesized cells and SRAMs over the core) | met |
+| Global-route overflow, router DRC, antennas | none | 0, 0, 0 | met |
+| Sign-off DRC (kit deck), LVS | clean | 0 violations, LVS matched | met |
 
 ## What is closed and open
 
 Closed: the specification, interface note and design review table; the
-reference model and the self-checking testbench (eleven runs, all passing);
-the RTL of every unit at full size; constraints for both modes; synthesis,
-floorplan, power grid, scan insertion and stitching, and placement with
-timing met at the slow corner with ideal clocks.
+reference model and the self-checking testbench (eleven runs, all
+passing, 99.7% of lines and 99.5% of branches, mutants above both bars);
+the RTL of every unit at full size, frozen at commit b87638d (after freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit);
+constraints for both modes; synthesis, floorplan, power grid, scan
+insertion and stitching into eight chains, placement, the pclk trunk and
+trees, routing and the GDS; the project's own checks (clock report, scan
+flush, four-state run, floorplan check, equivalence of the routed
+netlist).
 
-Open: the clock trunk and trees, routing, the GDS and the full sign-off
-run. The design is not signed off. Open sign-off items stand in
-`signoff/pending`.
+Open: the items in `signoff/pending`, if any, with their figures and
+reasons. The block is signed off only on a SIGNOFF PASS of the whole run
+from a clean checkout (`make signoff`). The hand-off views beyond the GDS
+and the final DEF (LEF abstract, Liberty, SPEF and netlist as files for
+the top level) have no make target yet. pclk insertion has 0.1 ns of
+margin, and small changes to the tree builder's options moved it by
+0.7 ns.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command and landing check: testbench and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run |
+| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run |
 | `make place` | synthesis through detailed placement, a DEF per stage under `build/flow/results/` |
-| `make picture` | the placed layout picture |
-| `make check-floorplan` | holds the placed design to the floorplan and scan plan |
+| `make final` | clock tree, routing, fill, the final DEF and the GDS |
+| `make own-checks` | clock report, floorplan check, four-state run, scan flush and equivalence on the routed block |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command |
 | `signoff run signoff/conon_fex.toml` | the project's sign-off |
 
 The project needs the installed `signoff` command (its sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD-flow-scripts, OpenROAD, Verilator, Yosys and
-the sky130A kit with its SRAM macros. `build/` is the build folder; it can
-be a link to a cache folder.
+`tools/README.rst`, OpenROAD-flow-scripts, OpenROAD, Verilator, Yosys,
+KLayout, Magic, Netgen and the sky130A kit with its SRAM macros. `build/`
+is the build folder; it can be a link to a cache folder.
 
 ## Layout of the repository
 
@@ -73,10 +83,11 @@ be a link to a cache folder.
 |---|---|
 | `rtl/` | the Verilog, one module per file |
 | `model/`, `tb/` | the reference model and the testbench |
+| `tests/` | the scan flush and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, power grid, scan and placement hooks for the flow |
+| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing hooks |
 | `tools/` | everything that names the team's tools: make include, synthesis script, versions |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface note, design review, verification |
+| `scripts/` | the project's own checks and the landing check |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | specification, interface note, design review, verification, integration notes |
 | `runs/` | run table and run records |
