@@ -381,6 +381,34 @@ These cannot be seen at the ports:
      - ``post_channel`` does not change between a channel's sums and its
        result cycle, so the channel is right whenever ``valid_out`` is 1.
 
+Checks on the netlist and layout
+--------------------------------
+
+Beside the testbench, three short runs of our own judge what the sign-off
+command does not:
+
+* The scan flush (``make scan-sim``, bench in ``tests/scan_shift/``)
+  simulates the placed or routed netlist in shift mode with every clock at
+  40 ns. It shifts a 0011 pattern and then ones through all eight chains
+  and checks each chain's length against the stitch step's log (694 on
+  sclk, 65 on lclk, 1,147 to 1,149 on each of the six pclk chains, 7,651
+  scan flops). A netlist with one link cut and one with two links swapped
+  both failed it.
+* The four-state run (``make four-state``, bench in
+  ``tests/four_state/``) powers the RTL up with every register unknown,
+  applies each reset with clocks running and traffic, and checks that
+  ``busy``, ``frg_valid``, ``scan_out`` and ``frg_data`` while valid are
+  never unknown from each reset's assertion on. A copy of the RTL with the
+  busy register's reset removed failed it.
+* Equivalence (``make equivalence``) proves the netlist written from the
+  placed or routed layout, with ``scan_en`` held at 0 and the scan outputs
+  removed, equal to the RTL, with the SRAMs compared at their pins. A
+  netlist copy with one ``nand2_1`` changed to ``nor2_1`` failed it and
+  was named as the suspect.
+
+All three pass on the placed layout in the landing check and on the
+routed layout in ``make own-checks``.
+
 Not checked
 -----------
 
