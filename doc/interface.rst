@@ -108,6 +108,10 @@ An accept is dropped, counted and flagged in the next fragment header:
 * on the pclk side, when the run enable is off when the record is popped,
   or when the derandomizer already holds 73 windows.
 
+The sclk side carries its count to the pclk side in the next record it
+writes, saturating at 255, so more than 255 accepts dropped on the sclk
+side between two records are counted as 255.
+
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -425,3 +425,6 @@ Not checked
 * How long ``busy`` stays 1 after an sclk reset, and the resumed flag of the
   first fragment after power-on.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.
+* Saturation of the sclk-side drop count at 255, which needs 256 accepts
+  dropped between two records, and of DROP_COUNT at 65,535. Both lines
+  are excluded from coverage with these reasons.

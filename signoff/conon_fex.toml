@@ -110,3 +110,14 @@ reason = "Gray read pointers; the write side clears its pointer synchronizer on 
 scheme = "qualified"
 from = ["u_accept_fifo.storage", "u_config_fifo.storage", "u_fragment_fifo.storage"]
 reason = "FIFO words, written two pointer stages before the read side's synchronized write pointer selects them"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "fex_config_regs"
+text = ["drop_total <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];"]
+reason = "saturation of DROP_COUNT needs 65,536 dropped accepts, 1.6 ms of crossings at one accept each, far beyond the runs' time budget"
+
+[[coverage.exclude]]
+module = "fex_cmd_decoder"
+text = ["else if (drop_sum[8])"]
+reason = "saturation of the sclk-side drop count needs 256 accepts dropped between two records; no run drives that many into a stopped accept FIFO yet (listed in the verification note)"
