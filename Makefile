@@ -167,3 +167,5 @@ own-checks: final clock-report check-floorplan four-state
 
 signoff: own-checks
 	signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
+
+include tools/handoff.mk
