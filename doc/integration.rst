@@ -81,7 +81,15 @@ Hand-off
 --------
 
 The top level receives the GDS, the LEF abstract, the final netlist, the
-SPEF, the SDC of both modes, the pin order and the trunk plan (the
-specification's section Clocks and regional gating). SRAM timing rests on
+SPEF and a Liberty timing view for each of the slow, typical and fast
+corners, the SDC of both modes, the pin order and the trunk plan (the
+specification's section Clocks and regional gating, with the measured
+figures of the clock report). ``make handoff`` writes them under
+``build/handoff/`` and reads each one back. Each timing view is written in
+a session with only its own corner loaded. The views time the scan paths
+too, since ``scan_en`` is free in them, and they leave out the exceptions
+that name inner pins, so they can be slightly pessimistic. The SDC files
+source the port-budget helper of the sign-off installation
+(``at_mean_arrival``), which the top level needs beside them. SRAM timing rests on
 the kit's typical-only view derated by 10%, so every timing figure of the
 block is an estimate until a slow-corner view of the SRAM exists.

@@ -48,17 +48,17 @@ the RTL of every unit at full size, frozen at commit b87638d (after freeze an RT
 report, a review or a failing test, named in its commit);
 constraints for both modes; synthesis, floorplan, power grid, scan
 insertion and stitching into eight chains, placement, the pclk trunk and
-trees, routing and the GDS; the project's own checks (clock report, scan
+trees, routing, the GDS and the hand-off views; the project's own checks (clock report, scan
 flush, four-state run, floorplan check, equivalence of the routed
 netlist).
 
 Open: the items in `signoff/pending`, if any, with their figures and
 reasons. The block is signed off only on a SIGNOFF PASS of the whole run
-from a clean checkout (`make signoff`). The hand-off views beyond the GDS
-and the final DEF (LEF abstract, Liberty, SPEF and netlist as files for
-the top level) have no make target yet. pclk insertion has 0.1 ns of
+from a clean checkout (`make signoff`), and no such run has been made yet
+(`runs/README.rst` lists the runs so far). pclk insertion has 0.1 ns of
 margin, and small changes to the tree builder's options moved it by
-0.7 ns.
+0.7 ns. The engines, packer and configuration registers sit in the centre
+column, not in the regions of the floorplan table (`runs/trial-placement.rst`).
 
 ## Using it
 
@@ -68,6 +68,7 @@ margin, and small changes to the tree builder's options moved it by
 | `make place` | synthesis through detailed placement, a DEF per stage under `build/flow/results/` |
 | `make final` | clock tree, routing, fill, the final DEF and the GDS |
 | `make own-checks` | clock report, floorplan check, four-state run, scan flush and equivalence on the routed block |
+| `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty per corner, SDC, pin order and clock report under `build/handoff/`, read back and checked |
 | `make signoff` | all of the above from a clean checkout, then the sign-off command |
 | `signoff run signoff/conon_fex.toml` | the project's sign-off |
 
