@@ -16,4 +16,5 @@ trial-placement     placement       +0.71   0.00   n/a     44 (est)  n/a  386,64
 first-route         GDS             +0.563  0.00   +0.057  0         0    503,928  ``first-route.rst``
 first-signoff       sign-off        +0.563  0.00   +0.057  0         0    503,928  ``first-signoff.rst``
 second-signoff      SIGNOFF PASS    +0.563  0.00   +0.057  0         0    503,928  ``second-signoff.rst``
+release-signoff     SIGNOFF PASS    +0.563  0.00   +0.057  0         0    503,928  ``release-signoff.rst``
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

@@ -17,11 +17,10 @@ The picture is the routed layout of the run in `runs/first-route.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs recorded in
-`runs/first-signoff.rst` and `runs/second-signoff.rst` and the project's
-own clock report, on the layout
-that `make final` builds at commit f6cadeb (a rebuild there gave the
-same DEF byte for byte). SRAM timing and power rest on the
+Figures come from the whole sign-off run of `make signoff` at commit
+357c763 (`runs/release-signoff.rst`) and the project's own clock report
+on the same layout, which is byte for byte the one `make final` built at
+commit f6cadeb. SRAM timing and power rest on the
 kit's typical-only SRAM view (derated 10%), so every timing, clock and IR
 figure here is an estimate.
 
@@ -53,13 +52,13 @@ trees, routing, the GDS and the hand-off views; the project's own checks (clock 
 flush, four-state run, floorplan check, equivalence of the routed
 netlist).
 
-Signed off: a whole sign-off run in both modes gave SIGNOFF PASS (29
-checks passed, the rest not applicable) on the layout that `make final`
-builds at commit f6cadeb, and the project's own checks passed on it
-(`runs/second-signoff.rst`). The run judged a snapshot of the build, not a
-`make signoff` from a clean checkout, and its timing, clock and IR figures
-are estimates because the SRAM view is typical only. Nothing stands in
-`signoff/pending`.
+Signed off: `make signoff` from a clean checkout of commit 357c763
+rebuilt the block to GDS, passed the project's own checks (clock report,
+floorplan check, four-state run, scan flush, equivalence of the routed
+netlist) and ended in SIGNOFF PASS in both modes (30 checks passed, the
+rest not applicable), as recorded in `runs/release-signoff.rst`. Its
+timing, clock and IR figures are estimates because the SRAM view is
+typical only. Nothing stands in `signoff/pending`.
 
 Open: pclk insertion has 0.1 ns of margin, and small changes to the tree
 builder's options moved it by 0.7 ns. The engines, packer and
