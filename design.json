@@ -46,7 +46,8 @@
       "+test=full",
       "+test=registers",
       "+test=fit",
-      "+test=commands"
+      "+test=commands",
+      "+test=drop_saturation"
     ]
   },
   "spec": "doc/specification.rst",

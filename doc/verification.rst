@@ -117,6 +117,13 @@ Further rules:
   request that agrees with the windows held. The number of windows held is
   checked where the run knows it. DROP_COUNT and FRAGMENT_COUNT are checked
   against the bounds that the scoreboard can state when the read lands.
+* The model keeps the sclk-side drop count. An accept from the third sclk
+  edge of a pclk reset until its release meets the stopped accept FIFO and
+  is counted up to 255, and the next accept takes the count into its
+  record. Accepts past 255 are left out of the DROP_COUNT bounds. Every
+  other accept is taken as written, so the count is exact only in a run
+  that keeps its accepts away from the ends of the stop and from a full
+  FIFO.
 
 A run that compares no fragment and no status record fails.
 
@@ -202,6 +209,14 @@ Runs
      - Unknown opcodes, packet bytes equal to opcodes, gaps between strobes,
        a BCR and an ECR in traffic and one bunch-counter wrap at 3564.
      - command stream
+   * - ``drop_saturation``
+     - A pclk reset held for about 8 us with an accept at every crossing from
+       its eighth sclk edge, so that 301 accepts meet the stopped accept
+       FIFO between two records. After the release, the run enable and one
+       accept, whose record carries the saturated count. DROP_COUNT must
+       read exactly the model's 255, and the fragment must have the
+       dropped flag. About 1,010 crossings.
+     - sclk-side drop count
    * - (every run)
      - The model's own arithmetic on eight cases worked by hand, before the
        block is started.
@@ -250,8 +265,10 @@ Results
 Every run passes on the RTL in Verilator and in the team simulator, from
 zero, random and all-ones initial states. All runs together take about
 1 s of processor time in Verilator. The sign-off bench check passes with
-the figures above, and its coverage check reports 99.7% of lines and 99.5%
-of branches.
+the figures above. Its coverage check reports 100% of lines (764) and of
+branches (387), with only the DROP_COUNT saturation excluded. Without the
+``drop_saturation`` run the sclk-side saturation branch is the one point
+left uncovered (386 of 387 branches).
 
 With the stimulus seed 2 (``+test=pclk_reset +seed=2``) the pclk_reset run
 failed at its first reset while the exemption was three lclk periods.
@@ -413,8 +430,7 @@ Not checked
 -----------
 
 * Counter wraps other than the bunch counter: the 24-bit event counter, the
-  16-bit stamp and FRAGMENT_COUNT, and saturation of DROP_COUNT and of the
-  sclk-side drop count.
+  16-bit stamp and FRAGMENT_COUNT, and saturation of DROP_COUNT.
 * An OFFSET write against an accept in flight and a DROP_COUNT clear in the
   cycle of a drop, whose outcomes are free or lose the drop.
 * A CONTROL write with the lost-request flag while the run enable is
@@ -425,6 +441,5 @@ Not checked
 * How long ``busy`` stays 1 after an sclk reset, and the resumed flag of the
   first fragment after power-on.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.
-* Saturation of the sclk-side drop count at 255, which needs 256 accepts
-  dropped between two records, and of DROP_COUNT at 65,535. Both lines
-  are excluded from coverage with these reasons.
+* Saturation of DROP_COUNT at 65,535, which needs 65,536 dropped accepts.
+  Its line is excluded from coverage with this reason.

@@ -116,8 +116,3 @@ reason = "FIFO words, written two pointer stages before the read side's synchron
 module = "fex_config_regs"
 text = ["drop_total <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];"]
 reason = "saturation of DROP_COUNT needs 65,536 dropped accepts, 1.6 ms of crossings at one accept each, far beyond the runs' time budget"
-
-[[coverage.exclude]]
-module = "fex_cmd_decoder"
-text = ["else if (drop_sum[8])"]
-reason = "saturation of the sclk-side drop count needs 256 accepts dropped between two records; no run drives that many into a stopped accept FIFO yet (listed in the verification note)"
