@@ -110,6 +110,23 @@ inputs at the rising edge and give read data after the falling edge
 while ``scan_en`` is 1, and a pipeline SRAM is not written during an sclk
 reset.
 
+The kit's LEF of the SRAM has no antenna gate area, so the flow and
+sign-off read a copy in which each input pin carries the gate area on its
+net, summed as W x L over the first transistors in the macro's SPICE
+netlist in the kit. A larger figure would hide antenna violations on the
+nets into the SRAMs. A layout extraction of the input flop and of the
+clock inverter gives the same transistor sizes.
+
+==========================================  ====  ==========================  ===============
+Pins                                        Bits  First devices               Gate area (um2)
+==========================================  ====  ==========================  ===============
+``clk0``, ``clk1``                          1     clock buffer's inverter     0.222
+``csb0``, ``csb1``, ``web0``                1     input flop, D               0.600
+``wmask0``                                  4     input flop, D               0.600
+``addr0``, ``addr1``                        9     input flop, D               0.600
+``din0``                                    32    input flop, D               0.600
+==========================================  ====  ==========================  ===============
+
 Pipeline row and fill counter
 -----------------------------
 

@@ -10,5 +10,22 @@ mkdir -p "$out"
 sed '/max_transition *: *0\.04 *;/d' "$kit/lib/${name}_TT_1p8V_25C.lib" > "$out/${name}_TT_1p8V_25C.lib"
 
 # The LEF has no antenna values, so nets into the macro could break the rule in the GDS while
-# the router's check passes. Every input pin gets a gate area.
-sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' "$kit/lef/$name.lef" > "$out/$name.lef"
+# the router's check passes. Each input gets the gate area on its net in the macro's SPICE
+# netlist in the kit, as scripts/sram_gate_area.py sums it: 0.222 um2 on clk0 and clk1, which
+# drive one small inverter, and 0.6 um2 on every other input, which drives one flop's D input.
+awk '
+  /^ *PIN / { pin = $2; sub(/\[[0-9]+\]$/, "", pin) }
+  { print }
+  /DIRECTION INPUT ;/ {
+    if (pin ~ /^clk[01]$/)
+      area = "0.222"
+    else if (pin ~ /^(csb0|csb1|web0|wmask0|addr0|addr1|din0)$/)
+      area = "0.6"
+    else {
+      print "sram_views.sh: no gate area for input " pin > "/dev/stderr"
+      exit 1
+    }
+    print "      ANTENNAGATEAREA " area " ;"
+  }
+' "$kit/lef/$name.lef" > "$out/$name.lef.new"
+mv "$out/$name.lef.new" "$out/$name.lef"
