@@ -1,7 +1,9 @@
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_ss_100C_1v60 := max
@@ -9,13 +11,14 @@ RCX_tt_025C_1v80 := nom
 RCX_ff_n40C_1v95 := min
 
 HANDOFF_VIEWS := $(HANDOFF)/conon_fex.gds $(HANDOFF)/conon_fex.lef $(HANDOFF)/conon_fex.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conon_fex_$(corner).lib $(HANDOFF)/conon_fex_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conon_fex_$(corner).spef) \
+  $(foreach view,$(HANDOFF_TIMING),$(HANDOFF)/conon_fex_$(view).lib) \
   $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/pin_order.txt $(HANDOFF)/clock_report.txt
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ports.txt scripts/check_handoff.tcl
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ports.txt $(HANDOFF_WORK)/view_comparison.txt scripts/check_handoff.tcl
 	DIR=$(HANDOFF) VIEWS="$(notdir $(HANDOFF_VIEWS))" PORTS=$(HANDOFF_WORK)/ports.txt DEF_FILE=$(DEFS)/6_final.def \
-	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CORNERS="$(HANDOFF_CORNERS)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" \
 	$(OPENROAD) -no_splash -exit scripts/check_handoff.tcl
 
 # ABSTRACT AND NETLIST
@@ -25,21 +28,57 @@ $(HANDOFF)/conon_fex.lef $(HANDOFF)/conon_fex.v &: $(DEFS)/6_final.def scripts/h
 	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || (tail -5 $(HANDOFF_WORK)/abstract.log; exit 1)
 
+# PARASITICS
+# One SPEF a corner, which the views of both modes read.
+$(HANDOFF)/conon_fex_%.spef: $(DEFS)/6_final.def scripts/handoff_views.tcl $(SRAM_LIB)
+	mkdir -p $(HANDOFF_WORK)
+	ODB_FILE=$(RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) CORNER=$* CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib \
+	SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(RCX_$*).calibre \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$*.log; exit 1)
+
 # TIMING VIEWS
 # The router's timing model counts the port driver into every arc, so the views are written from
-# a copy of the functional SDC without set_driving_cell. Each corner runs in a session of its
-# own, because with several corners loaded the fast model took the slow clock-to-output times.
-$(HANDOFF_WORK)/views.sdc: constraints/func.sdc
+# a copy of each mode's SDC without set_driving_cell. Each mode and corner runs in a session of
+# its own, because with several corners loaded the fast model took the slow clock-to-output times.
+$(HANDOFF_WORK)/views_%.sdc: constraints/%.sdc
 	mkdir -p $(HANDOFF_WORK)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF)/conon_fex_%.lib $(HANDOFF)/conon_fex_%.spef: $(DEFS)/6_final.def $(HANDOFF_WORK)/views.sdc \
+define timing_view
+$(HANDOFF)/conon_fex_$(1)_$(2).lib: $(HANDOFF)/conon_fex_$(2).spef $(HANDOFF_WORK)/views_$(1).sdc \
   scripts/handoff_views.tcl $(SRAM_LIB)
-	ODB_FILE=$(RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) CORNER=$* CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib \
-	SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(RCX_$*).calibre \
-	SDC=$(HANDOFF_WORK)/views.sdc \
-	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
-	  || (tail -5 $(HANDOFF_WORK)/$*.log; exit 1)
+	ODB_FILE=$(RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) MODE=$(1) CORNER=$(2) \
+	CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib SRAM_LIB=$(SRAM_LIB) SDC=$(HANDOFF_WORK)/views_$(1).sdc \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call timing_view,$(mode),$(corner)))))
+
+# VIEW COMPARISON
+# The timer's figures for sampled port arcs of the routed block, then the same arcs read from the
+# view, each in a session of its own. A view that differs fails the hand-off.
+define view_comparison
+$(HANDOFF_WORK)/compare_$(1)_$(2).txt: $(HANDOFF)/conon_fex_$(1)_$(2).lib $(HANDOFF)/conon_fex.lef \
+  $(HANDOFF_WORK)/ports.txt scripts/compare_handoff_views.tcl
+	MODE=$(1) CORNER=$(2) SDC=$(HANDOFF_WORK)/views_$(1).sdc FIGURES=$(HANDOFF_WORK)/compare_$(1)_$(2).figures \
+	STEP=block ODB_FILE=$(RESULTS)/6_final.odb CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib \
+	SRAM_LIB=$(SRAM_LIB) SPEF=$(HANDOFF)/conon_fex_$(2).spef \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/compare_handoff_views.tcl \
+	  > $(HANDOFF_WORK)/compare_$(1)_$(2).log 2>&1 || (tail -5 $(HANDOFF_WORK)/compare_$(1)_$(2).log; exit 1)
+	MODE=$(1) CORNER=$(2) SDC=$(HANDOFF_WORK)/views_$(1).sdc FIGURES=$(HANDOFF_WORK)/compare_$(1)_$(2).figures \
+	STEP=view VIEW=$(HANDOFF)/conon_fex_$(1)_$(2).lib LEF=$(HANDOFF)/conon_fex.lef \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef PORTS=$(HANDOFF_WORK)/ports.txt REPORT=$$@ \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/compare_handoff_views.tcl \
+	  >> $(HANDOFF_WORK)/compare_$(1)_$(2).log 2>&1 || (sed -n 's/^compare: //p' $(HANDOFF_WORK)/compare_$(1)_$(2).log; exit 1)
+	cat $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call view_comparison,$(mode),$(corner)))))
+
+$(HANDOFF_WORK)/view_comparison.txt: $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_WORK)/compare_$(view).txt)
+	cat $^ > $@
 
 # COPIES
 $(HANDOFF)/conon_fex.gds: $(DEFS)/6_final.gds
