@@ -74,7 +74,7 @@ the mutants that no port can see are listed in `doc/verification.rst`.
 | `make place` | synthesis through detailed placement, a DEF per stage under `build/flow/results/` |
 | `make final` | clock tree, routing, fill, the final DEF and the GDS |
 | `make own-checks` | clock report, floorplan check, four-state run, scan flush and equivalence on the routed block |
-| `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty per corner, SDC, pin order and clock report under `build/handoff/`, read back and checked |
+| `make handoff` | GDS, LEF abstract, netlist, SPEF per corner, Liberty per mode and corner, SDC, pin order and clock report under `build/handoff/`, read back, checked against the layout and compared with the timer |
 | `make signoff` | all of the above from a clean checkout, then the sign-off command |
 | `signoff run signoff/conon_fex.toml` | the project's sign-off |
 
