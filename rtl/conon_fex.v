@@ -223,9 +223,8 @@ module conon_fex #(
   wire [6:0]   busy_depth;
   wire [15:0]  threshold;
   wire [191:0] pedestals;
-  wire [223:0] energy_weights;
-  wire [223:0] time_weights;
-  wire [223:0] pulse_shape;
+  wire [2:0]   coefficient_tap;
+  wire [95:0]  coefficients;
   wire [31:0]  shape_norm;
   wire         status_valid;
   wire [31:0]  status_word;
@@ -258,9 +257,8 @@ module conon_fex #(
     .busy_depth       (busy_depth),
     .threshold        (threshold),
     .pedestals        (pedestals),
-    .energy_weights   (energy_weights),
-    .time_weights     (time_weights),
-    .pulse_shape      (pulse_shape),
+    .coefficient_tap  (coefficient_tap),
+    .coefficients     (coefficients),
     .shape_norm       (shape_norm)
   );
 
@@ -517,9 +515,8 @@ module conon_fex #(
     .window_start   (window_start),
     .rows_ready     (rows_ready[0]),
     .pedestals      (pedestals),
-    .energy_weights (energy_weights),
-    .time_weights   (time_weights),
-    .pulse_shape    (pulse_shape),
+    .coefficient_tap (coefficient_tap),
+    .coefficients   (coefficients),
     .shape_norm     (shape_norm),
     .result_valid   (result_valid[0]),
     .result_channel (result_channel[2:0]),
@@ -542,9 +539,8 @@ module conon_fex #(
     .window_start   (window_start),
     .rows_ready     (rows_ready[1]),
     .pedestals      (pedestals),
-    .energy_weights (energy_weights),
-    .time_weights   (time_weights),
-    .pulse_shape    (pulse_shape),
+    .coefficient_tap (),
+    .coefficients   (coefficients),
     .shape_norm     (shape_norm),
     .result_valid   (result_valid[1]),
     .result_channel (result_channel[5:3]),
@@ -569,9 +565,8 @@ module conon_fex #(
         .window_start   (window_start),
         .rows_ready     (rows_ready[2]),
         .pedestals      (pedestals),
-        .energy_weights (energy_weights),
-        .time_weights   (time_weights),
-        .pulse_shape    (pulse_shape),
+        .coefficient_tap (),
+        .coefficients   (coefficients),
         .shape_norm     (shape_norm),
         .result_valid   (result_valid[2]),
         .result_channel (result_channel[8:6]),

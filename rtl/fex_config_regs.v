@@ -21,9 +21,8 @@ module fex_config_regs (
   output wire [6:0]   busy_depth,
   output wire [15:0]  threshold,
   output wire [191:0] pedestals,
-  output wire [223:0] energy_weights,
-  output wire [223:0] time_weights,
-  output wire [223:0] pulse_shape,
+  input  wire [2:0]   coefficient_tap,
+  output wire [95:0]  coefficients,             // {shape, time, energy} of gain 1, then gain 0
   output wire [31:0]  shape_norm
 );
 
@@ -256,9 +255,20 @@ module fex_config_regs (
   assign busy_depth     = busy_depth_value;
   assign threshold      = threshold_value;
   assign pedestals      = pedestal_bank;
-  assign energy_weights = energy_bank;
-  assign time_weights   = time_bank;
-  assign pulse_shape    = shape_bank;
   assign shape_norm     = norm_bank;
+
+  // COEFFICIENT LOOKUP
+  // One lookup serves every engine. The engines start together on each window and step their
+  // taps together, so each needs only the current tap's weights of its channel's gain.
+  wire       tap_used = coefficient_tap != 3'd7;
+  wire [3:0] low_entry = tap_used ? {1'b0, coefficient_tap} : 4'd0;
+  wire [3:0] high_entry = low_entry + 4'd7;
+
+  assign coefficients[15:0]  = tap_used ? energy_bank[16*low_entry +: 16] : 16'd0;
+  assign coefficients[31:16] = tap_used ? time_bank[16*low_entry +: 16] : 16'd0;
+  assign coefficients[47:32] = tap_used ? shape_bank[16*low_entry +: 16] : 16'd0;
+  assign coefficients[63:48] = tap_used ? energy_bank[16*high_entry +: 16] : 16'd0;
+  assign coefficients[79:64] = tap_used ? time_bank[16*high_entry +: 16] : 16'd0;
+  assign coefficients[95:80] = tap_used ? shape_bank[16*high_entry +: 16] : 16'd0;
 
 endmodule

@@ -12,9 +12,8 @@ module fex_fit_engine #(
   input  wire         window_start,
   output wire         rows_ready,
   input  wire [191:0] pedestals,
-  input  wire [223:0] energy_weights,
-  input  wire [223:0] time_weights,
-  input  wire [223:0] pulse_shape,
+  output wire [2:0]   coefficient_tap,
+  input  wire [95:0]  coefficients,                 // {shape, time, energy} of gain 1, then gain 0
   input  wire [31:0]  shape_norm,
   output wire         result_valid,
   output wire [2:0]   result_channel,
@@ -115,36 +114,13 @@ module fex_fit_engine #(
     end
   endgenerate
 
-  // COEFFICIENT TABLES
-
-  wire [15:0] energy_table [0:15];                    // by {gain, tap}
-  wire [15:0] time_table [0:15];
-  wire [15:0] shape_table [0:15];
-
-  genvar entry;
-  generate
-    for (entry = 0; entry < 16; entry = entry + 1) begin : table_entry
-      localparam GAIN = entry / 8;
-      localparam TAP = entry % 8;
-
-      if (TAP < 7) begin : weight
-        assign energy_table[entry] = energy_weights[16*(7*GAIN+TAP) +: 16];
-        assign time_table[entry] = time_weights[16*(7*GAIN+TAP) +: 16];
-        assign shape_table[entry] = pulse_shape[16*(7*GAIN+TAP) +: 16];
-      end else begin : unused
-        assign energy_table[entry] = 16'd0;
-        assign time_table[entry] = 16'd0;
-        assign shape_table[entry] = 16'd0;
-      end
-    end
-  endgenerate
-
   // PEDESTAL SUBTRACTION
 
   wire        gain = lane_gain[slot];
   wire [11:0] sample = buffer_sample[phase];
   wire [11:0] pedestal = lane_pedestal[{slot, gain}];
-  wire [3:0]  table_index = {gain, tap};
+
+  assign coefficient_tap = tap;
 
   reg signed [12:0] y;
   reg signed [15:0] energy_weight;
@@ -158,9 +134,9 @@ module fex_fit_engine #(
 
   always @(posedge clk) begin
     y <= {1'b0, sample} - {1'b0, pedestal};
-    energy_weight <= energy_table[table_index];
-    time_weight <= time_table[table_index];
-    shape_weight <= shape_table[table_index];
+    energy_weight <= gain ? coefficients[63:48] : coefficients[15:0];
+    time_weight <= gain ? coefficients[79:64] : coefficients[31:16];
+    shape_weight <= gain ? coefficients[95:80] : coefficients[47:32];
   end
 
   always @(posedge clk)
