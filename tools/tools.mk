@@ -12,4 +12,6 @@ OPENROAD := openroad
 # CLOCK TREE OPTIONS
 # The subtrees keep the default rule, and the flow's hooks give the pclk trunk and the sclk root
 # their own. The sink slew keeps the flops' clock pins under 150 ps at the typical corner.
-export FEX_TREE_ARGS = -max_skew 0.25 -max_slew 0.3 -max_sink_slew 0.27 -apply_ndr none
+# No subtree waits for a later one to spare hold buffers (CTS-0957), because the flow balances the
+# branches below the gates itself. Waiting had delayed two subtrees by 0.5 ns each.
+export FEX_TREE_ARGS = -max_skew 0.25 -max_slew 0.3 -max_sink_slew 0.27 -apply_ndr none -no_tree_balance
