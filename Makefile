@@ -47,11 +47,14 @@ endef
 $(eval $(call stamp,views,flow/sram_views.sh))
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(VIEWS)))
 $(eval $(call stamp,floorplan,$(NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS),$(NETLIST)))
-$(eval $(call stamp,place,$(DEFS)/2_floorplan.def flow/config.mk flow/scan_stitch.tcl flow/detail_place.tcl,$(DEFS)/2_floorplan.def))
-$(eval $(call stamp,cts,$(DEFS)/3_place.def flow/config.mk constraints/func.sdc flow/clock_trunk.tcl \
-  flow/clock_balance.tcl,$(DEFS)/3_place.def))
-$(eval $(call stamp,grt,$(DEFS)/4_cts.def flow/config.mk flow/global_route.tcl flow/antennas.tcl,$(DEFS)/4_cts.def))
-$(eval $(call stamp,route,$(DEFS)/5_1_grt.def flow/config.mk,$(DEFS)/5_1_grt.def))
+$(eval $(call stamp,place,$(DEFS)/2_floorplan.def flow/config.mk flow/routing_layers.tcl flow/scan_stitch.tcl \
+  flow/detail_place.tcl,$(DEFS)/2_floorplan.def))
+$(eval $(call stamp,cts,$(DEFS)/3_place.def flow/config.mk tools/tools.mk constraints/func.sdc \
+  flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl,$(DEFS)/3_place.def))
+$(eval $(call stamp,grt,$(DEFS)/4_cts.def flow/config.mk flow/global_route.tcl flow/routing_layers.tcl \
+  flow/antennas.tcl,$(DEFS)/4_cts.def))
+$(eval $(call stamp,route,$(DEFS)/5_1_grt.def flow/config.mk flow/clock_trim.tcl flow/clock_branches.tcl \
+  flow/routing_layers.tcl,$(DEFS)/5_1_grt.def))
 $(eval $(call stamp,final,$(DEFS)/5_route.def flow/config.mk flow/gds_pins.py,$(DEFS)/5_route.def))
 $(eval $(call stamp,reports,$(DEFS)/3_place.def constraints/func.sdc constraints/shift.sdc flow/report_timing.tcl \
   flow/congestion.tcl,$(DEFS)/3_place.def))
@@ -108,8 +111,19 @@ $(DEFS)/5_1_grt.def: $(BUILD)/stamps/grt.sha
 	$(FLOW) do-5_1_grt
 	$(call DEF,5_1_grt)
 
+# The routed block's regional branches are trimmed from extracted wires, in place, before the
+# final stage reads it.
+CELL_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+RCX_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+BALANCE_TOLERANCE := $(shell sed -n 's/^export FEX_BALANCE_TOLERANCE = //p' flow/config.mk)
 $(DEFS)/5_route.def: $(BUILD)/stamps/route.sha
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_untrimmed.odb
+	ODB_FILE=$(RESULTS)/5_4_route_untrimmed.odb OUT_FILE=$(RESULTS)/5_route.odb SPEF_FILE=$(BUILD)/clock_trim.spef \
+	SDC=constraints/func.sdc CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_MAX) \
+	FEX_BALANCE_TOLERANCE=$(BALANCE_TOLERANCE) \
+	$(PNR) -threads $(NUM_CORES) -exit flow/clock_trim.tcl > $(BUILD)/clock_trim.log 2>&1 \
+	  || (tail -5 $(BUILD)/clock_trim.log; exit 1)
 	$(call DEF,5_route)
 
 # FINAL DEF AND GDS

@@ -44,9 +44,12 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
-export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.40
+# The placer swells cells where its global routes run short, with the routing layers' final
+# reserves read in first.
+export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FEX_HOME)/flow/routing_layers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FEX_HOME)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FEX_HOME)/flow/detail_place.tcl
 export SKIP_REPORT_METRICS = 1

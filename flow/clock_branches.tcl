@@ -1,0 +1,99 @@
+# BRANCH SINKS
+# A branch runs through buffers and inverters, the cells with one input and one output, down to
+# the register and SRAM clock pins.
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[branch_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc branch_latest {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+}
+
+# Regional gates and the sinks of each branch, by gate name.
+proc regional_gates {block} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"
+        && [string match u_clock_control.*u_gate_* [$inst getName]]} {
+      dict set gates [$inst getName] [get_pins [branch_sinks [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  if {[dict size $gates] < 6} {
+    utl::error FLW 951 "Found [dict size $gates] regional clock gates, expected at least six."
+  }
+  return $gates
+}
+
+# The latest sink of the regional branches. The ungated branch is left out: it reaches control
+# flops all over the centre column and the derandomizer read clocks, and its long wires made its
+# estimate before routing 0.2 to 0.4 ns later than the routed figure.
+proc regional_latest {gates} {
+  set latest 0
+  dict for {name sinks} $gates {
+    if {![string match *u_gate_free* $name]} {
+      set latest [expr {max($latest, [branch_latest $sinks])}]
+    }
+  }
+  return $latest
+}
+
+# Delay cells with rough delays at the slow corner, replaced by what each insertion measures.
+set ::delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.90
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.45
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.35
+  sky130_fd_sc_hd__clkbuf_2 0.20
+  sky130_fd_sc_hd__clkbuf_1 0.15
+}
+
+# The longest delay cell that fits a shortfall, or none.
+proc delay_cell {shortfall tolerance} {
+  global delay_cells
+  foreach {cell delay} [lsort -real -decreasing -stride 2 -index 1 $delay_cells] {
+    if {$delay <= $shortfall + $tolerance / 2} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# A delay cell between a gate and its subtree, placed beside the gate.
+proc insert_below_gate {block gate cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$gate getLocation] x y
+  set inserted [insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cell \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]] \
+    -buffer_name pclk_balance -net_name pclk_balance]
+  set_dont_touch $inserted
+  return $inserted
+}
