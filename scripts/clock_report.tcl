@@ -1,6 +1,9 @@
 set insertion_target 3.5
 set skew_target 0.6
 set share_target 0.85
+# One trunk buffer at the port, then the gates at the first branches (specification, Clocks and
+# regional gating).
+set gate_level 2
 set free_gate u_clock_control.u_gate_free.u_cell
 
 proc fail {message} {
@@ -42,6 +45,7 @@ if {[catch {
   fail "reading the design: $message"
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK NETWORK
 # A clock runs through buffers and inverters (one input, one output) and through the regional
@@ -120,6 +124,7 @@ set failures {}
 
 # REGIONAL GATES
 set gate_rows {}
+set place_rows {}
 set gated_flops 0
 set gates {}
 foreach inst [$block getInsts] {
@@ -168,12 +173,29 @@ foreach name $gates {
     incr gated_flops $flops
   }
   set skew [expr {$late - $early}]
-  set ok [expr {$late <= $insertion_target && $skew <= $skew_target}]
-  if {!$ok} {
+  set ok [expr {$level == $gate_level && $late <= $insertion_target && $skew <= $skew_target}]
+  if {$level != $gate_level} {
+    lappend failures "$name at level $level"
+  } elseif {!$ok} {
     lappend failures "$name branch"
   }
   lappend gate_rows [format "%-52s %5d %6d %6d %5d %8.3f %8.3f %8.3f  %s" $name $level $depth $flops \
     [count_kind $sinks sram] $early $late $skew [mark $ok]]
+
+  # Where the gate stands and what drives its enable
+  lassign [$gate getLocation] x y
+  set enable [[$gate findITerm GATE] getNet]
+  set source "none"
+  if {$enable ne "NULL" && [$enable getFirstOutput] ne "NULL"} {
+    set source [[[$enable getFirstOutput] getInst] getName]
+  } elseif {$enable ne "NULL" && [llength [$enable getBTerms]]} {
+    set source "port [[lindex [$enable getBTerms] 0] getName]"
+  } elseif {$enable ne "NULL"} {
+    set source "tie"
+  }
+  set clock_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  lappend place_rows [format "%-52s %9.2f %9.2f %8.3f  %s" $name [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] $clock_arrival $source]
 }
 
 # DOMAINS
@@ -197,8 +219,39 @@ foreach clock {sclk pclk lclk} {
   if {$clock eq "pclk"} {
     set pclk_flops [count_kind $sinks flop]
   }
-  lappend domain_rows [format "%-6s %6d %5d %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $clock \
-    [count_kind $sinks flop] [count_kind $sinks sram] $early $late $insertion_target $skew $skew_target [mark $ok]]
+  set depth [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 2 }]]
+  lappend domain_rows [format "%-6s %6d %5d %5d %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $clock \
+    [count_kind $sinks flop] [count_kind $sinks sram] $depth $early $late $insertion_target $skew $skew_target [mark $ok]]
+}
+
+# TRUNK
+# The repeaters from the pclk port down to the first gate, with the rule of each net they drive.
+set trunk_rows {}
+set net [[$block findBTerm pclk] getNet]
+while 1 {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} break
+  set output ""
+  foreach iterm [$next getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set rule [expr {[$output getNonDefaultRule] eq "NULL" ? "default" : [[$output getNonDefaultRule] getName]}]
+  lassign [$next getLocation] x y
+  set loads [llength [$output getITerms]]
+  lappend trunk_rows [format "%-24s %-28s %9.2f %9.2f %8.3f  %-12s %d" [$next getName] [[$next getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [get_property [get_pins [$next getName]/X] arrival_max_rise] $rule [expr {$loads - 1}]]
+  set net $output
+}
+if {![llength $trunk_rows]} {
+  fail "no trunk buffer found below the pclk port"
 }
 
 # GATED SHARE
@@ -226,8 +279,16 @@ puts $out "Regional gates (targets: insertion $insertion_target ns, skew $skew_t
 puts $out [format "%-52s %5s %6s %6s %5s %8s %8s %8s  %s" gate level depth flops srams min max skew result]
 puts $out [join $gate_rows \n]
 puts $out ""
+puts $out "pclk trunk from the port: cell, location (um), output arrival (ns), rule and loads of the net it drives"
+puts $out [format "%-24s %-28s %9s %9s %8s  %-12s %s" instance cell x y arrival rule loads]
+puts $out [join $trunk_rows \n]
+puts $out ""
+puts $out "Gate locations (um from the die origin), clock arrival at the gate (ns) and enable source (required level $gate_level)"
+puts $out [format "%-52s %9s %9s %8s  %s" gate x y clock enable]
+puts $out [join $place_rows \n]
+puts $out ""
 puts $out "Domains, SRAM clock pins included"
-puts $out [format "%-6s %6s %5s %8s %8s %8s %8s %8s  %s" clock flops srams min max target skew target result]
+puts $out [format "%-6s %6s %5s %5s %8s %8s %8s %8s %8s  %s" clock flops srams depth min max target skew target result]
 puts $out [join $domain_rows \n]
 puts $out ""
 puts $out "Gated share of pclk flops"
