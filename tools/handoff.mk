@@ -85,10 +85,6 @@ $(HANDOFF)/conon_fex.gds: $(DEFS)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF)
-	cp $< $@
-
 $(HANDOFF)/pin_order.txt: $(DEFS)/6_final.def
 	mkdir -p $(HANDOFF)
 	cp $(REPORTS)/pin_order.txt $@
@@ -101,3 +97,60 @@ $(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report.txt
 $(HANDOFF_WORK)/ports.txt: rtl/conon_fex.v
 	mkdir -p $(HANDOFF_WORK)
 	yosys -q -p "read_verilog $<; tee -q -o $@ portlist conon_fex"
+
+# HAND-OFF SDC
+# One SDC for each mode, with the port budgets written out as numbers. The fast session of a
+# mode takes the early reference arrivals for the -min delays, and the slow session writes the
+# file with its own late ones for the -max delays.
+SDC_SLOW := ss_100C_1v60
+SDC_FAST := ff_n40C_1v95
+SDC_INPUTS = ODB_FILE=$(RESULTS)/6_final.odb SRAM_LIB=$(SRAM_LIB) MODE=$* SDC=constraints/$*.sdc
+
+$(HANDOFF_WORK)/%_$(SDC_FAST).arrivals: constraints/%.sdc $(HANDOFF)/conon_fex_$(SDC_FAST).spef \
+  scripts/handoff_sdc.tcl $(DEFS)/6_final.def $(SRAM_LIB)
+	mkdir -p $(HANDOFF_WORK)
+	$(SDC_INPUTS) CORNER=$(SDC_FAST) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(SDC_FAST).lib \
+	SPEF=$(HANDOFF)/conon_fex_$(SDC_FAST).spef ARRIVALS=$@ \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*_$(SDC_FAST).log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/sdc_$*_$(SDC_FAST).log; exit 1)
+
+$(HANDOFF_MODES:%=$(HANDOFF)/%.sdc): $(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF_WORK)/%_$(SDC_FAST).arrivals \
+  $(HANDOFF)/conon_fex_$(SDC_SLOW).spef scripts/handoff_sdc.tcl $(DEFS)/6_final.def $(SRAM_LIB)
+	$(SDC_INPUTS) CORNER=$(SDC_SLOW) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(SDC_SLOW).lib \
+	SPEF=$(HANDOFF)/conon_fex_$(SDC_SLOW).spef ARRIVALS=$(HANDOFF_WORK)/$*_$(SDC_SLOW).arrivals \
+	HOLD_ARRIVALS=$(HANDOFF_WORK)/$*_$(SDC_FAST).arrivals OUT=$@ \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*_$(SDC_SLOW).log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/sdc_$*_$(SDC_SLOW).log; exit 1)
+
+# SDC READ-BACK
+# The sign-off constraints and the hand-off SDC are timed in sessions of their own, setup at the
+# slow corner and hold at the fast one, and their worst slacks compared. These sessions run in
+# OpenROAD on the DEF, as sign-off does, because the router takes the reference pin of an output
+# delay at another clock arrival, which moved output slacks by up to 0.3 ns.
+SDC_READBACK := $(HANDOFF_WORK)/readback
+setup_CORNER := $(SDC_SLOW)
+hold_CORNER := $(SDC_FAST)
+
+define sdc_session
+$(SDC_READBACK)/$(1)_$(2)_$(3).txt: $(4) $(HANDOFF)/conon_fex_$($(2)_CORNER).spef scripts/compare_handoff_sdc.tcl \
+  $(DEFS)/6_final.def $(SRAM_LIB)
+	mkdir -p $(SDC_READBACK)
+	MODE=$(1) CHECK=$(2) SDC=$(4) RESULT=$$@ DEF_FILE=$(DEFS)/6_final.def \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	SRAM_LEF=$(VIEWS) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$($(2)_CORNER).lib SRAM_LIB=$(SRAM_LIB) \
+	SPEF=$(HANDOFF)/conon_fex_$($(2)_CORNER).spef \
+	$(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit scripts/compare_handoff_sdc.tcl \
+	  > $(SDC_READBACK)/$(1)_$(2)_$(3).log 2>&1 || (tail -5 $(SDC_READBACK)/$(1)_$(2)_$(3).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold,\
+  $(eval $(call sdc_session,$(mode),$(check),signoff,constraints/$(mode).sdc))\
+  $(eval $(call sdc_session,$(mode),$(check),handoff,$(HANDOFF)/$(mode).sdc))))
+
+# The table is compared on every call, and a miss fails the hand-off.
+.PHONY: handoff-sdc-readback
+handoff-sdc-readback: $(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold,\
+  $(SDC_READBACK)/$(mode)_$(check)_signoff.txt $(SDC_READBACK)/$(mode)_$(check)_handoff.txt))
+	DIR=$(SDC_READBACK) MODES="$(HANDOFF_MODES)" TABLE=$(HANDOFF)/sdc_readback.txt \
+	$(OPENROAD) -no_splash -exit scripts/compare_handoff_sdc.tcl
+
+handoff: handoff-sdc-readback
