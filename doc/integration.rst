@@ -12,31 +12,61 @@ Outline and supply
 * Die 3,916.8 x 1,958.4 um, 144 x 72 pitches of the 27.2 um top-level
   grid, long side east-west. The block must be placed on that grid.
 * Signals route inside the block on met1 to met4. met5 carries only the
-  supply straps, 1.6 um wide at a 27.2 um pitch, east-west, which are the
-  block's supply pins (``vccd1`` and ``vssd1``). The top level joins them
-  with its own met5 straps or from above.
+  supply straps, which are the block's supply pins ``VDD`` and ``VSS``.
+  There are 70 of each, 1.6 um wide, running east-west across the core
+  from x = 20.24 to 3,896.66 um, so they stop about 20 um short of the
+  west and east edges. Their centres lie on the top-level grid, measured
+  from the block's origin:
+
+  =====  ==================  ==============================
+  Net    Strap centres (um)  First and last
+  =====  ==================  ==============================
+  VSS    13.6 + 27.2k        40.8 and 1,917.6 (k = 1 to 70)
+  VDD    27.2k               54.4 and 1,931.2 (k = 2 to 71)
+  =====  ==================  ==============================
+
+* The top level joins the straps with its own met5 straps of the same net
+  on the same tracks, either across the whole block or brought in from
+  the east and west edges over the margin to the ends of the block's
+  straps. The die height is 72 pitches, so the straps stay on the same
+  nets' tracks in every orientation of the block.
+* Over the block the top level may route on met5 only, and only outside
+  the straps, keeping met5 spacing from them. met1 to met4 belong to the
+  block, and the abstract obstructs them. Coupling from top-level wires
+  into the block's signals is not in the block's timing.
 * The static IR-drop limit of the specification is 3% per rail. The block
   is planned for at most 1.5% of it, with 5 mW per SRAM at full activity,
   and the other 1.5% is the top level's share for the grid that feeds the
-  met5 pins. The top level must hold its own drop to that share.
+  met5 pins. The top level must hold its own drop to that share, for each
+  of the six blocks at once.
 
 Pins
 ----
 
-The pin order is written by the floorplan step to
-``build/flow/reports/pin_order.txt`` (edge, layer, port, x, y in um
-from the die origin).
+The pins are placed by ``flow/pins.tcl`` in the floorplan step, which
+also writes the pin order, one pin a line with its edge, layer, port and
+x and y in um from the die origin. ``make floorplan`` copies it to
+``build/flow/reports/pin_order.txt``, and the hand-off carries it as
+``pin_order.txt``. The positions follow from the script and the die
+alone, snapped to the routing tracks. The west and east pins are met3
+rectangles 0.3 um wide that reach 0.8 um into the block, and the north
+and south pins are met2 rectangles 0.14 um wide that reach 0.49 um in.
+Ports are listed from south to north and from west to east.
 
-=======  =========================================================
-Edge     Ports
-=======  =========================================================
-west     ``smp_data`` in bit order from the south, ``smp_valid``,
-         ``cmd_byte``, ``cmd_strobe``, ``cmd_accept``, ``busy``
-east     ``frg_data``, ``frg_valid``, ``frg_ready``, around the middle
-north    ``sclk``, ``pclk``, ``lclk`` and the three resets, within
-         60 um of the middle, ``pclk`` at the centre
-south    ``scan_en``, ``scan_in``, ``scan_out``, at the middle
-=======  =========================================================
+===================  =====  =================================================  ==========================================
+Edge                 Layer  Ports                                              Pin centres (um)
+===================  =====  =================================================  ==========================================
+west (x = 0)         met3   ``smp_data[0]`` to ``smp_data[191]``,              y = 90.10 to 1,510.62, about 7.4 apart
+                            ``smp_valid``
+west                 met3   ``cmd_byte[0]`` to ``cmd_byte[7]``,                y = 1,560.26 to 1,660.22, about 10 apart
+                            ``cmd_strobe``, ``cmd_accept``, ``busy``
+east (x = 3,916.8)   met3   ``frg_data[0]`` to ``frg_data[31]``,               y = 809.54 to 1,139.34, about 10 apart
+                            ``frg_valid``, ``frg_ready``
+north (y = 1,958.4)  met2   ``sclk_rst_n``, ``sclk``, ``pclk_rst_n``,          x = 1,898.19, 1,918.43, 1,938.21,
+                            ``pclk``, ``lclk``, ``lclk_rst_n``                 1,958.45, 1,978.23, 1,998.47
+south (y = 0)        met2   ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``,     x = 1,798.37 to 2,118.53, about 20 apart,
+                            ``scan_out[0]`` to ``scan_out[7]``                 ``scan_en`` at 1,958.45
+===================  =====  =================================================  ==========================================
 
 Timing at the boundary
 ----------------------
@@ -65,17 +95,100 @@ Clocks
 ------
 
 pclk is one trunk from the north-middle port to the regional gates at the
-centre of the die. Insertion delay at the slow corner is at most 3.5 ns
-per clock, SRAM clock pins included, and the top level must balance its
-own pclk, sclk and lclk distribution to the block's ports with that
-figure. The clock report of the routed block lists the measured figures.
-lclk is locked to sclk at the chip level, but no path joins them inside
-the block. pclk is asynchronous to both.
+centre of the die. The Conon-FEX clock trunk plan gives the trunk, the
+gates and the trees as routed. Insertion delay at the slow corner is at
+most 3.5 ns per clock, SRAM clock pins included, and until the release
+layout is measured the top level must plan its own pclk, sclk and lclk
+distribution to the block's ports with that figure. On the development
+layout of the trunk plan the clock report measured:
 
-In shift mode every clock port runs at 25 MHz, ``scan_en`` is 1, every
-clock gate is open and every SRAM chip select is held inactive. The eight
-chains are ``scan_in[0]`` to ``scan_out[0]`` on sclk, ``[1]`` on lclk and
-``[2]`` to ``[7]`` on pclk.
+=====  =============  ===========  =========
+Clock  Earliest (ns)  Latest (ns)  Skew (ns)
+=====  =============  ===========  =========
+sclk   2.404          2.645        0.240
+pclk   2.691          3.064        0.373
+lclk   1.275          1.300        0.025
+=====  =============  ===========  =========
+
+The top level balances each clock port to the latest arrival. The spread
+below it is the block's own skew, which the block's timing already
+includes. lclk is locked to sclk at the chip level, but no path joins
+them inside the block. pclk is asynchronous to both.
+
+In shift mode every clock port runs at 25 MHz, ``scan_en`` is 1 and
+every clock gate is open, while every SRAM chip select and every reset
+synchronizer output is held inactive. Each chain runs from
+``scan_in[n]`` to ``scan_out[n]`` on one clock:
+
+==========  =====  ===========
+Chain       Clock  Flops
+==========  =====  ===========
+0           sclk   694
+1           lclk   65
+2 to 6      pclk   1,149 each
+7           pclk   1,147
+==========  =====  ===========
+
+These are the lengths of the development layout, 7,651 scan flops in
+all. The stitch step reports them, and ``make scan-sim`` writes them to
+``build/checks/scan_sim/lengths.txt``. It fails if the netlist's count of
+scan flops differs from the chains' total. The longest chain takes 1,149
+shift cycles to load or unload.
+
+Resets
+------
+
+Each reset port is active low. A reset is asserted asynchronously and
+released through a two-flop synchronizer in its own domain, so the domain
+stays in reset for at least the first two rising edges of its clock after
+the port rises. At the ports the first cycle after the release therefore
+looks like the reset itself. While a domain is in reset its ports take
+nothing. In shift mode the reset ports have no effect.
+
+sclk reset (``sclk_rst_n``):
+
+* During the reset and the first cycle after, ``smp_*`` and ``cmd_*``
+  are not taken and ``busy`` is 1. The bunch, event and fill counters
+  restart, a command packet in progress is abandoned, and no pipeline
+  SRAM is written.
+* Afterwards the first crossing taken gets bunch 0 and event 0 and is
+  written to row 0. ``busy`` stays 1 while the sclk side of the accept
+  FIFO is stopped, then shows the busy request again. A window that
+  reaches rows written before the reset is flagged stale and carries
+  zeros.
+
+pclk reset (``pclk_rst_n``):
+
+* During the reset and the first cycle after, ``busy`` is 1 from the
+  fourth sclk edge after the assertion at the latest, and accepts are
+  dropped and counted. Words already in the fragment FIFO can still reach
+  the east port for one pclk cycle and three lclk cycles after the
+  assertion. A word offered there stays until it is taken, and the abort
+  trailer follows it if a fragment was open.
+* Afterwards the registers hold their defaults with the run enable off,
+  so ``busy`` stays 1 and accepts are dropped and counted until the host
+  reloads the registers and sets the run enable. The first fragment after
+  the reset carries the pclk-reset flag. The window stamp's cycle counter
+  is 0 in the cycle that ends with the third pclk edge after the port
+  rises.
+
+lclk reset (``lclk_rst_n``):
+
+* During the reset and the first cycle after, ``frg_valid`` is 0,
+  ``frg_ready`` is not taken, and the fragment FIFO is emptied.
+* Afterwards no word of the interrupted fragment follows. The next
+  fragment's header carries the resumed flag, and the next status record
+  carries lost-read if the FIFO held words.
+
+A reset of one domain also stops the crossing FIFOs on both sides until
+both have cleared. Accept records still queued when the accept FIFO's
+sclk side stops are counted as dropped. Configuration requests queued in
+a stopped FIFO, or sent while it is stopped, are lost and set the
+lost-request flag, which the command byte 0x05 clears.
+
+This section follows the Conon-FEX interface (sections Resets, Accepts,
+Configuration requests and Fragment stream) and the Conon-FEX
+specification (sections Resets and FIFO stop and clear).
 
 Hand-off
 --------
@@ -83,22 +196,70 @@ Hand-off
 The top level receives the GDS, the LEF abstract, the final netlist, a
 SPEF for each of the slow, typical and fast corners, a Liberty timing view
 for each mode at each of these corners, the SDC of both modes, the pin
-order and the trunk plan (the specification's section Clocks and regional
-gating, with the measured figures of the clock report). ``make handoff``
-writes them under ``build/handoff/`` and reads each one back. The SDC files
-source the port-budget helper of the sign-off installation
-(``at_mean_arrival``), which the top level needs beside them. SRAM timing rests on
-the kit's typical-only view derated by 10%, so every timing figure of the
-block is an estimate until a slow-corner view of the SRAM exists.
+order, the clock report and the trunk plan (Conon-FEX clock trunk plan,
+with the figures of the clock report and the trunk plan report).
+``make handoff`` writes them under ``build/handoff/`` and reads each one
+back. The hand-off SDC files stand alone (see Constraints). SRAM timing
+rests on the kit's typical-only view derated by 10%, so every timing
+figure of the block is an estimate until a slow-corner view of the SRAM
+exists.
 
 The abstract has the size of the die and the pin shapes of the layout. It
-blocks li1 to met5 over the whole die, except that every pin shape is kept
-clear by the minimum spacing of its layer, and each met5 supply strap by a
-band along the full width of the die, where the top-level straps can
-continue it. The hand-off check compares the abstract with the routed DEF.
-The die size must be equal, every pin must have the same layer and
-rectangles, the obstructions must cover the core on met1 to met4, and no
-obstruction may overlap a pin shape.
+blocks li1 to met4 over the whole die, except that every pin shape is kept
+clear by the minimum spacing of its layer. met5 carries only the supply
+straps, which are pins, and has no obstruction, so the top level may route
+on met5 between the straps. The hand-off check compares the abstract with
+the routed DEF. The die size must be equal, every pin must have the same
+layer and rectangles, the obstructions must cover the core on met1 to
+met4, no obstruction may overlap a pin shape, and met5 must have no
+obstruction.
+
+What was checked on each view, and what was not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - View
+     - Checked
+     - Not checked
+   * - GDS
+     - A copy of the final GDS, in which the pin shapes are also copied to
+       the drawing datatype (20) so that top-level wires join them. The
+       hand-off finds it present and not empty. Sign-off runs the kit's
+       DRC and LVS on this same file.
+     - The hand-off runs no DRC or LVS, and sign-off did not run them on
+       the development layout. No top-level merge has been tried.
+   * - LEF abstract
+     - Compared with the RTL ports and the routed DEF as above, and its
+       supply pins have shapes on met5 only.
+     - The antenna figures of the pins, and use by a top-level router.
+   * - Netlist
+     - Present and not empty. It is written from the same database as the
+       netlists that the equivalence check proves against the RTL and the
+       scan flush simulates.
+     - This file itself is neither proved nor simulated. Taps, fill and
+       decap cells are left out of it.
+   * - SPEF, three corners
+     - Present and not empty. Each is read back by the timing views of its
+       corner and by their comparison with the timer.
+     - Against another extractor or the parasitics of sign-off.
+   * - Liberty, six views
+     - See Timing views.
+     - See Timing views.
+   * - SDC, func and shift
+     - See Constraints.
+     - See Constraints.
+   * - Pin order
+     - A copy of the floorplan step's file, present and not empty. We
+       compared it once with the development layout, and all 261 signal
+       pins lie on the listed layer at the listed position.
+     - The hand-off does not compare it with the layout.
+   * - Clock report
+     - The report of the routed block, present and not empty. Its make
+       target fails when a clock target is missed or a gate is not at
+       level 2.
+     - Nothing beyond the report's own checks.
 
 Timing views
 ------------
@@ -196,3 +357,154 @@ We have not checked:
 * input slews and loads other than none and 10 fF,
 * the views against the sign-off timer, since both sides of the
   comparison use the router's.
+
+Constraints
+-----------
+
+The hand-off SDC of each mode stands alone. It is written by
+``scripts/handoff_sdc.tcl`` from the mode's constraints, as sign-off reads
+them on the routed block, and its first lines name the script and the
+layout. It contains:
+
+* the three clocks, their uncertainty, and propagated clocks,
+* ``scan_en`` held by case analysis, at 0 in func as at sign-off and at 1
+  in shift,
+* the driving cell and load of the ports, the derates and the 0.75 ns
+  slew limit,
+* the port budgets as plain ``set_input_delay`` and ``set_output_delay``
+  against sclk, pclk and lclk,
+* every exception with its written reason on the line above. The crossing
+  bounds keep their ``get_pins`` and ``get_cells`` patterns. The first
+  stages of the level synchronizers, which our constraints pick with a
+  filter, are listed pin by pin.
+
+The file sources nothing, reads no environment variable and defines no
+procedure.
+
+Our port budgets count from the mean clock arrival at the block's
+registers (section Timing at the boundary). The hand-off SDC writes that
+arrival out as a number, taken at the register nearest the mean, and adds
+it to an input budget or takes it off an output budget. The -max delays
+carry the late arrival at ss_100C_1v60 and the -min delays the early
+arrival at ff_n40C_1v95, the corners where sign-off checks setup and hold.
+On the snapshot below sclk arrives at 2.315 ns (late, slow) and 0.776 ns
+(early, fast), so the 10.0 ns budget of ``smp_data`` is written as -max
+12.315 and -min 0.776. The comment above the port budgets of each file
+lists the registers and arrivals.
+
+The file therefore holds for setup at the slow corner and for hold at the
+fast one only. At another corner the port paths move with the clock
+arrival. On the snapshot, hold at ss_100C_1v60 came out up to 2.0 ns lower
+on inputs and 1.7 ns higher on outputs than with our constraints, and
+setup at ff_n40C_1v95 up to 2.2 ns lower on inputs and 1.8 ns higher on
+outputs. The top level must time the block's ports with these files at
+those two corners, with the clocks propagated.
+
+``make handoff`` reads each file back with
+``scripts/compare_handoff_sdc.tcl``. Our constraints and the hand-off SDC
+are each timed in an OpenROAD session of their own on the routed DEF,
+setup at ss_100C_1v60 with the max-RC SPEF of the hand-off and hold at
+ff_n40C_1v95 with the min-RC one. Our constraints are read as sign-off
+reads them, with ``at_mean_arrival`` and the sign-off setting of
+``scan_en``. The check compares the worst slack of each path group, of the
+paths between registers and SRAMs captured by each clock, and of the paths
+through each port group. It fails on a difference above 0.010 ns, on a row
+with paths under one set of constraints and none under the other, and on
+any error or warning while an SDC is read. We saw it fail on a hand-off
+SDC with the -max delay of ``smp_*`` raised by 0.1 ns, on one without the
+-min output delay of ``busy``, on one with a misspelt pin and on one with
+an unbalanced bracket.
+
+The sessions use OpenROAD, the timer of sign-off, rather than the router.
+For setup the router takes the reference register of an output delay at
+its early arrival with credit for the common clock path, where OpenROAD
+takes its late arrival, so under the router our own constraints gave
+output setup slacks up to 0.27 ns lower. The hand-off SDC follows
+OpenROAD. In the router ``at_mean_arrival`` also picks other reference
+registers than in sign-off, but on the snapshot their arrivals agree
+within 0.5 ps.
+
+The table comes from a development snapshot, the routed layout of commit
+f1744c1, and will be refreshed from the final layout. It is a copy of
+``build/handoff/sdc_readback.txt``, slacks in ns. Every row agrees within
+1 ps.
+
+::
+
+  mode   check  row                        sign-off   hand-off     diff
+  func   setup  group sclk                    5.293      5.293    0.000
+  func   setup  group pclk                    0.236      0.236    0.000
+  func   setup  group lclk                    3.147      3.148    0.001
+  func   setup  group asynchronous            3.826      3.826    0.000
+  func   setup  group path delay              0.576      0.576    0.000
+  func   setup  group gated clock              none       none        -
+  func   setup  internal sclk                13.918     13.918    0.000
+  func   setup  internal pclk                 0.236      0.236    0.000
+  func   setup  internal lclk                 5.600      5.600    0.000
+  func   setup  smp_*                        12.175     12.175    0.000
+  func   setup  cmd_*                         5.293      5.293    0.000
+  func   setup  busy                          9.473      9.473    0.000
+  func   setup  frg_data/frg_valid            4.638      4.638    0.000
+  func   setup  frg_ready                     3.147      3.148    0.001
+  func   setup  scan_in                       3.780      3.779   -0.001
+  func   setup  scan_out                      3.033      3.033    0.001
+  func   setup  resets                        9.616      9.616    0.000
+  func   hold   group sclk                    0.080      0.080    0.000
+  func   hold   group pclk                    0.106      0.106    0.000
+  func   hold   group lclk                    0.183      0.183    0.000
+  func   hold   group asynchronous            0.367      0.367    0.000
+  func   hold   group path delay               none       none        -
+  func   hold   group gated clock              none       none        -
+  func   hold   internal sclk                 0.179      0.179    0.000
+  func   hold   internal pclk                 0.106      0.106    0.000
+  func   hold   internal lclk                 0.183      0.183    0.000
+  func   hold   smp_*                         0.080      0.080    0.000
+  func   hold   cmd_*                         0.157      0.157    0.000
+  func   hold   busy                          0.565      0.565    0.000
+  func   hold   frg_data/frg_valid            0.515      0.515    0.000
+  func   hold   frg_ready                     0.418      0.418    0.000
+  func   hold   scan_in                       0.182      0.182    0.000
+  func   hold   scan_out                      0.329      0.329    0.000
+  func   hold   resets                         none       none        -
+  shift  setup  group sclk                   19.892     19.892    0.000
+  shift  setup  group pclk                   15.660     15.660    0.000
+  shift  setup  group lclk                   28.214     28.215    0.000
+  shift  setup  group asynchronous             none       none        -
+  shift  setup  group path delay              0.576      0.576    0.000
+  shift  setup  group gated clock              none       none        -
+  shift  setup  internal sclk                28.517     28.517    0.000
+  shift  setup  internal pclk                15.660     15.660    0.000
+  shift  setup  internal lclk                32.300     32.300    0.000
+  shift  setup  smp_*                        26.774     26.774    0.000
+  shift  setup  cmd_*                        19.892     19.892    0.000
+  shift  setup  busy                         24.072     24.072    0.000
+  shift  setup  frg_data/frg_valid           31.338     31.338    0.000
+  shift  setup  frg_ready                    29.848     29.848    0.000
+  shift  setup  scan_in                      28.169     28.168   -0.001
+  shift  setup  scan_out                     27.422     27.422    0.001
+  shift  setup  resets                        9.616      9.616    0.000
+  shift  hold   group sclk                    0.080      0.080    0.000
+  shift  hold   group pclk                    0.106      0.106    0.000
+  shift  hold   group lclk                    0.183      0.183    0.000
+  shift  hold   group asynchronous             none       none        -
+  shift  hold   group path delay               none       none        -
+  shift  hold   group gated clock              none       none        -
+  shift  hold   internal sclk                 0.179      0.179    0.000
+  shift  hold   internal pclk                 0.106      0.106    0.000
+  shift  hold   internal lclk                 0.183      0.183    0.000
+  shift  hold   smp_*                         0.080      0.080    0.000
+  shift  hold   cmd_*                         0.157      0.157    0.000
+  shift  hold   busy                          0.565      0.565    0.000
+  shift  hold   frg_data/frg_valid            0.515      0.515    0.000
+  shift  hold   frg_ready                     0.418      0.418    0.000
+  shift  hold   scan_in                       0.182      0.182    0.000
+  shift  hold   scan_out                      0.329      0.329    0.000
+  shift  hold   resets                         none       none        -
+
+We have not checked:
+
+* the ports that are not the worst of their group, so a budget written
+  wrongly on such a port would pass,
+* the typical corner, setup at the fast corner and hold at the slow one,
+  which the file does not serve,
+* the slacks against a sign-off run, which extracts its own parasitics.
