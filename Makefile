@@ -21,7 +21,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tc
   flow/clock_gates.tcl flow/scan_swap.tcl
 
 .PHONY: all synth floorplan place ci-place picture check-floorplan cts grt route final clock-report \
-  layout-pictures clean FORCE
+  trunk-plan layout-pictures clean FORCE
 all: place picture check-floorplan
 synth: $(NETLIST)
 floorplan: $(DEFS)/2_floorplan.def
@@ -32,6 +32,7 @@ grt: $(DEFS)/5_1_grt.def
 route: $(DEFS)/5_route.def
 final: $(DEFS)/6_final.def $(DEFS)/6_final.gds
 clock-report: $(REPORTS)/clock_report.txt
+trunk-plan: $(REPORTS)/trunk_plan.txt
 layout-pictures: doc/figures/layout.png doc/figures/congestion.png
 ci-place: $(DEFS)/3_place.def
 
@@ -139,6 +140,12 @@ $(REPORTS)/clock_report.txt: $(DEFS)/6_final.def scripts/clock_report.tcl
 	DEF_FILE=$(DEFS)/6_final.def SPEF_FILE=$(RESULTS)/6_final.spef SDC=constraints/func.sdc REPORT=$@ \
 	SRAM_LEF=$(VIEWS) SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR) -exit scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || (tail -5 $(BUILD)/clock_report.log; exit 1)
+
+# TRUNK PLAN
+$(REPORTS)/trunk_plan.txt: $(DEFS)/6_final.def scripts/trunk_plan.tcl
+	mkdir -p $(REPORTS)
+	ODB_FILE=$(RESULTS)/6_final.odb REPORT=$@ \
+	$(PNR) -exit scripts/trunk_plan.tcl > $(BUILD)/trunk_plan.log 2>&1 || (tail -5 $(BUILD)/trunk_plan.log; exit 1)
 
 # PICTURE
 doc/figures/placed.png: $(DEFS)/3_place.def flow/picture.tcl
