@@ -87,12 +87,28 @@ proc delay_cell {shortfall tolerance} {
   return ""
 }
 
-# A delay cell between a gate and its subtree, placed beside the gate.
+# A delay cell between a gate and its subtree. It stands beside the loads of the gate's net (the
+# subtree's root), so that it drives a short wire and its delay stays close to the table's, and the
+# gate drives the wire across.
 proc insert_below_gate {block gate cell} {
   set dbu [$block getDbUnitsPerMicron]
-  lassign [$gate getLocation] x y
-  set inserted [insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cell \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]] \
+  set net [[$gate findITerm GCLK] getNet]
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr loads
+    }
+  }
+  if {!$loads} {
+    utl::error FLW 955 "[$gate getName] drives no loads."
+  }
+  set inserted [insert_buffer -net [$net getName] -buffer_cell $cell \
+    -location [list [expr {$x / $loads / double($dbu)}] [expr {$y / $loads / double($dbu) + 2.72}]] \
     -buffer_name pclk_balance -net_name pclk_balance]
   set_dont_touch $inserted
   return $inserted

@@ -23,13 +23,16 @@ proc extract {} {
 extract
 set gates [regional_gates $block]
 set tolerance $::env(FEX_BALANCE_TOLERANCE)
-set target [regional_latest $gates]
-utl::info FLW 961 [format "Routed regional branches end by %.3f ns." $target]
+# On extracted wires the ungated branch is timed as well as the rest, so every branch is aimed
+# at the latest of all seven. Where the ungated branch is latest it already sets the insertion
+# delay, and aiming the regional branches at it bounds the skew between them.
+set target [tcl::mathfunc::max {*}[lmap sinks [dict values $gates] { branch_latest $sinks }]]
+utl::info FLW 961 [format "Routed branches end by %.3f ns." $target]
 
 # TRIM
-# The balance before routing works from estimated wires and leaves branches up to 0.2 ns apart.
-# Each regional branch that ends early gets delay cells below its gate, measured on the extracted
-# wires of the rest, which stay as they are: only the nets beside the gates change.
+# The balance before routing works from estimated wires and leaves branches up to 0.5 ns apart.
+# Each branch that ends early gets delay cells below its gate, measured on the extracted wires of
+# the rest, which stay as they are: only the nets beside the gates change.
 source [file join [file dirname [info script]] routing_layers.tcl]
 set touched {}
 set added {}
@@ -37,7 +40,6 @@ set started 0
 for {set round 1} {$round <= 3} {incr round} {
   set changes {}
   dict for {name sinks} $gates {
-    if {[string match *u_gate_free* $name]} continue
     set arrival [branch_latest $sinks]
     set shortfall [expr {$target - $arrival}]
     utl::info FLW 962 [format "Round %d: %s latest at %.3f ns, %.3f ns early" $round $name $arrival $shortfall]

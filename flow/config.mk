@@ -44,7 +44,7 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.38
 # The placer swells cells where its global routes run short, with the routing layers' final
 # reserves read in first.
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -66,7 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # see at the slow corner is within their limits.
 export FEX_TRUNK_SEGMENT = 1000
 # The tree builder's own options come from the tool include as FEX_TREE_ARGS.
-export FEX_BALANCE_TOLERANCE = 0.05
+# The smallest delay cell adds about 0.15 ns at the slow corner, so a branch within 0.10 ns of its
+# target is left as it is.
+export FEX_BALANCE_TOLERANCE = 0.10
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
