@@ -305,6 +305,11 @@ dict for {name shapes} $lef_pins {
 if {$covered > 5} {
   fail "[expr {$covered - 5}] more pin shapes lie under obstructions"
 }
+
+# The top level may route on met5 between the supply straps, so met5 has no obstruction.
+if {[dict exists $obstructions met5]} {
+  fail "the abstract blocks met5, where the top level may route between the straps"
+}
 puts "handoff: obstructions on [join [dict keys $obstructions] {, }], core\
   ([join [lmap value $core { expr {$value / double($dbu)} }] { }]) um checked on [join $routing_layers {, }]"
 

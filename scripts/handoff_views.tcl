@@ -99,7 +99,9 @@ if {![info exists ::env(CORNER)]} {
   }
 
   # The abstract blocks every layer in use over the whole die, its pins included, so the
-  # obstructions are written again without the pins.
+  # obstructions are written again without the pins. met5 holds only the supply straps, which
+  # are pins, and the top level may route over the block on met5 between them, so it gets no
+  # obstruction.
   set abstract $out/conon_fex.lef
   write_abstract_lef -bloat_occupied_layers $abstract.bloated
   set in [open $abstract.bloated]
@@ -112,6 +114,11 @@ if {![info exists ::env(CORNER)]} {
     } elseif {$in_obstruction && [regexp {^  END\s*$} $line]} {
       set in_obstruction 0
     } elseif {$in_obstruction && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+      if {$layer eq "met5"} {
+        continue
+      }
+    } elseif {$in_obstruction && $layer eq "met5"} {
+      continue
     } elseif {$in_obstruction && [dict exists $cuts $layer]} {
       if {![regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
         error "unexpected obstruction line in the abstract: $line"
