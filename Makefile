@@ -21,7 +21,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tc
   flow/clock_gates.tcl flow/scan_swap.tcl
 
 .PHONY: all synth floorplan place ci-place picture check-floorplan cts grt route final clock-report \
-  trunk-plan layout-pictures clean FORCE
+  trunk-plan unit-regions layout-pictures clean FORCE
 all: place picture check-floorplan
 synth: $(NETLIST)
 floorplan: $(DEFS)/2_floorplan.def
@@ -33,6 +33,7 @@ route: $(DEFS)/5_route.def
 final: $(DEFS)/6_final.def $(DEFS)/6_final.gds
 clock-report: $(REPORTS)/clock_report.txt
 trunk-plan: $(REPORTS)/trunk_plan.txt
+unit-regions: $(REPORTS)/unit_regions.txt
 layout-pictures: doc/figures/layout.png doc/figures/congestion.png
 ci-place: $(DEFS)/3_place.def
 
@@ -146,6 +147,13 @@ $(REPORTS)/trunk_plan.txt: $(DEFS)/6_final.def scripts/trunk_plan.tcl
 	mkdir -p $(REPORTS)
 	ODB_FILE=$(RESULTS)/6_final.odb REPORT=$@ \
 	$(PNR) -exit scripts/trunk_plan.tcl > $(BUILD)/trunk_plan.log 2>&1 || (tail -5 $(BUILD)/trunk_plan.log; exit 1)
+
+# UNIT REGIONS
+# Where each unit's registers sit in the placed block, for the specification's floorplan table.
+$(REPORTS)/unit_regions.txt: $(DEFS)/3_place.def scripts/unit_regions.tcl
+	mkdir -p $(REPORTS)
+	ODB_FILE=$(RESULTS)/3_place.odb REPORT=$@ \
+	$(PNR) -exit scripts/unit_regions.tcl > $(BUILD)/unit_regions.log 2>&1 || (tail -5 $(BUILD)/unit_regions.log; exit 1)
 
 # PICTURE
 doc/figures/placed.png: $(DEFS)/3_place.def flow/picture.tcl
