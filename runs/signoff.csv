@@ -1,16 +1,16 @@
 name,figure,value
 conon_fex,bench_accept_interval_cycles,24
 conon_fex,bench_window_latency_cycles,11
-conon_fex,cell_area_um2,503928
+conon_fex,cell_area_um2,500395
 conon_fex,core_area_um2,7.42288e+06
 conon_fex,die_area_um2,7.67066e+06
 conon_fex,excepted_endpoints,624
 conon_fex,exceptions,34
-conon_fex,hold_slack_ns,0.056664
+conon_fex,hold_slack_ns,0.063763
 conon_fex,max_delays_ns,41.239
 conon_fex,period_ns,24.95
-conon_fex,power_mw,118.324
-conon_fex,setup_slack_ns,0.56269
-conon_fex,synth_cells,32906
+conon_fex,power_mw,120.039
+conon_fex,setup_slack_ns,0.753687
+conon_fex,synth_cells,32336
 conon_fex,timed_endpoints,42932
-conon_fex,wire_length_um,2.79253e+06
+conon_fex,wire_length_um,2.94904e+06
