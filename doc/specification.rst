@@ -53,10 +53,15 @@ gain flags and 24 tag bits. ``fex_derandomizer`` keeps the write and read
 pointers and the occupancy, raises the busy request, and reads each
 window's rows into the fit engines' input buffers.
 
-``ENGINES`` fit engines (planned 2) each take the channels c with
-c mod ENGINES equal to their index. An engine subtracts the pedestal,
-applies the seven-tap weights of the chosen gain and finishes one channel
-every 8 cycles. ``fex_packer`` zero-suppresses the results, builds the
+Three fit engines (``ENGINES`` = 3; the requirements planned two and
+accept one to three) each take the channels c with c mod 3 equal to their
+index, so engines 0 and 1 take three channels and engine 2 takes two.
+An engine subtracts the pedestal, applies the seven-tap weights of the
+chosen gain and finishes one channel every 8 cycles. The engines start
+together on every window and step their taps together, so
+``fex_config_regs`` serves them one coefficient lookup: each cycle it
+selects the current tap's weights of both gains, indexed by engine 0's
+tap, and each engine takes the gain of its channel. ``fex_packer`` zero-suppresses the results, builds the
 fragment and the status records, and writes the fragment FIFO, which
 ``fex_link_out`` reads on lclk.
 
@@ -173,15 +178,15 @@ Fixed latency
 Counted in pclk edges after the sclk edge that registers ``cmd_accept``,
 worst case:
 
-=====================================================  ======
-Step                                                   Edge
-=====================================================  ======
+======================================================  =======
+Step                                                    Edge
+======================================================  =======
 Gray write pointer through the two synchronizer stages  3
 read address (row minus offset) registered, record      4
 popped
 SRAM latches row 0, data after the falling edge         5
 row 0 in staging, row 6 six edges later                 6 to 12
-=====================================================  ======
+======================================================  =======
 
 The requirement is 14. The pointer's path into its first synchronizer
 stage is bounded by set_max_delay to 2 ns, so it cannot cost an edge, and
@@ -202,15 +207,19 @@ to 19). They are copied into write-side registers when row 0 is copied.
 Throughput
 ----------
 
-With two engines each does four channels of 8 cycles, 32 cycles per
-window, which is exactly the requirement of one accept per 32 pclk cycles
-(2.66 MHz sustained, against a 1 MHz average). The engine schedule
-therefore has no bubble: the next window's rows are read into each
+With three engines the busiest does three channels of 8 cycles, 24
+cycles per window, against the requirement of one accept per 32 pclk
+cycles (2.66 MHz sustained, against a 1 MHz average). Two engines would
+take exactly the 32 cycles of the limit. The trial synthesis of both
+counts gave 26,089 cells with two and 32,916 with three, the nearer to
+the planned size, with 8 cycles to spare. The testbench's sustained
+workload measures 24 cycles per accept. The
+engine schedule has no bubble: the next window's rows are read into each
 engine's input buffer during its last channel, and the chi-square is
 computed in one pass from the sums of y squared and y times the pulse
 shape, so no sample is needed after its own cycle. One engine would take
 64 cycles. A fragment has at most 19 words; at 80.16 MHz the link takes
-them in 237 ns, within the 376 ns of a window.
+them in 237 ns, within the 282 ns of a window (24 pclk cycles).
 
 Busy and the derandomizer
 -------------------------
@@ -320,39 +329,75 @@ In shift mode ``scan_en`` holds every reset synchronizer output inactive.
 Clocks and regional gating
 --------------------------
 
-pclk is one planned trunk. It enters at the north middle, runs down the
-centre column to a branch point near the middle of the die, and splits
-into a branch per regional gate: window read and gain select, each
-engine, the packer and the configuration registers, and one ungated
-branch through an always-enabled gate of the same cell, so every branch
-has the same structure. The gates are ``sky130_fd_sc_hd__sdlclkp_4`` with
-their test enable on ``scan_en``, placed by script at the branch point.
-Below each gate the tree builder builds a conventional subtree.
+pclk is one planned trunk. It enters at the north middle, where one
+``clkbuf_16`` drives about 1,000 um of double-width met4 straight down
+the centre column to the branch point near the middle of the die. There
+the trunk splits into its first branches, one per regional gate: window
+read and gain select, each engine, the packer and the configuration
+registers, and one ungated branch through an always-enabled gate of the
+same cell, so every branch has the same structure. The gates are
+``sky130_fd_sc_hd__sdlclkp_4`` with their test enable on ``scan_en``,
+placed by script at the branch point in one column. Each gate is thus at
+level 2 from the port (the trunk buffer, then the gate), and the clock
+report fails a layout in which any gate stands at another level.
+
+Below each gate come the branch's balancing delay cells and then a
+conventional subtree from the tree builder. A delay cell stands beside
+the subtree's root and the gate drives the wire across, so a cell adds
+its own delay whatever the distance. The branches are balanced twice:
+
+* After the subtrees are built, from estimated wires, each branch gets
+  delay cells until its latest sink lies within 0.10 ns of the latest
+  regional branch. The ungated branch does not set this target, because
+  its long wires made its estimate 0.2 to 0.4 ns later than the routed
+  figure.
+* On the routed layout, from extracted wires, every branch, the ungated
+  one included, gets delay cells until it lies within 0.10 ns of the
+  latest of all seven. The new cells touch only the nets beside the gates
+  and are routed incrementally.
+
+The smallest delay cell adds about 0.15 ns at the slow corner, which sets
+the 0.10 ns tolerance. The balancing adds nothing to the latest branch,
+which sets the insertion delay. The tree builder is told not to delay one
+subtree for another, since that waiting had added 0.5 ns to two subtrees.
 
 Each enable is a flop on the ungated branch, placed beside its gate, and
 registered one cycle before its region's first edge from the derandomizer
 pointers, the accept FIFO state, the configuration FIFO and engine state.
-Its setup path runs from a leaf back to a gate near the root, so it loses
-the difference of insertion delays, about 2.6 ns of the 11.764 ns period.
+Its setup path runs from a leaf of the ungated branch back to a gate that
+sees only the trunk, so it loses the whole subtree delay, about 2.5 ns of
+the 11.764 ns period. The routed block keeps 7.7 ns of setup slack on
+every enable.
 
 The pipeline SRAM read clocks and the derandomizer write clocks sit in the
 window region. The derandomizer read clocks and all control flops sit on
-the ungated branch. The regions hold about 92% of the pclk flops (staging
-1,344, engines about 750 each, configuration about 1,000, packer and
-fragment FIFO storage about 700, against about 360 ungated), above the
-85% target.
+the ungated branch. In the built block the regions hold 96% of the pclk
+flops, above the 85% target:
+
+========================  =====  ====================================
+Branch                    Flops  SRAM clock pins
+========================  =====  ====================================
+window and gain select    1,590  6 pipeline read, 4 derandomizer write
+engine 0                  920
+engine 1                  920
+engine 2                  835
+packer                    1,419
+configuration             929
+ungated                   279    4 derandomizer read
+========================  =====  ====================================
 
 Clock budgets at the slow corner with 5% OCV: insertion delay at most
 3.5 ns per clock, SRAM clock pins included, and skew at most 0.6 ns within
-each domain across all regions. The farthest pclk sinks are 3.5 to 3.9 mm
-of Manhattan distance from the port. A ``clkbuf_16`` stage over about
-900 um of met3 takes about 0.53 ns at the slow corner and ``sdlclkp_4``
-0.5 to 0.7 ns, so four stages, the leaf and the gate come to 3.0 to
-3.2 ns, and we carry 3.3 ns for pclk with derate. Every branch is padded
-to the longest, so pclk logic is kept out of the die's far corners. sclk
-and lclk get conventional trees from the same north-middle entry. The far
-sclk sinks are about 3.6 mm away, so the trunk wires run on met3 and met4
-with a non-default rule and strong buffers.
+each domain across all regions. The trunk buffer and its wire take about
+0.53 ns to the gates, a gate about 0.45 ns, and a subtree over the centre
+column 1.6 to 2.1 ns, so the latest pclk sink comes at about 3.1 ns, and
+we aim at 3.2 ns. The farthest pclk sinks are the derandomizer read
+clocks on the ungated branch, up to x = 3,708 um and 3.2 mm from the port.
+The pipeline SRAM read clocks on the window branch lie up to 1.2 mm west
+of the branch point. sclk and lclk get conventional trees from the
+same north-middle entry. The far sclk sinks are about 3.6 mm away, so the
+first two levels of the sclk tree get the trunk's double width and
+spacing.
 
 Floorplan
 ---------
@@ -373,24 +418,49 @@ inside the margin). The second is nearer to 44% and is the outline. The
 rows sit on the 2.72 um grid from the die origin, so the core holds 704
 rows (20.24 to 3,896.66 by 21.76 to 1,936.64 um).
 
-Coordinates are in the core, in um, from its south-west corner.
+Coordinates are in the core, in um, from its south-west corner. The
+table gives where the units sit in the routed block: ``make unit-regions``
+prints, for each unit, the box that holds 90% of its registers, and the
+table follows it. Cells at a region's edge may lie a little outside it.
 
 ==================  ================  ==============  =================================================
 Region              x                 y               Contents
 ==================  ================  ==============  =================================================
-West margin         0 to 120          all             sample and command registers, ``busy`` register,
-                                                      west pins
+West margin         0 to 120          all             sample and command port registers, west pins
 Pipeline array      120 to 1,547      60 to 1,510     2 columns x 3 rows, 60 um between columns,
                                                       100 um between rows
-Centre column       1,547 to 2,290    all             clock entry and gates, read sides of the accept
-                                                      and configuration FIFOs, window reader, staging,
-                                                      gain select, derandomizer control
-Derandomizer array  2,290 to 3,717    490 to 1,424    2 columns x 2 rows, 100 um between rows
-Engines             2,290 to 3,717    above 1,424,    one engine beside each derandomizer row's read
-                                      below 490       side
-East strip          3,717 to 3,877    480 to 1,450    packer, configuration registers, fragment FIFO,
-                                                      lclk logic, east pins
+Centre column       1,547 to 2,290    below 1,250     regional gates at the branch point (about 950),
+                                                      read side of the accept FIFO, command decoder,
+                                                      window reader, staging, gain select,
+                                                      derandomizer control, engine 1
+Centre column       1,450 to 2,400    above 1,250     configuration registers, read side of the
+                                                      configuration FIFO, ``busy`` register, engines
+                                                      0 and 2 (engine 0 also over the pipeline array's
+                                                      north side), clock entry and trunk buffer at the
+                                                      north edge
+Derandomizer array  2,290 to 3,717    460 to 1,415    2 columns x 2 rows, 120 um between rows
+North band          2,400 to 3,200    above 1,440     packer, fragment FIFO, lclk logic and the east
+                                                      port registers
+East strip          3,717 to 3,877    480 to 1,450    east pins
 ==================  ================  ==============  =================================================
+
+The plan had the engines beside the derandomizer rows' read sides and the
+packer and configuration registers in the east strip. The layouts put
+them where the table gives, and the table follows, for reasons the runs
+showed:
+
+* Every engine reads rows from all four derandomizer SRAMs and its
+  weights from the one coefficient lookup of the configuration registers,
+  so no engine belongs beside one derandomizer row. Timing-driven
+  placement keeps them between gain select and the configuration
+  registers.
+* Fences for the engines beside the derandomizer rows cost 0.52 ns of
+  pclk slack and left 192 tracks over in the trial placement. A second
+  try with the present netlist left 7,452 tracks over, because the flat
+  netlist names only registers by unit, so the fences held the registers
+  away from their logic.
+* The east strip holds 0.15 mm2, less than the packer and the
+  configuration registers need at the placement density of 0.40.
 
 The SRAMs stay unrotated, so their met4 supply rings run north-south and
 every met5 strap that crosses one picks it up. Every SRAM keeps a channel
@@ -403,14 +473,16 @@ channel between the bottom and middle rows carries the read data buses
 address has pins on the north, east and south edges; each read address
 is routed as one bus over three sides. In the derandomizer array the two
 rows face their write pins into the channel between them, fed from gain
-select to the west, and their read pins out toward the engines.
+select to the west, and their read pins out to the north and south, from
+where the read data run west to the engines.
 
 Power grid
 ----------
 
 met1 follows the rows. met4 straps run north-south and met5 straps
-east-west, 1.6 um wide at a 27.2 um pitch, with the met5 straps at
-13.6 + 27.2k um from the die origin, which is the top-level grid. The met5
+east-west, 1.6 um wide, each net at a 27.2 um pitch. The met5 centre
+lines of VDD lie at 27.2k um and those of VSS at 13.6 + 27.2k um from the
+die origin, which is the top-level grid. The met5
 straps are the block's supply pins, and the SRAM rings join them through
 via4 where they cross. Signals route on met1 to met4.
 
@@ -435,7 +507,12 @@ Risks
 -----
 
 * Insertion delay over a 3.9 x 1.9 mm die from one north-middle entry,
-  carried at 3.3 ns of 3.5. Measured at the first clock tree.
+  aimed at 3.2 ns of 3.5. The routed block has 3.09 ns, and changes of
+  the tree builder's options moved it up to 3.33 ns (the clock closure
+  run record).
+* Global-route congestion in the centre column. The tightest gcell reads
+  99% to 104% across clock-tree changes, so every layout change is
+  judged again at global route.
 * Enable paths into gates near the root. The enable flops sit beside
   their gates.
 * Staging fan-out through gain select into the 128-bit write path. The
