@@ -177,3 +177,71 @@ Second round
      - minor
      - The value is captured with the address when the read is popped.
      - ``config``: read then write with the packer stalled
+
+Closure changes
+---------------
+
+Three changes made during layout closure were read once more against the
+requirements by one reader who had no part in them, working failing
+cases only: the gates moved onto the trunk with the balancing below them
+and a trim of the routed layout, the floorplan table revised to where the
+units sit, and one coefficient lookup shared by the engines. For the
+lookup the reader worked a window start with an engine idle, a start
+held back for packer room, a pclk reset while the engines run, tap 7 and
+a build with two engines through the RTL cycle by cycle, and found no
+fault. The enable paths, the gate latch under an asynchronous pclk reset,
+the pin sides of the revised floorplan and the SRAM pin timing held as
+well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - Both balances aimed at the latest regional branch and left the
+       ungated branch alone. With subtrees of 2.1 ns on the ungated branch
+       and 1.6 ns on the others, within the plan's own range, the gap
+       stays and pclk skew reaches 0.685 ns with the window branch's
+       spread. The plan also named the pipeline read clocks as the
+       farthest pclk sinks, which are the derandomizer read clocks.
+     - moderate
+     - The routed trim aims every branch, the ungated one included, at the
+       latest of all seven, from extracted wires. The specification names
+       the farthest sinks correctly.
+     - clock report of the released layout (skew 0.264 ns) and of the
+       tree-builder variants (clock closure run record), which leave the
+       ungated branch up to 0.5 ns late without the fix
+   * - DR-19
+     - The balance tolerance of 0.05 ns could not be reached: the smallest
+       delay cell adds about 0.15 ns, so branches 0.05 to 0.125 ns early
+       were left as they were.
+     - minor
+     - The tolerance is 0.10 ns, stated with its reason in the plan and
+       the flow settings.
+     - clock report: the regional branches end within 0.093 ns of each
+       other on the released layout
+   * - DR-20
+     - The revised floorplan table did not match the routed block: engine 0
+       and engine 2 reach outside their regions, and the table put the
+       command and busy registers and the clock entry in the wrong
+       regions.
+     - minor
+     - The table follows ``make unit-regions``, which prints the box
+       that holds 90% of each unit's registers in the placed block.
+     - ``make unit-regions`` on the released layout
+   * - DR-21
+     - Turning the run enable off does not stop the windows already held
+       from being fitted, up to 73 windows or 21 us. A weight written while
+       a window is fitted gives some channels of one fragment the old
+       value of a tap and others the new one, with no flag, and the
+       interface note gave no outcome.
+     - moderate
+     - The interface note states the outcome and the order in which the
+       host changes weights, pedestals and the threshold: run enable off,
+       STATUS windows held at 0, 1 us more, then the writes.
+     - not covered by a run; listed in the verification note's gaps

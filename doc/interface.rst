@@ -154,6 +154,8 @@ offset write against an accept in flight               the offset at the pop app
                                                        falls on is free, by up to the crossing delay of the two FIFOs.
 write to DROP_COUNT against a drop in the same cycle   the clear wins and the drop is lost from the count.
 two writes to one register                             the later packet wins.
+weight, pedestal or threshold write against a window   each cycle reads the value of that cycle, so channels of one fragment
+being fitted                                           may mix old and new values. See Registers.
 =====================================================  ==================================================================
 
 Resets
@@ -283,5 +285,12 @@ derandomizer holds more windows than BUSY_DEPTH. The ``busy`` port is this
 request carried to sclk, or 1 while the sclk side is in reset or its
 accept FIFO is stopped.
 
-Weights, pedestals and the threshold are read while a window is fitted.
-The host changes them with the run enable off.
+Weights, pedestals and the threshold are read while a window is fitted
+and packed. Turning the run enable off stops new accepts but not the
+windows already held, which are still fitted, up to 73 windows or about
+21 us. A write that lands while a window is fitted applies from the next
+cycle that reads the register, so one fragment can carry channels fitted
+with the old value and channels fitted with the new one, with no flag.
+For a consistent set the host turns the run enable off, reads STATUS
+until windows held is 0, waits a further 1 us for the engines and the
+packer to finish the last window, and then writes.

@@ -257,7 +257,7 @@ one cycle slower than 32 would still read 33. The limit is 32.
      - 11
    * - ``accept_interval_cycles``
      - 32
-     - 32 (1,537 cycles for 48 windows)
+     - 24
 
 Results
 -------
@@ -441,5 +441,8 @@ Not checked
 * How long ``busy`` stays 1 after an sclk reset, and the resumed flag of the
   first fragment after power-on.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.
+* Weight, pedestal and threshold writes while held windows are still
+  fitted, whose outcome the interface note gives as a mix of old and new
+  values within one fragment. No run writes them with windows held.
 * Saturation of DROP_COUNT at 65,535, which needs 65,536 dropped accepts.
   Its line is excluded from coverage with this reason.
