@@ -97,17 +97,15 @@ Clocks
 pclk is one trunk from the north-middle port to the regional gates at the
 centre of the die. The Conon-FEX clock trunk plan gives the trunk, the
 gates and the trees as routed. Insertion delay at the slow corner is at
-most 3.5 ns per clock, SRAM clock pins included, and until the release
-layout is measured the top level must plan its own pclk, sclk and lclk
-distribution to the block's ports with that figure. On the development
-layout of the trunk plan the clock report measured:
+most 3.5 ns per clock, SRAM clock pins included. On the release layout of
+commit 4f1b93d the clock report measured:
 
 =====  =============  ===========  =========
 Clock  Earliest (ns)  Latest (ns)  Skew (ns)
 =====  =============  ===========  =========
-sclk   2.404          2.645        0.240
-pclk   2.691          3.064        0.373
-lclk   1.275          1.300        0.025
+sclk   2.406          2.520        0.115
+pclk   2.830          3.094        0.264
+lclk   1.125          1.163        0.037
 =====  =============  ===========  =========
 
 The top level balances each clock port to the latest arrival. The spread
@@ -129,8 +127,8 @@ Chain       Clock  Flops
 7           pclk   1,147
 ==========  =====  ===========
 
-These are the lengths of the development layout, 7,651 scan flops in
-all. The stitch step reports them, and ``make scan-sim`` writes them to
+These are the lengths of the release layout, 7,651 scan flops in all. The
+stitch step reports them, and ``make scan-sim`` writes them to
 ``build/checks/scan_sim/lengths.txt``. It fails if the netlist's count of
 scan flops differs from the chains' total. The longest chain takes 1,149
 shift cycles to load or unload.
@@ -324,25 +322,27 @@ less the clock insertion delay to the register, plus the register's setup
 time, which is how the model writer defines it. A hold figure is the
 insertion delay less the data path delay plus the hold time. Each is the
 worst over the registers that the input reaches. We checked the
-definition by hand on ``cmd_strobe`` in func mode at ss_100C_1v60. Its
-worst setup path for a falling input has 0.875 ns of data delay, 1.968 ns
-of early clock insertion and a setup time of 0.682 ns, which gives
--0.411 ns, the first entry of the view's ``fall_constraint`` table.
+definition by hand on ``cmd_strobe`` in func mode at ss_100C_1v60, on the
+development snapshot of commit f1744c1. Its worst setup path for a
+falling input had 0.875 ns of data delay, 1.968 ns of early clock
+insertion and a setup time of 0.682 ns, which gives -0.411 ns, the first
+entry of that view's ``fall_constraint`` table. In the release view the
+entry is -0.9655 ns, and the hand check has not been repeated on it.
 
-The figures below come from a development snapshot, the routed layout of
-commit f1744c1, and will be refreshed from the final layout. Each row is
-the summary line of one view in ``build/handoff/work/view_comparison.txt``,
-which also holds every compared figure.
+The figures below come from the release layout of commit 4f1b93d. Each row
+is the summary line of one view in
+``build/handoff/work/view_comparison.txt``, which also holds every
+compared figure.
 
 =====  ============  ====  ==================  =========================
 Mode   Corner        Arcs  Largest difference  Arc
 =====  ============  ====  ==================  =========================
-func   ss_100C_1v60  52    0.0061 ns           ``scan_out[2]`` late rise
-func   tt_025C_1v80  52    0.0016 ns           ``frg_valid`` early fall
-func   ff_n40C_1v95  52    0.0012 ns           ``frg_valid`` early fall
-shift  ss_100C_1v60  52    0.0061 ns           ``scan_out[2]`` late rise
-shift  tt_025C_1v80  52    0.0016 ns           ``frg_valid`` early fall
-shift  ff_n40C_1v95  52    0.0012 ns           ``frg_valid`` early fall
+func   ss_100C_1v60  52    0.0071 ns           ``scan_out[2]`` late rise
+func   tt_025C_1v80  52    0.0032 ns           ``busy`` early fall
+func   ff_n40C_1v95  52    0.0012 ns           ``scan_out[2]`` late rise
+shift  ss_100C_1v60  52    0.0071 ns           ``scan_out[2]`` late rise
+shift  tt_025C_1v80  52    0.0032 ns           ``busy`` early fall
+shift  ff_n40C_1v95  52    0.0012 ns           ``scan_out[2]`` late rise
 =====  ============  ====  ==================  =========================
 
 The check arcs agree to 0.1 ps. The output arcs differ by a few
@@ -387,18 +387,19 @@ arrival out as a number, taken at the register nearest the mean, and adds
 it to an input budget or takes it off an output budget. The -max delays
 carry the late arrival at ss_100C_1v60 and the -min delays the early
 arrival at ff_n40C_1v95, the corners where sign-off checks setup and hold.
-On the snapshot below sclk arrives at 2.315 ns (late, slow) and 0.776 ns
+On the release layout sclk arrives at 2.624 ns (late, slow) and 0.906 ns
 (early, fast), so the 10.0 ns budget of ``smp_data`` is written as -max
-12.315 and -min 0.776. The comment above the port budgets of each file
+12.624 and -min 0.906. The comment above the port budgets of each file
 lists the registers and arrivals.
 
 The file therefore holds for setup at the slow corner and for hold at the
 fast one only. At another corner the port paths move with the clock
-arrival. On the snapshot, hold at ss_100C_1v60 came out up to 2.0 ns lower
-on inputs and 1.7 ns higher on outputs than with our constraints, and
-setup at ff_n40C_1v95 up to 2.2 ns lower on inputs and 1.8 ns higher on
-outputs. The top level must time the block's ports with these files at
-those two corners, with the clocks propagated.
+arrival. On the development snapshot of commit f1744c1, hold at
+ss_100C_1v60 came out up to 2.0 ns lower on inputs and 1.7 ns higher on
+outputs than with our constraints, and setup at ff_n40C_1v95 up to 2.2 ns
+lower on inputs and 1.8 ns higher on outputs. The top level must time the
+block's ports with these files at those two corners, with the clocks
+propagated.
 
 ``make handoff`` reads each file back with
 ``scripts/compare_handoff_sdc.tcl``. Our constraints and the hand-off SDC
@@ -418,87 +419,86 @@ an unbalanced bracket.
 The sessions use OpenROAD, the timer of sign-off, rather than the router.
 For setup the router takes the reference register of an output delay at
 its early arrival with credit for the common clock path, where OpenROAD
-takes its late arrival, so under the router our own constraints gave
-output setup slacks up to 0.27 ns lower. The hand-off SDC follows
-OpenROAD. In the router ``at_mean_arrival`` also picks other reference
-registers than in sign-off, but on the snapshot their arrivals agree
-within 0.5 ps.
+takes its late arrival. On the development snapshot, our own constraints
+gave output setup slacks up to 0.27 ns lower under the router. The
+hand-off SDC follows OpenROAD. In the router ``at_mean_arrival`` also
+picks other reference registers than in sign-off, but on the development
+snapshot their arrivals agreed within 0.5 ps.
 
-The table comes from a development snapshot, the routed layout of commit
-f1744c1, and will be refreshed from the final layout. It is a copy of
+The table comes from the release layout of commit 4f1b93d. It is a copy of
 ``build/handoff/sdc_readback.txt``, slacks in ns. Every row agrees within
 1 ps.
 
 ::
 
   mode   check  row                        sign-off   hand-off     diff
-  func   setup  group sclk                    5.293      5.293    0.000
-  func   setup  group pclk                    0.236      0.236    0.000
-  func   setup  group lclk                    3.147      3.148    0.001
-  func   setup  group asynchronous            3.826      3.826    0.000
-  func   setup  group path delay              0.576      0.576    0.000
+  func   setup  group sclk                    4.103      4.103    0.000
+  func   setup  group pclk                    0.643      0.643    0.000
+  func   setup  group lclk                    3.218      3.217   -0.001
+  func   setup  group asynchronous            3.974      3.974    0.000
+  func   setup  group path delay              0.743      0.743    0.000
   func   setup  group gated clock              none       none        -
-  func   setup  internal sclk                13.918     13.918    0.000
-  func   setup  internal pclk                 0.236      0.236    0.000
-  func   setup  internal lclk                 5.600      5.600    0.000
-  func   setup  smp_*                        12.175     12.175    0.000
-  func   setup  cmd_*                         5.293      5.293    0.000
-  func   setup  busy                          9.473      9.473    0.000
-  func   setup  frg_data/frg_valid            4.638      4.638    0.000
-  func   setup  frg_ready                     3.147      3.148    0.001
-  func   setup  scan_in                       3.780      3.779   -0.001
-  func   setup  scan_out                      3.033      3.033    0.001
-  func   setup  resets                        9.616      9.616    0.000
-  func   hold   group sclk                    0.080      0.080    0.000
-  func   hold   group pclk                    0.106      0.106    0.000
-  func   hold   group lclk                    0.183      0.183    0.000
-  func   hold   group asynchronous            0.367      0.367    0.000
+  func   setup  internal sclk                13.179     13.179    0.000
+  func   setup  internal pclk                 0.643      0.643    0.000
+  func   setup  internal lclk                 5.625      5.625    0.000
+  func   setup  smp_*                        12.069     12.069    0.000
+  func   setup  cmd_*                         4.103      4.103    0.000
+  func   setup  busy                          9.890      9.890    0.001
+  func   setup  frg_data/frg_valid            4.481      4.482    0.001
+  func   setup  frg_ready                     3.218      3.217   -0.001
+  func   setup  scan_in                       3.680      3.680    0.000
+  func   setup  scan_out                      3.285      3.284    0.000
+  func   setup  resets                        9.650      9.650    0.000
+  func   hold   group sclk                    0.111      0.111    0.000
+  func   hold   group pclk                    0.041      0.041    0.000
+  func   hold   group lclk                    0.177      0.177    0.000
+  func   hold   group asynchronous            0.274      0.274    0.000
   func   hold   group path delay               none       none        -
   func   hold   group gated clock              none       none        -
-  func   hold   internal sclk                 0.179      0.179    0.000
-  func   hold   internal pclk                 0.106      0.106    0.000
-  func   hold   internal lclk                 0.183      0.183    0.000
-  func   hold   smp_*                         0.080      0.080    0.000
-  func   hold   cmd_*                         0.157      0.157    0.000
-  func   hold   busy                          0.565      0.565    0.000
-  func   hold   frg_data/frg_valid            0.515      0.515    0.000
-  func   hold   frg_ready                     0.418      0.418    0.000
-  func   hold   scan_in                       0.182      0.182    0.000
-  func   hold   scan_out                      0.329      0.329    0.000
+  func   hold   internal sclk                 0.182      0.182    0.000
+  func   hold   internal pclk                 0.041      0.041    0.000
+  func   hold   internal lclk                 0.177      0.177    0.000
+  func   hold   smp_*                         0.111      0.111    0.000
+  func   hold   cmd_*                         0.115      0.114    0.000
+  func   hold   busy                          0.504      0.504    0.000
+  func   hold   frg_data/frg_valid            0.432      0.432    0.000
+  func   hold   frg_ready                     0.344      0.344    0.000
+  func   hold   scan_in                       0.173      0.173    0.000
+  func   hold   scan_out                      0.431      0.431    0.000
   func   hold   resets                         none       none        -
-  shift  setup  group sclk                   19.892     19.892    0.000
-  shift  setup  group pclk                   15.660     15.660    0.000
-  shift  setup  group lclk                   28.214     28.215    0.000
+  shift  setup  group sclk                   18.702     18.702   -0.001
+  shift  setup  group pclk                   15.609     15.609    0.000
+  shift  setup  group lclk                   27.367     27.367    0.001
   shift  setup  group asynchronous             none       none        -
-  shift  setup  group path delay              0.576      0.576    0.000
+  shift  setup  group path delay              0.743      0.743    0.000
   shift  setup  group gated clock              none       none        -
-  shift  setup  internal sclk                28.517     28.517    0.000
-  shift  setup  internal pclk                15.660     15.660    0.000
-  shift  setup  internal lclk                32.300     32.300    0.000
-  shift  setup  smp_*                        26.774     26.774    0.000
-  shift  setup  cmd_*                        19.892     19.892    0.000
-  shift  setup  busy                         24.072     24.072    0.000
-  shift  setup  frg_data/frg_valid           31.338     31.338    0.000
-  shift  setup  frg_ready                    29.848     29.848    0.000
-  shift  setup  scan_in                      28.169     28.168   -0.001
-  shift  setup  scan_out                     27.422     27.422    0.001
-  shift  setup  resets                        9.616      9.616    0.000
-  shift  hold   group sclk                    0.080      0.080    0.000
-  shift  hold   group pclk                    0.106      0.106    0.000
-  shift  hold   group lclk                    0.183      0.183    0.000
+  shift  setup  internal sclk                27.778     27.778    0.000
+  shift  setup  internal pclk                15.609     15.609    0.000
+  shift  setup  internal lclk                32.325     32.325    0.000
+  shift  setup  smp_*                        26.669     26.668   -0.001
+  shift  setup  cmd_*                        18.702     18.702   -0.001
+  shift  setup  busy                         24.489     24.489    0.001
+  shift  setup  frg_data/frg_valid           31.181     31.182    0.001
+  shift  setup  frg_ready                    29.918     29.918   -0.001
+  shift  setup  scan_in                      28.069     28.069    0.000
+  shift  setup  scan_out                     27.367     27.367    0.001
+  shift  setup  resets                        9.650      9.650    0.000
+  shift  hold   group sclk                    0.111      0.111    0.000
+  shift  hold   group pclk                    0.041      0.041    0.000
+  shift  hold   group lclk                    0.177      0.177    0.000
   shift  hold   group asynchronous             none       none        -
   shift  hold   group path delay               none       none        -
   shift  hold   group gated clock              none       none        -
-  shift  hold   internal sclk                 0.179      0.179    0.000
-  shift  hold   internal pclk                 0.106      0.106    0.000
-  shift  hold   internal lclk                 0.183      0.183    0.000
-  shift  hold   smp_*                         0.080      0.080    0.000
-  shift  hold   cmd_*                         0.157      0.157    0.000
-  shift  hold   busy                          0.565      0.565    0.000
-  shift  hold   frg_data/frg_valid            0.515      0.515    0.000
-  shift  hold   frg_ready                     0.418      0.418    0.000
-  shift  hold   scan_in                       0.182      0.182    0.000
-  shift  hold   scan_out                      0.329      0.329    0.000
+  shift  hold   internal sclk                 0.182      0.182    0.000
+  shift  hold   internal pclk                 0.041      0.041    0.000
+  shift  hold   internal lclk                 0.177      0.177    0.000
+  shift  hold   smp_*                         0.111      0.111    0.000
+  shift  hold   cmd_*                         0.115      0.114    0.000
+  shift  hold   busy                          0.504      0.504    0.000
+  shift  hold   frg_data/frg_valid            0.432      0.432    0.000
+  shift  hold   frg_ready                     0.344      0.344    0.000
+  shift  hold   scan_in                       0.173      0.173    0.000
+  shift  hold   scan_out                      0.431      0.431    0.000
   shift  hold   resets                         none       none        -
 
 We have not checked:

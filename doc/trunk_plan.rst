@@ -8,22 +8,19 @@ the centre column to the middle of the die, where seven
 gate the regions of the pclk plan (window read and gain select, the three
 fit engines, the packer and the configuration registers). The seventh is
 tied on and feeds the ungated branch, so every branch passes through the
-same cell. The tree builder grows a conventional subtree below each gate,
-and the flow adds delay cells between a gate and its subtree to pad the
-early branches. sclk and lclk enter beside pclk and get conventional
-trees.
+same cell. Below each gate come the branch's balancing delay cells and
+then a conventional subtree from the tree builder. A delay cell stands
+beside the subtree's root, and the gate drives the wire across to it. The
+flow balances the regional branches before routing and trims all seven
+on the routed layout. sclk and lclk enter beside pclk and get
+conventional trees.
 
 This note gives the top-level team the measured figures of that
 structure. The plan itself is in the Conon-FEX specification, section
 Clocks and regional gating.
 
-The tables below come from a development layout routed from commit
-a574ae7 together with flow changes that were not yet committed at the
-time: delay cells placed below the gates rather than above them,
-placement density 0.40, a routing reserve of 0.10 on met3 and met4, and
-the tree builder's own balancing turned off. The layout will change once
-more before release, and every table is then made again as described in
-the last section.
+The tables below come from the release layout, routed from commit
+4f1b93d.
 
 Coordinates are in um from the die origin. The core starts at
 (20.24, 21.76). Times are late rising arrivals at the slow corner
@@ -42,11 +39,11 @@ apart).
 Net                      Driver                    Cell       Location              Rule         Loads  Routed length (um)
 =======================  ========================  =========  ====================  ===========  =====  ==========================================
 ``pclk``                 port ``pclk``                                              clock_trunk  1      met1 1.38, met2 22.27
-``pclk_trunk_015107``    ``pclk_trunk_015106``     clkbuf_16  1,956.84, 1,933.92    clock_trunk  7      met2 28.05, met3 4.83, met4 948.60
+``pclk_trunk_013719``    ``pclk_trunk_013718``     clkbuf_16  1,956.84, 1,933.92    clock_trunk  7      met2 28.73, met3 4.83, met4 949.52
 =======================  ========================  =========  ====================  ===========  =====  ==========================================
 
-The trunk buffer's output switches at 0.514 ns, and the clock reaches the
-gates at 0.527 ns. The seven gates are the only loads of the second net,
+The trunk buffer's output switches at 0.519 ns, and the clock reaches the
+gates at 0.531 ns. The seven gates are the only loads of the second net,
 so every gate is at level 2 from the port, the gate included.
 
 Branch point
@@ -58,28 +55,35 @@ x = 1,962.93 to 1,969.81 and y = 972.43 to 989.09, which is the middle of
 the die (1,958.4, 979.2). The gates alternate between two columns, one
 per row.
 
-=========  ==================  ===  ==================================================  =========  ========  ======  ========================================
+=========  ==================  ===  ==================================================  =========  ========  ======  =========================================================
 Region     Gate location       Ori  Enable source                                       Cell       Distance  Enable  Cells in series below the gate
                                                                                                              clock
-=========  ==================  ===  ==================================================  =========  ========  ======  ========================================
-config     1,958.22, 973.76    R0   ``u_clock_control.config_enable$_DFF_PP1_``         sdfstp_1   19.32     free    clkbuf_2, clkdlybuf4s25_2, inv_6, inv_16
-engine_0   1,963.74, 976.48    MX   ``u_clock_control.engine_enable\[0\]$_DFF_PP1_``    sdfstp_1   8.28      free    clkdlybuf4s18_2, buf_12, inv_12
-engine_1   1,958.22, 979.20    R0   ``u_clock_control.engine_enable\[1\]$_DFF_PP1_``    sdfstp_1   19.32     free    clkdlybuf4s50_2, inv_4, inv_16
-engine_2   1,963.74, 971.04    MX   ``u_clock_control.engine_enable\[2\]$_DFF_PP1_``    sdfstp_1   8.28      free    clkbuf_2, clkdlybuf4s25_2, inv_8, inv_16
-free       1,963.74, 981.92    MX   ``u_clock_control.u_gate_free.u_cell_23``           conb_1     2.30      none    inv_12, buf_16
-packer     1,958.22, 984.64    R0   ``u_clock_control.packer_enable$_DFF_PP1_``         sdfstp_1   19.32     free    clkdlybuf4s25_2, buf_12, inv_16, inv_16
-window     1,963.74, 987.36    MX   ``u_clock_control.window_enable$_DFF_PP1_``         sdfstp_1   8.28      free    inv_16, buf_16
-=========  ==================  ===  ==================================================  =========  ========  ======  ========================================
+=========  ==================  ===  ==================================================  =========  ========  ======  =========================================================
+config     1,958.22, 973.76    R0   ``u_clock_control.config_enable$_DFF_PP1_``         sdfstp_1   19.32     free    clkbuf_1, clkbuf_2, clkdlybuf4s25_2, buf_12, inv_16
+engine_0   1,963.74, 976.48    MX   ``u_clock_control.engine_enable\[0\]$_DFF_PP1_``    sdfstp_1   8.28      free    clkbuf_2, clkdlybuf4s25_2, inv_12
+engine_1   1,958.22, 979.20    R0   ``u_clock_control.engine_enable\[1\]$_DFF_PP1_``    sdfstp_1   19.32     free    clkbuf_2, clkbuf_2, clkdlybuf4s25_2, inv_6, inv_16
+engine_2   1,963.74, 971.04    MX   ``u_clock_control.engine_enable\[2\]$_DFF_PP1_``    sdfstp_1   8.28      free    clkbuf_2, clkdlybuf4s25_2, buf_16, inv_12
+free       1,963.74, 981.92    MX   ``u_clock_control.u_gate_free.u_cell_23``           conb_1     7.74      none    clkbuf_2, inv_16, inv_8
+packer     1,958.22, 984.64    R0   ``u_clock_control.packer_enable$_DFF_PP1_``         sdfstp_1   19.32     free    clkbuf_1, clkbuf_2, clkdlybuf4s18_2, inv_12, inv_16, inv_16
+window     1,963.74, 987.36    MX   ``u_clock_control.window_enable$_DFF_PP1_``         sdfstp_1   8.28      free    clkbuf_2, buf_12
+=========  ==================  ===  ==================================================  =========  ========  ======  =========================================================
 
 The distance is the Manhattan distance in um from the gate to its enable
 source. Every enable register is clocked from the ungated branch, and the
 ``free`` gate's enable is the high output of a tie cell. The
-``clkdlybuf4s*`` cells and the ``clkbuf_2`` ahead of them were added by
-the flow's branch balancing, and the cells after them start each
-subtree. The enable registers are sinks of the ungated branch, which the
-clock reaches at 2.691 to 2.864 ns, and the gates are reached at
-0.527 ns, so an enable's setup path loses about 2.2 to 2.3 ns of the
-11.764 ns period.
+``clkbuf_1``, ``clkbuf_2`` and ``clkdlybuf4s*`` cells are the balancing
+delay cells, and the cells after them start each subtree. Each new delay
+cell goes in next to the gate, so the one nearest the gate was added
+last. The balance before routing gave every regional branch except
+``window`` its ``clkdlybuf4s*`` cell, then a ``clkbuf_2`` to ``config``
+and ``engine_1`` and a ``clkbuf_1`` to ``config``. The trim on the routed
+layout added a ``clkbuf_2`` to every branch except ``config``, the
+ungated one included, and then the ``clkbuf_1`` to ``packer``.
+
+The enable registers are sinks of the ungated branch, which the clock
+reaches at 2.830 to 3.062 ns, and the gates are reached at 0.531 ns, so
+an enable's setup path loses about 2.3 to 2.5 ns of the 11.764 ns
+period.
 
 Regions
 -------
@@ -90,16 +94,16 @@ clock pins included. Depth counts the cells below the gate.
 =========  =====  =====  =====  =====  ========  ========  =========  ======
 Region     Level  Depth  Flops  SRAMs  Min (ns)  Max (ns)  Skew (ns)  Result
 =========  =====  =====  =====  =====  ========  ========  =========  ======
-config     2      6      929    0      3.026     3.064     0.038      met
-engine_0   2      7      920    0      2.926     2.988     0.062      met
-engine_1   2      6      920    0      3.021     3.051     0.029      met
-engine_2   2      7      835    0      2.911     2.983     0.072      met
-free       2      7      279    4      2.691     2.864     0.173      met
-packer     2      7      1419   0      2.968     3.017     0.050      met
-window     2      7      1591   10     2.810     3.020     0.210      met
+config     2      8      929    0      3.008     3.052     0.044      met
+engine_0   2      7      920    0      2.957     3.001     0.044      met
+engine_1   2      8      920    0      3.001     3.038     0.037      met
+engine_2   2      7      835    0      2.959     3.041     0.082      met
+free       2      9      279    4      2.830     3.062     0.232      met
+packer     2      9      1419   0      3.049     3.094     0.046      met
+window     2      7      1590   10     2.921     3.075     0.154      met
 =========  =====  =====  =====  =====  ========  ========  =========  ======
 
-6,614 of the 6,893 pclk flops (96.0%) are behind a gate other than
+6,613 of the 6,892 pclk flops (96.0%) are behind a gate other than
 ``free``, against the target of 85%.
 
 The second table tells where each region's sinks lie. The centre is the
@@ -110,13 +114,13 @@ to the farthest sink.
 =========  ====================  ====================  ====================  ==============
 Region     Centre                x span                y span                Farthest (um)
 =========  ====================  ====================  ====================  ==============
-config     1,888.12, 1,377.85    1,655.39 to 2,129.66  1,203.54 to 1,587.18  975.35
-engine_0   2,240.00, 1,315.12    2,047.19 to 2,476.45  528.98 to 1,793.90    1,793.73
-engine_1   2,060.34, 845.31      1,881.21 to 2,208.27  510.06 to 1,181.78    1,700.65
-engine_2   1,919.37, 1,650.70    1,606.05 to 2,257.87  1,190.06 to 1,902.70  1,109.73
-free       1,932.82, 1,199.10    1,422.59 to 2,792.05  844.50 to 1,619.82    3,226.03
-packer     2,719.01, 1,672.77    2,408.37 to 3,070.31  1,508.18 to 1,883.54  1,563.45
-window     1,718.70, 805.40      1,585.43 to 1,898.69  425.62 to 1,524.50    2,624.34
+config     1,998.88, 1,444.67    1,769.31 to 2,208.32  1,282.54 to 1,622.42  925.24
+engine_0   1,832.72, 1,434.13    1,483.77 to 2,197.61  618.86 to 1,880.94    1,605.10
+engine_1   2,040.33, 981.10      1,752.87 to 2,275.43  542.70 to 1,287.98    1,770.21
+engine_2   2,222.19, 1,603.14    1,952.97 to 2,421.30  999.66 to 1,905.30    1,353.56
+free       2,053.40, 1,055.47    1,704.11 to 2,626.45  646.06 to 1,494.70    3,226.03
+packer     2,790.67, 1,637.24    2,484.73 to 3,125.97  1,489.26 to 1,840.02  1,654.67
+window     1,734.54, 748.45      1,591.87 to 2,047.73  401.26 to 1,290.58    2,624.34
 =========  ====================  ====================  ====================  ==============
 
 SRAM clock pins
@@ -154,22 +158,22 @@ first fan-out. The sclk port net and the net of its first buffer carry
 ``clock_trunk``, since the far sclk sinks lie in the west pipeline
 array. Deeper nets and the whole lclk tree keep the default rule.
 
-=====  =====================  ===================  ====================  ===========  ========================================
+=====  =====================  ===================  ====================  ===========  ================================================
 Clock  Net                    Driver, cell         Location              Rule         Routed length (um)
-=====  =====================  ===================  ====================  ===========  ========================================
-sclk   ``sclk``               port, met2           1,918.43, 1,958.15    clock_trunk  met2 0.17, met3 2.30, met4 129.20
-sclk   ``clknet_0_sclk``      inv_16               1,914.98, 1,827.84    clock_trunk  met2 1.36, met3 660.56, met4 250.92
-sclk   ``clknet_1_0_0_sclk``  inv_12               1,250.28, 1,626.56    default      met2 1.02, met3 660.10, met4 612.92
-sclk   ``clknet_2_0_0_sclk``  buf_16               587.42, 1,014.56      default      met1 13.34, met2 4.76
-lclk   ``lclk``               port, met2           1,978.23, 1,958.15    default      met2 0.17, met3 22.08, met4 120.36
-lclk   ``clknet_0_lclk``      buf_12               2,000.08, 1,836.00    default      met2 0.34, met3 379.50, met4 172.28
-lclk   ``clknet_1_0_0_lclk``  inv_12               2,383.72, 1,664.64    default      met2 2.72, met3 434.68, met4 211.28
-lclk   ``clknet_2_0_0_lclk``  inv_16               2,824.40, 1,452.48    default      met2 3.91, met3 521.87, met4 167.28
-=====  =====================  ===================  ====================  ===========  ========================================
+=====  =====================  ===================  ====================  ===========  ================================================
+sclk   ``sclk``               port, met2           1,918.43, 1,958.15    clock_trunk  met2 0.17, met3 23.46, met4 65.96
+sclk   ``clknet_0_sclk``      inv_16               1,889.68, 1,890.40    clock_trunk  met2 1.02, met3 17.48, met4 824.84
+sclk   ``clknet_1_0_0_sclk``  inv_12               1,874.04, 1,063.52    default      met2 0.34, met3 1,203.19, met4 48.91
+sclk   ``clknet_2_0_0_sclk``  buf_12               669.30, 1,014.56      default      met1 0.03, met2 2.55, met3 23.48, met4 51.68
+lclk   ``lclk``               port, met2           1,978.23, 1,958.15    default      met2 0.17, met3 49.68, met4 22.44
+lclk   ``clknet_0_lclk``      buf_12               2,027.68, 1,933.92    default      met1 0.46, met2 0.34, met3 503.70, met4 207.88
+lclk   ``clknet_1_0_0_lclk``  inv_16               2,538.74, 1,727.20    default      met2 0.68, met3 517.72, met4 231.20
+lclk   ``clknet_2_0_0_lclk``  inv_16               3,062.22, 1,496.00    default      met2 5.61, met3 142.14
+=====  =====================  ===================  ====================  ===========  ================================================
 
-The last net of each chain fans out to two cells. sclk reaches 694 flops and
-the six pipeline write clocks at a depth of 9, and lclk 65 flops at a
-depth of 5.
+The last net of the sclk chain fans out to two cells and that of lclk to
+three. sclk reaches 694 flops and the six pipeline write clocks at a
+depth of 8, and lclk 65 flops at a depth of 5.
 
 Insertion delay to balance
 --------------------------
@@ -182,13 +186,13 @@ domain figures.
 ======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
 Clock   Flops  SRAMs  Depth  Min (ns)  Max (ns)  Target  Skew (ns)  Skew target  Result
 ======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
-sclk    694    6      9      2.404     2.645     3.500   0.240      0.600        met
-pclk    6893   14     9      2.691     3.064     3.500   0.373      0.600        met
-lclk    65     0      5      1.275     1.300     3.500   0.025      0.600        met
+sclk    694    6      8      2.406     2.520     3.500   0.115      0.600        met
+pclk    6892   14     11     2.830     3.094     3.500   0.264      0.600        met
+lclk    65     0      5      1.125     1.163     3.500   0.037      0.600        met
 ======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
 
-Until the release layout is measured, the top level should plan for the
-3.5 ns limit on every clock.
+These are the figures of the release layout, and the top level can
+balance to them rather than to the 3.5 ns limit.
 
 Agreement with the specification
 --------------------------------
@@ -209,22 +213,23 @@ when it does not hold:
   branch that the specification gives it, that every enable comes from a
   register on the ungated branch, and that the ungated gate is tied on.
 
-Both passed on the layout above. Its figures depart from the estimates
-of the specification in a few places, none of which breaks a target:
+Both passed on the release layout, and its figures agree with the
+estimates of the specification:
 
-* The trunk is one ``clkbuf_16`` stage over 949 um of met4, where the
-  estimate counted four ``clkbuf_16`` stages over met3 wire. Below the
-  gates the tree is up to seven cells deep, nine from the port, and pclk
-  insertion is 3.064 ns against the 3.3 ns carried.
-* The ungated branch is not padded to the latest one. At the balancing
-  step it was 0.088 ns early, less than the smallest delay cell, so it got
-  none. After routing its latest sink arrives at 2.864 ns, against
-  3.064 ns on the ``config`` branch.
-* The engines, the packer and the configuration registers sit near the
-  centre column, not in the engine and east-strip regions of the
-  floorplan. Their sinks are nevertheless at most 1.8 mm from the port.
-* The packer branch holds 1,419 flops against about 700 planned, and the
-  gated share is 96.0% against about 92%.
+* The trunk is one ``clkbuf_16`` stage over 950 um of met4, and the clock
+  reaches the gates at 0.531 ns.
+* Below the gates the tree is up to nine cells deep, eleven from the
+  port, and pclk insertion is 3.094 ns against the 3.2 ns aimed at.
+* Every branch ends within 0.10 ns of the latest one, which is
+  ``packer`` at 3.094 ns. The ungated branch got a delay cell in the trim
+  and ends at 3.062 ns.
+* The engines, the packer and the configuration registers sit where the
+  floorplan table of the specification places them, and their sinks are
+  at most 1.8 mm from the port.
+
+The one difference is in the flop counts. The ``window`` branch holds
+1,590 flops, one fewer than the specification's table gives, and pclk
+6,892 in all.
 
 Making the tables again
 -----------------------
