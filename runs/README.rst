@@ -17,4 +17,11 @@ first-route         GDS             +0.563  0.00   +0.057  0         0    503,92
 first-signoff       sign-off        +0.563  0.00   +0.057  0         0    503,928  ``first-signoff.rst``
 second-signoff      SIGNOFF PASS    +0.563  0.00   +0.057  0         0    503,928  ``second-signoff.rst``
 release-signoff     SIGNOFF PASS    +0.563  0.00   +0.057  0         0    503,928  ``release-signoff.rst``
+lookup-in-config    placement       +0.59   0.00   n/a     15 (est)  n/a  n/a      ``closure-congestion.rst``
+closure-B           GDS             +0.649  0.00   +0.057  1         n/a  n/a      ``closure-clock.rst``
+closure-D           GDS             n/a     n/a    n/a     1         n/a  n/a      ``closure-clock.rst``
+closure-E           GDS             n/a     n/a    n/a     0         n/a  n/a      ``closure-clock.rst``
+closure-F           GDS             +0.765  0.00   +0.082  0         0    n/a      ``closure-clock.rst``
+closure-G           GDS             n/a     n/a    n/a     1         n/a  n/a      ``closure-clock.rst``
+closure-I           GDS             +0.754  0.00   +0.064  0         0    500,395  ``closure-signoff.rst``
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================
