@@ -51,7 +51,10 @@ x and y in um from the die origin. ``make floorplan`` copies it to
 alone, snapped to the routing tracks. The west and east pins are met3
 rectangles 0.3 um wide that reach 0.8 um into the block, and the north
 and south pins are met2 rectangles 0.14 um wide that reach 0.49 um in.
-Ports are listed from south to north and from west to east.
+Ports are listed from south to north and from west to east. Wires that
+reach the pins come to the die edge, the sclk tree's met3 and met4 within
+0.04 um of the north edge beside its port, so blocks placed side by side
+need at least the met3 and met4 spacing between their edges.
 
 ===================  =====  =================================================  ==========================================
 Edge                 Layer  Ports                                              Pin centres (um)
@@ -226,8 +229,9 @@ What was checked on each view, and what was not:
        the drawing datatype (20) so that top-level wires join them. The
        hand-off finds it present and not empty. Sign-off runs the kit's
        DRC and LVS on this same file.
-     - The hand-off runs no DRC or LVS, and sign-off did not run them on
-       the development layout. No top-level merge has been tried.
+     - The hand-off runs no DRC or LVS itself. Sign-off ran the kit's DRC
+       and LVS on the release layout's GDS and found it clean. No
+       top-level merge has been tried.
    * - LEF abstract
      - Compared with the RTL ports and the routed DEF as above, and its
        supply pins have shapes on met5 only.
@@ -501,10 +505,39 @@ The table comes from the release layout of commit 4f1b93d. It is a copy of
   shift  hold   scan_out                      0.431      0.431    0.000
   shift  hold   resets                         none       none        -
 
+Against the sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts its own parasitics, and its figures differ from those
+of the hand-off SPEF: on the release layout its worst setup is 0.754 ns
+(path delay group) and its worst hold 0.064 ns (pclk, fast corner),
+against 0.643 ns (pclk) and 0.041 ns read with the hand-off SPEF. The
+hand-off SPEF is the more pessimistic. We read both sets of constraints
+once more with the sign-off run's own SPEF files in place of the
+hand-off ones (the same script, by hand). Our constraints then give
+exactly the sign-off run's worst slacks, 0.754 ns and 0.064 ns, and
+every path group between registers agrees with the hand-off SDC to the
+picosecond. The port groups differ, because the hand-off SDC carries the
+reference arrivals of the hand-off SPEF as numbers, and the two
+extractions put the clock trees' mean arrival at the port registers
+apart:
+
+=====  ===============  ================  ================================
+Clock  Late, slow (ns)  Early, fast (ns)  Port groups that move
+=====  ===============  ================  ================================
+sclk   0.134            0.063             ``smp_*``, ``cmd_*``, ``busy``,
+                                          ``scan_in[0]``, ``scan_out[0]``
+lclk   0.026            0.016             ``frg_*``, chain 1
+pclk   0.035            0.025             chains 2 to 7
+=====  ===============  ================  ================================
+
+The numbers hold together with the hand-off SPEF, which the top level
+receives. With the sign-off parasitics the worst port hold slack of the
+hand-off SDC is 0.036 ns (``smp_*``), still met.
+
 We have not checked:
 
 * the ports that are not the worst of their group, so a budget written
   wrongly on such a port would pass,
 * the typical corner, setup at the fast corner and hold at the slow one,
-  which the file does not serve,
-* the slacks against a sign-off run, which extracts its own parasitics.
+  which the file does not serve.

@@ -21,15 +21,11 @@ flops on the ungated branch, at 3.404 ns::
   u_gate_free sdlclkp_4                       1.664
   subtree, 8 levels, 2.8 mm of wire           3.404
 
-The tree builder's log gave the reason for most of the padding. It had
-built two subtrees 0.5 ns later than it could, to spare hold buffers
-against later trees::
-
-  [INFO CTS-0957] A tree is built to end up to 521 ps later than it could: paths into a later tree would miss hold.
-  [INFO CTS-0957] A tree is built to end up to 495 ps later than it could: paths into a later tree would miss hold.
-
-and the balance then padded every other branch to those, by their
-middles.
+The tree builder's log gave the reason for most of the padding: it had
+built two subtrees 0.52 and 0.50 ns later than it could, to spare hold
+buffers against later trees (its own words are kept in the tools
+README, section Log excerpts of the closure). The balance then padded
+every other branch to those, by their middles.
 
 Attempts
 --------
@@ -44,7 +40,7 @@ Attempts
    * - B
      - Delay cells moved between each gate and its subtree, branches
        balanced to the latest branch, tree builder told not to wait for
-       later trees (``-no_tree_balance``).
+       later trees.
      - 2.691 to 3.064 ns, skew 0.373 ns, every gate at level 2
    * - D
      - B with the congestion changes (shared coefficient lookup,
@@ -63,7 +59,7 @@ Attempts
      - 2.752 to 3.127 ns, skew 0.375 ns
    * - G
      - Each delay cell placed beside its subtree's root instead of beside
-       the gate, after a variant with ``-max_skew 0.15`` reached 3.579 ns:
+       the gate, after a variant with a tighter skew bound reached 3.579 ns:
        a ``clkbuf_1`` at the gate drove the wire to the packer subtree's
        root and added 0.8 ns.
      - 2.707 to 3.131 ns
@@ -79,7 +75,11 @@ extraction and added seven cells::
 
   [INFO FLW-0961] Routed branches end by 3.147 ns.
   [INFO FLW-0963] sky130_fd_sc_hd__clkbuf_2 below u_clock_control.g_engine_2.u_gate_engine_2.u_cell
+  [INFO FLW-0963] sky130_fd_sc_hd__clkbuf_2 below u_clock_control.u_gate_engine_0.u_cell
+  [INFO FLW-0963] sky130_fd_sc_hd__clkbuf_2 below u_clock_control.u_gate_engine_1.u_cell
+  [INFO FLW-0963] sky130_fd_sc_hd__clkbuf_2 below u_clock_control.u_gate_free.u_cell
   [INFO FLW-0963] sky130_fd_sc_hd__clkbuf_2 below u_clock_control.u_gate_packer.u_cell
+  [INFO FLW-0963] sky130_fd_sc_hd__clkbuf_2 below u_clock_control.u_gate_window.u_cell
   [INFO FLW-0963] sky130_fd_sc_hd__clkbuf_1 below u_clock_control.u_gate_packer.u_cell
 
 Clock report of run I
@@ -111,16 +111,17 @@ Under the options that moved it before
 ---------------------------------------
 
 Each variant changed one option of the tree builder on top of run I's
-scripts and was taken to the clock report.
+scripts and was taken to the clock report (the options themselves are in
+the tools README).
 
 ========================================  ==============  ======
-Tree builder options                      pclk (ns)       Skew
+Tree builder                              pclk (ns)       Skew
 ========================================  ==============  ======
 as released (run I)                       2.830 to 3.094  0.264
-``-max_skew 0.15``                        3.017 to 3.331  0.314
-``-max_skew 0.35``                        2.830 to 3.094  0.264
-``-max_sink_slew 0.24``, clusters of 12   2.956 to 3.170  0.214
-``-max_sink_slew 0.24``, clusters of 16   2.872 to 3.257  0.385
+skew bound 0.15 ns (0.25 released)        3.017 to 3.331  0.314
+skew bound 0.35 ns                        2.830 to 3.094  0.264
+sink slew aim 0.24 ns, clusters of 12     2.956 to 3.170  0.214
+sink slew aim 0.24 ns, clusters of 16     2.872 to 3.257  0.385
 ========================================  ==============  ======
 
 Every variant stays within 3.5 ns and 0.6 ns, and three of the five

@@ -90,13 +90,11 @@ G (F, cells beside roots)       n/a                 1 track on met2   101%
 H and I (density 0.38)          n/a                 0                 100% (H), 99% (I)
 ==============================  ==================  ================  =======================
 
-Global-route excerpt of run I::
-
-  [INFO GRT-9011] Tightest area (2359.8, 883.2) (2387.4, 910.8) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
-  met1 ... 0 / 0 / 0
-  met2 ... 0 / 0 / 0
-  met3 ... 0 / 0 / 0
-  met4 ... 0 / 0 / 0
+In run I the global route's summary gives no overflowing edge on any
+layer, and the tightest gcell at 99% of its capacity less the reserve, in
+the channel between the derandomizer rows at (2,360 to 2,387, 883 to
+911) um (the router's own words are in the tools README, section Log
+excerpts of the closure).
 
 Detailed routing ends with 0 violations. The tightest gcell is now in the
 channel between the derandomizer rows, not in the centre column.

@@ -13,58 +13,75 @@ flat sky130hd level, `conon_fex`, at 85 MHz (ss, 1.60 V, 100 C), with ten
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of the run in `runs/first-route.rst`.
+The picture is the routed layout of run I (`runs/closure-clock.rst`), built from commit 4f1b93d.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` at commit
-357c763 (`runs/release-signoff.rst`) and the project's own clock report
-on the same layout, which is byte for byte the one `make final` built at
-commit f6cadeb. SRAM timing and power rest on the
-kit's typical-only SRAM view (derated 10%), so every timing, clock and IR
-figure here is an estimate.
+Release 1.0 is the layout of commit 4f1b93d, closed in the runs recorded
+in `runs/closure-clock.rst` and `runs/closure-congestion.rst`. The
+figures below come from the sign-off runs of that layout in
+`runs/closure-signoff.rst` and from the project's own clock report on it.
+SRAM timing and power rest on the kit's typical-only SRAM view (derated
+10%), so every timing, clock and IR figure here is an estimate.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup, both modes, slow corner with OCV | no negative slack | +0.563 ns (func), +0.585 ns (shift) | met |
-| Hold, both modes, slow and fast corners | no negative slack | +0.057 ns (fast corner) | met |
-| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.404, sclk 2.211, lclk 1.239 ns | met, 0.1 ns margin on pclk |
-| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.262, sclk 0.130, lclk 0.049 ns | met |
+| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns (func and shift) | met |
+| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner) | met |
+| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | met |
+| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | met |
+| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | met |
 | pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | met |
 | Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | met |
 | Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | met |
 | Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | met |
-| Cells | ceiling 74,000, planned 37,000 | 32,896 | met |
-| Starting utilization | 44% | 43.5% (synthesized cells and SRAMs over the core) | met |
-| Global-route overflow, router DRC, antennas | none | 0, 0, 0 | met |
-| Sign-off DRC (kit deck), LVS | clean | 0 violations, LVS matched | met |
+| Die area | at most 7,670,700 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | met |
+| Cells | ceiling 74,000, planned 37,000 | 32,336 | met |
+| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | met |
+| Router DRC, antennas | none | 0, 0 | met |
+| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | met |
 
 ## What is closed and open
 
-Closed: the specification, interface note and design review table; the
-reference model and the self-checking testbench (eleven runs, all
-passing, 99.7% of lines and 99.5% of branches, mutants above both bars);
-the RTL of every unit at full size, frozen at commit b87638d (after freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit);
-constraints for both modes; synthesis, floorplan, power grid, scan
-insertion and stitching into eight chains, placement, the pclk trunk and
-trees, routing, the GDS and the hand-off views; the project's own checks (clock report, scan
-flush, four-state run, floorplan check, equivalence of the routed
-netlist).
+Closed: the specification, interface note and design review table, with
+the closure changes reviewed once more; the reference model and the
+self-checking testbench (twelve runs, all passing, 100% of lines and
+branches but the excluded DROP_COUNT saturation, mutants above both
+bars); the RTL of every unit at full size, frozen at commit b87638d and
+changed since only for the congestion report (one coefficient lookup
+shared by the engines); constraints for both modes; synthesis, floorplan,
+power grid, scan, placement, the pclk trunk with its gates at the first
+branches, routing with a trim of the branches from extracted wires, the
+GDS; the hand-off views (GDS, abstract, netlist, SPEF per corner, Liberty
+per mode and corner, self-contained SDC per mode, pin order, clock report
+and trunk plan), each read back and checked; the project's own checks
+(clock report, trunk plan, floorplan check, scan flush, four-state run,
+equivalence of the routed netlist).
 
-Signed off: `make signoff` from a clean checkout of commit 357c763
-rebuilt the block to GDS, passed the project's own checks (clock report,
-floorplan check, four-state run, scan flush, equivalence of the routed
-netlist) and ended in SIGNOFF PASS in both modes (30 checks passed, the
-rest not applicable), as recorded in `runs/release-signoff.rst`. Its
-timing, clock and IR figures are estimates because the SRAM view is
-typical only. Nothing stands in `signoff/pending`.
+Judged in two parts on the work tree's build of commit 4f1b93d, every
+check of the sign-off command passed or had nothing to judge: 27 in the
+first part, run with `--record`, and DRC and LVS in the second
+(`runs/closure-signoff.rst`). Those parts end in SIGNOFF PARTIAL, which is
+not a sign-off. The block is signed off by the release run, `make
+signoff` and `make handoff` from a clean checkout of the commit tagged
+`v1.0`, whose record in `runs/` names that commit. Nothing stands in
+`signoff/pending`.
 
-Open: pclk insertion has 0.1 ns of margin, and small changes to the tree
-builder's options moved it by 0.7 ns. The engines, packer and
-configuration registers sit in the centre column, not in the regions of
-the floorplan table (`runs/trial-placement.rst`). The testbench gaps and
-the mutants that no port can see are listed in `doc/verification.rst`.
+Open, with their reasons in the records:
+
+* pclk insertion is 3.094 ns, but tree-builder option changes moved it up
+  to 3.331 ns, so the 3.2 ns aim holds for three of five variants
+  (`runs/closure-clock.rst`). 3.5 ns held in all.
+* The tightest global-route gcell reads 99% on this layout and 99% to
+  104% across the clock variants; every layout change is judged again at
+  global route (`runs/closure-congestion.rst`).
+* The floorplan table was revised to where the units sit; the engines
+  and configuration registers stay in the centre column.
+* IR drop is static with ideal supplies at the met5 pins; the chip grid's
+  share is the top level's (`doc/integration.rst`).
+* Testbench gaps and the mutants that no port can see are listed in
+  `doc/verification.rst`, among them weight writes while held windows are
+  still fitted.
 
 ## Using it
 
@@ -74,6 +91,7 @@ the mutants that no port can see are listed in `doc/verification.rst`.
 | `make place` | synthesis through detailed placement, a DEF per stage under `build/flow/results/` |
 | `make final` | clock tree, routing, fill, the final DEF and the GDS |
 | `make own-checks` | clock report, floorplan check, four-state run, scan flush and equivalence on the routed block |
+| `make trunk-plan`, `make unit-regions` | the reports behind the trunk plan and the floorplan table |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF per corner, Liberty per mode and corner, SDC, pin order and clock report under `build/handoff/`, read back, checked against the layout and compared with the timer |
 | `make signoff` | all of the above from a clean checkout, then the sign-off command |
 | `signoff run signoff/conon_fex.toml` | the project's sign-off |
