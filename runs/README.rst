@@ -25,4 +25,5 @@ closure-F           GDS             +0.765  0.00   +0.082  0         0    n/a   
 closure-G           GDS             n/a     n/a    n/a     1         n/a  n/a      ``closure-clock.rst``
 closure-I           GDS             +0.754  0.00   +0.064  0         0    500,395  ``closure-clock.rst``
 closure-signoff     sign-off, 29    +0.754  0.00   +0.064  0         0    500,395  ``closure-signoff.rst``
+release-1.0         SIGNOFF PASS    +0.754  0.00   +0.064  0         0    500,395  ``release-1.0.rst``
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

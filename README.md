@@ -17,12 +17,14 @@ The picture is the routed layout of run I (`runs/closure-clock.rst`), built from
 
 ## Targets and results
 
-Release 1.0 is the layout of commit 4f1b93d, closed in the runs recorded
-in `runs/closure-clock.rst` and `runs/closure-congestion.rst`. The
-figures below come from the sign-off runs of that layout in
-`runs/closure-signoff.rst` and from the project's own clock report on it.
-SRAM timing and power rest on the kit's typical-only SRAM view (derated
-10%), so every timing, clock and IR figure here is an estimate.
+Release 1.0 is commit b36a96b, tagged `v1.0`. The figures below come
+from its release run, `make signoff` and `make handoff` from a clean
+checkout (`runs/release-1.0.rst`), which ended in SIGNOFF PASS, and from
+the project's own clock report of that run. The layout is byte for byte
+that of run I (commit 4f1b93d), closed in `runs/closure-clock.rst` and
+`runs/closure-congestion.rst`. SRAM timing and power rest on the kit's
+typical-only SRAM view (derated 10%), so every timing, clock and IR
+figure here is an estimate.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -58,14 +60,11 @@ and trunk plan), each read back and checked; the project's own checks
 (clock report, trunk plan, floorplan check, scan flush, four-state run,
 equivalence of the routed netlist).
 
-Judged in two parts on the work tree's build of commit 4f1b93d, every
-check of the sign-off command passed or had nothing to judge: 27 in the
-first part, run with `--record`, and DRC and LVS in the second
-(`runs/closure-signoff.rst`). Those parts end in SIGNOFF PARTIAL, which is
-not a sign-off. The block is signed off by the release run, `make
-signoff` and `make handoff` from a clean checkout of the commit tagged
-`v1.0`, whose record in `runs/` names that commit. Nothing stands in
-`signoff/pending`.
+Signed off: `make signoff` from a clean checkout of commit b36a96b
+(`v1.0`) rebuilt the block to GDS, passed the project's own checks and
+ended in SIGNOFF PASS in both modes, 29 checks passed and the rest not
+applicable, and `make handoff` then wrote and read back every view
+(`runs/release-1.0.rst`). Nothing stands in `signoff/pending`.
 
 Open, with their reasons in the records:
 
