@@ -17,15 +17,18 @@ $(CHECKS)/netlist/full/%.v $(CHECKS)/netlist/no_scan/%.v: $(DEFS)/%.def scripts/
 # The checker refuses a path through a symbolic link, and build/ is one, so it runs in the real
 # folder behind it. It also refuses inputs in its own folder, so they lie one folder below.
 EQUIVALENCE_NETLIST ?= $(CHECKS)/netlist/no_scan/3_place.v
-EQUIVALENCE_RUN := $(shell realpath -m build)/checks/equivalence
+EQUIVALENCE_RTL ?= $(RTL)
+EQUIVALENCE_SYNTH ?= $(NETLIST)
+EQUIVALENCE_STAGES ?= $(dir $(EQUIVALENCE_SYNTH))stages
+EQUIVALENCE_RUN ?= $(shell realpath -m build)/checks/equivalence
 
-equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST)
+equivalence: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SYNTH)
 	rm -rf $(EQUIVALENCE_RUN)
 	mkdir -p $(EQUIVALENCE_RUN)/inputs
 	gatesyn ref --top conon_fex --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	  --findings $(EQUIVALENCE_RUN)/reference.findings -o $(EQUIVALENCE_RUN)/inputs/reference.v $(RTL) \
+	  --findings $(EQUIVALENCE_RUN)/reference.findings -o $(EQUIVALENCE_RUN)/inputs/reference.v $(EQUIVALENCE_RTL) \
 	  > $(EQUIVALENCE_RUN)/reference.log 2>&1 || (cat $(EQUIVALENCE_RUN)/reference.log; exit 1)
-	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_RUN)/inputs/stages
+	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_RUN)/inputs/stages
 	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_RUN)/inputs/netlist.v
 	cp $(SLOW_LIB) $(SRAM_LIB) $(EQUIVALENCE_RUN)/inputs/
 	cp tools/equivalence.yaml $(EQUIVALENCE_RUN)/job.yaml
@@ -44,12 +47,13 @@ SIMULATION = timeout $(1) poppy sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --t
 # SCAN SHIFT
 SCAN_NETLIST ?= $(CHECKS)/netlist/full/3_place.v
 SCAN_STITCH_LOG ?= $(FLOW_LOGS)/3_3_place_gp.log
-SCAN_RUN := $(CHECKS)/scan_sim
+SCAN_RUN ?= $(CHECKS)/scan_sim
+SCAN_TB ?= tests/scan_shift/scan_shift_tb.sv
 
 scan-sim: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_RUN)
 	tclsh scripts/scan_lengths.tcl $(SCAN_STITCH_LOG) $(SCAN_NETLIST) > $(SCAN_RUN)/lengths.txt
-	$(call SIMULATION,1200) --top scan_shift_tb $(SCAN_NETLIST) tests/scan_shift/scan_shift_tb.sv \
+	$(call SIMULATION,1200) --top scan_shift_tb $(SCAN_NETLIST) $(SCAN_TB) \
 	  $$(cat $(SCAN_RUN)/lengths.txt) > $(SCAN_RUN)/simulation.log 2>&1; status=$$?; \
 	  grep -h "^chain\|^ *[0-9]\|^FATAL\|^scan shift" $(SCAN_RUN)/simulation.log; \
 	  if [ $$status -ne 0 ]; then echo "scan-sim: FAIL, exit $$status, see $(SCAN_RUN)/simulation.log"; exit 1; fi
@@ -57,11 +61,12 @@ scan-sim: $(SCAN_NETLIST)
 
 # FOUR-STATE
 FOUR_STATE_RTL ?= $(RTL)
-FOUR_STATE_RUN := $(CHECKS)/four_state
+FOUR_STATE_RUN ?= $(CHECKS)/four_state
+FOUR_STATE_TB ?= tests/four_state/four_state_tb.sv
 
 four-state: $(FOUR_STATE_RTL)
 	mkdir -p $(FOUR_STATE_RUN)
-	$(call SIMULATION,600) --top four_state_tb $(FOUR_STATE_RTL) tests/four_state/four_state_tb.sv \
+	$(call SIMULATION,600) --top four_state_tb $(FOUR_STATE_RTL) $(FOUR_STATE_TB) \
 	  > $(FOUR_STATE_RUN)/simulation.log 2>&1; status=$$?; \
 	  grep -h "is unknown\|^checked\|^FATAL\|^four-state" $(FOUR_STATE_RUN)/simulation.log; \
 	  if [ $$status -ne 0 ]; then echo "four-state: FAIL, exit $$status, see $(FOUR_STATE_RUN)/simulation.log"; exit 1; fi
