@@ -155,7 +155,10 @@ offset write against an accept in flight               the offset at the pop app
 write to DROP_COUNT against a drop in the same cycle   the clear wins and the drop is lost from the count.
 two writes to one register                             the later packet wins.
 weight, pedestal or threshold write against a window   each cycle reads the value of that cycle, so channels of one fragment
-being fitted                                           may mix old and new values. See Registers.
+being fitted                                           may mix old and new values. The trailer's coefficient-write bit marks
+                                                       every such fragment. See Coefficient writes.
+coefficient write in the first or last cycle of a      counted in the first cycle, not in the last. See Coefficient writes.
+window's interval
 =====================================================  ==================================================================
 
 Resets
@@ -199,7 +202,8 @@ header 0        0xA   [27:24] flags, [23:0] event number
 header 1        0xB   [27:16] bunch number, [15:0] window stamp
 energy          0x4   [27:25] channel, [24] gain (1 low), [23:16] 0, [15:0] energy
 time, quality   0x5   [27:25] channel, [24] 0, [23:12] time, [11:0] quality
-trailer         0xE   [27:24] 0, [23:16] channel mask, [15:8] 0, [7:0] word count
+trailer         0xE   [27:25] 0, [24] coefficient write, [23:16] channel mask, [15:8] 0,
+                      [7:0] word count
 abort trailer   0xF   0
 status record   0x8   [27] lost-read, [26] lost-request, [25:24] 0, [23:16] address,
                       [15:0] data
@@ -210,6 +214,8 @@ each channel that passes zero suppression, in channel order, then the
 trailer. Its word count counts every word of the fragment, header and
 trailer included (3 + 2 x channels sent). The channel mask has bit c set
 for each channel sent. Status records stand between fragments.
+Bit 24 of the trailer is the coefficient-write bit (see Coefficient
+writes). It is 0 in release 1.0, where the bit was not yet defined.
 
 Header flags:
 
@@ -290,7 +296,59 @@ and packed. Turning the run enable off stops new accepts but not the
 windows already held, which are still fitted, up to 73 windows or about
 21 us. A write that lands while a window is fitted applies from the next
 cycle that reads the register, so one fragment can carry channels fitted
-with the old value and channels fitted with the new one, with no flag.
-For a consistent set the host turns the run enable off, reads STATUS
-until windows held is 0, waits a further 1 us for the engines and the
-packer to finish the last window, and then writes.
+with the old value and channels fitted with the new one. Such a fragment
+has the coefficient-write bit set in its trailer. For a consistent set
+the host turns the run enable off, reads STATUS until windows held is 0,
+waits a further 1 us for the engines and the packer to finish the last
+window, and then writes.
+
+Coefficient writes
+~~~~~~~~~~~~~~~~~~
+
+The coefficient-write bit of a fragment's trailer is 1 exactly when a
+write to THRESHOLD, a PEDESTAL, an ENERGY_WEIGHT, a SHAPE_NORM, a
+TIME_WEIGHT or a PULSE_SHAPE register was applied within the window's
+interval. It is set whatever the value written, including the value the
+register already holds.
+
+Cycles are numbered by the pclk cycle counter of the window stamp. A write
+is applied in the cycle at whose closing edge the register takes the new
+value, so reads in that cycle see the old value and reads after it the
+new one. A window's interval is the 35 cycles F to F + 34:
+
+* F is the cycle in which the engines read the window's first
+  coefficients and pedestals (tap 0 of their first channel).
+* F + 34 is the cycle in which the packer reads THRESHOLD for the
+  window's last result, channel 7, and compares it with that energy.
+  Every read of the window lies in the interval.
+
+A write applied in cycles F to F + 33 can be seen by one read of the
+window and missed by another, so it sets the bit. A write applied in
+cycle F + 34 or later, or in cycle F - 1 or earlier, is seen by all of
+the window's reads or by none, and does not set the bit.
+
+The engines start a window 18 cycles after its stamp, or 24 cycles after
+they started the previous window if that is later:
+F = max(stamp + 18, F_previous + 24). Only a packer with no free window
+slot delays the start further, which takes backpressure at the east port.
+A configuration write is applied in the cycle that ends with the sixth or
+seventh pclk edge after the sclk edge that samples its last data byte.
+Which of the two depends on the phase of the clocks and on the
+synchronizer, so a write near either end of an interval can fall on
+either side of it.
+
+Other requests and events:
+
+* A write to any other address (CONTROL, OFFSET, BUSY_DEPTH,
+  DROP_COUNT, the read-only and unlisted addresses, 0x37, 0x3F, 0x47 and
+  0x4F included) and every read leave the bit alone.
+* A write that carries the lost-request flag is applied like any other
+  write and sets the bit in the same way. A request lost on the sclk side
+  is never applied and sets nothing.
+* A run enable change does not touch the bit. Windows already held are
+  fitted and flagged as usual.
+* A pclk reset discards every window in flight and its bit. Fragments
+  after the reset count only writes applied after it.
+* An lclk reset cuts the fragment that the packer is writing, whose
+  trailer is then never sent. The bit of every later fragment is
+  unaffected.
