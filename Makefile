@@ -196,5 +196,92 @@ own-checks: final clock-report check-floorplan four-state
 
 signoff: own-checks
 	signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
+	$(MAKE) --no-print-directory eco-own-checks
+	signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
 
 include tools/handoff.mk
+
+# ECO 1
+# The released layout stays as make builds it above. The change is a patch applied to a copy of the
+# sources, synthesized for the equivalence checks, and a script on the routed release database.
+ECO_BUILD := build/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SOURCES := $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tests/*/*.sv))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_NETLIST := $(ECO_BUILD)/synth/conon_fex.v
+ECO_RESULTS := $(CURDIR)/$(BUILD)/orfs/results/sky130hd/conon_fex/eco1
+ECO_DEFS := $(ECO_BUILD)/results
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_CHECKS := $(ECO_BUILD)/checks
+ECO_STITCH_LOG := $(ECO_BUILD)/eco_stitch.log
+CELL_LIB_FAST := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+.PHONY: eco-src eco-synth eco-layout eco-clock-report eco-own-checks
+eco-src: $(ECO_SRC)/patched
+eco-synth: $(ECO_NETLIST)
+eco-layout: $(ECO_DEFS)/6_final.def $(ECO_DEFS)/6_final.gds
+eco-clock-report: $(ECO_REPORTS)/clock_report.txt
+
+$(eval $(call stamp,eco_src,$(ECO_SOURCES) eco/eco1.patch))
+$(eval $(call stamp,eco_synth,$(ECO_RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(ECO_SRC)/patched $(VIEWS)))
+$(eval $(call stamp,eco_layout,$(DEFS)/6_final.def eco/eco1.tcl flow/routing_layers.tcl constraints/func.sdc \
+  flow/gds_pins.py,$(DEFS)/6_final.def))
+
+# PATCHED SOURCES
+$(ECO_SRC)/patched: $(BUILD)/stamps/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < eco/eco1.patch
+	touch $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The netlist that the layout's function is compared with; the layout itself is not rebuilt from it.
+$(ECO_NETLIST): $(BUILD)/stamps/eco_synth.sha
+	mkdir -p $(ECO_BUILD)
+	SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)" SYNTH_SDC=constraints/func.sdc SRAM_LIB=$(SRAM_LIB) \
+	SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	$(SYNTHESIS) > $(ECO_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth.log; exit 1)
+
+# ECO ON THE ROUTED DATABASE
+# The script writes the filled database of a flow variant, whose final report and GDS steps then
+# run as for the release.
+$(ECO_DEFS)/6_final.def $(ECO_DEFS)/6_final.gds &: $(BUILD)/stamps/eco_layout.sha
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_DEFS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	FEX_HOME=$(CURDIR) START_ODB=$(RESULTS)/6_final.odb OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb SDC=constraints/func.sdc \
+	SLOW_LIB=$(CELL_LIB_SLOW) FAST_LIB=$(CELL_LIB_FAST) SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_MAX) \
+	STITCH_LOG=$(FLOW_LOGS)/3_3_place_gp.log ECO_STITCH_LOG=$(ECO_STITCH_LOG) REPORT_DIR=$(ECO_REPORTS) \
+	$(PNR) -threads $(NUM_CORES) -exit eco/eco1.tcl > $(ECO_BUILD)/eco1.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/eco1.log; exit 1)
+	$(FLOW) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DEFS)/6_final.def
+	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_DEFS)/6_final.gds
+
+# ECO CHECKS
+$(ECO_CHECKS)/netlist/full/6_final.v $(ECO_CHECKS)/netlist/no_scan/6_final.v &: $(ECO_DEFS)/6_final.def \
+  scripts/write_netlist.tcl
+	mkdir -p $(ECO_CHECKS)/netlist/full $(ECO_CHECKS)/netlist/no_scan
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_CHECKS)/netlist/full/6_final.v \
+	NETLIST_NO_SCAN=$(ECO_CHECKS)/netlist/no_scan/6_final.v \
+	$(PNR) -exit scripts/write_netlist.tcl > $(ECO_CHECKS)/netlist/6_final.log 2>&1 \
+	  || (tail -5 $(ECO_CHECKS)/netlist/6_final.log; exit 1)
+
+$(ECO_REPORTS)/clock_report.txt: $(ECO_DEFS)/6_final.def scripts/clock_report.tcl
+	DEF_FILE=$(ECO_DEFS)/6_final.def SPEF_FILE=$(ECO_RESULTS)/6_final.spef SDC=constraints/func.sdc REPORT=$@ \
+	SRAM_LEF=$(VIEWS) SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -exit scripts/clock_report.tcl > $(ECO_BUILD)/clock_report.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/clock_report.log; exit 1)
+
+eco-own-checks: eco-layout eco-clock-report $(ECO_NETLIST) $(ECO_CHECKS)/netlist/full/6_final.v
+	DEF_FILE=$(ECO_DEFS)/6_final.def CONFIG=flow/config.mk SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -exit scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory four-state FOUR_STATE_RTL="$(ECO_RTL)" \
+	  FOUR_STATE_TB=$(ECO_SRC)/tests/four_state/four_state_tb.sv FOUR_STATE_RUN=$(ECO_CHECKS)/four_state
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_CHECKS)/netlist/full/6_final.v \
+	  SCAN_STITCH_LOG=$(ECO_STITCH_LOG) SCAN_TB=$(ECO_SRC)/tests/scan_shift/scan_shift_tb.sv SCAN_RUN=$(ECO_CHECKS)/scan_sim
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_CHECKS)/netlist/no_scan/6_final.v \
+	  EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_SYNTH=$(ECO_NETLIST) \
+	  EQUIVALENCE_RUN=$(shell realpath -m build)/eco1/checks/equivalence
