@@ -1,4 +1,7 @@
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+HANDOFF_DEFS ?= $(DEFS)
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_REPORTS ?= $(REPORTS)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES := func shift
@@ -17,22 +20,22 @@ HANDOFF_VIEWS := $(HANDOFF)/conon_fex.gds $(HANDOFF)/conon_fex.lef $(HANDOFF)/co
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ports.txt $(HANDOFF_WORK)/view_comparison.txt scripts/check_handoff.tcl
-	DIR=$(HANDOFF) VIEWS="$(notdir $(HANDOFF_VIEWS))" PORTS=$(HANDOFF_WORK)/ports.txt DEF_FILE=$(DEFS)/6_final.def \
+	DIR=$(HANDOFF) VIEWS="$(notdir $(HANDOFF_VIEWS))" PORTS=$(HANDOFF_WORK)/ports.txt DEF_FILE=$(HANDOFF_DEFS)/6_final.def \
 	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" \
 	$(OPENROAD) -no_splash -exit scripts/check_handoff.tcl
 
 # ABSTRACT AND NETLIST
-$(HANDOFF)/conon_fex.lef $(HANDOFF)/conon_fex.v &: $(DEFS)/6_final.def scripts/handoff_views.tcl
+$(HANDOFF)/conon_fex.lef $(HANDOFF)/conon_fex.v &: $(HANDOFF_DEFS)/6_final.def scripts/handoff_views.tcl
 	mkdir -p $(HANDOFF_WORK)
-	ODB_FILE=$(RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) \
+	ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) \
 	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || (tail -5 $(HANDOFF_WORK)/abstract.log; exit 1)
 
 # PARASITICS
 # One SPEF a corner, which the views of both modes read.
-$(HANDOFF)/conon_fex_%.spef: $(DEFS)/6_final.def scripts/handoff_views.tcl $(SRAM_LIB)
+$(HANDOFF)/conon_fex_%.spef: $(HANDOFF_DEFS)/6_final.def scripts/handoff_views.tcl $(SRAM_LIB)
 	mkdir -p $(HANDOFF_WORK)
-	ODB_FILE=$(RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) CORNER=$* CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib \
+	ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) CORNER=$* CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib \
 	SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$(RCX_$*).calibre \
 	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
 	  || (tail -5 $(HANDOFF_WORK)/$*.log; exit 1)
@@ -48,7 +51,7 @@ $(HANDOFF_WORK)/views_%.sdc: constraints/%.sdc
 define timing_view
 $(HANDOFF)/conon_fex_$(1)_$(2).lib: $(HANDOFF)/conon_fex_$(2).spef $(HANDOFF_WORK)/views_$(1).sdc \
   scripts/handoff_views.tcl $(SRAM_LIB)
-	ODB_FILE=$(RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) MODE=$(1) CORNER=$(2) \
+	ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb OUT_DIR=$(HANDOFF) MODE=$(1) CORNER=$(2) \
 	CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib SRAM_LIB=$(SRAM_LIB) SDC=$(HANDOFF_WORK)/views_$(1).sdc \
 	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_views.tcl > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 \
 	  || (tail -5 $(HANDOFF_WORK)/$(1)_$(2).log; exit 1)
@@ -63,7 +66,7 @@ define view_comparison
 $(HANDOFF_WORK)/compare_$(1)_$(2).txt: $(HANDOFF)/conon_fex_$(1)_$(2).lib $(HANDOFF)/conon_fex.lef \
   $(HANDOFF_WORK)/ports.txt scripts/compare_handoff_views.tcl
 	MODE=$(1) CORNER=$(2) SDC=$(HANDOFF_WORK)/views_$(1).sdc FIGURES=$(HANDOFF_WORK)/compare_$(1)_$(2).figures \
-	STEP=block ODB_FILE=$(RESULTS)/6_final.odb CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib \
+	STEP=block ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib \
 	SRAM_LIB=$(SRAM_LIB) SPEF=$(HANDOFF)/conon_fex_$(2).spef \
 	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/compare_handoff_views.tcl \
 	  > $(HANDOFF_WORK)/compare_$(1)_$(2).log 2>&1 || (tail -5 $(HANDOFF_WORK)/compare_$(1)_$(2).log; exit 1)
@@ -81,15 +84,15 @@ $(HANDOFF_WORK)/view_comparison.txt: $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_
 	cat $^ > $@
 
 # COPIES
-$(HANDOFF)/conon_fex.gds: $(DEFS)/6_final.gds
+$(HANDOFF)/conon_fex.gds: $(HANDOFF_DEFS)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/pin_order.txt: $(DEFS)/6_final.def
+$(HANDOFF)/pin_order.txt: $(HANDOFF_DEFS)/6_final.def
 	mkdir -p $(HANDOFF)
-	cp $(REPORTS)/pin_order.txt $@
+	cp $(HANDOFF_REPORTS)/pin_order.txt $@
 
-$(HANDOFF)/clock_report.txt: $(REPORTS)/clock_report.txt
+$(HANDOFF)/clock_report.txt: $(HANDOFF_REPORTS)/clock_report.txt
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -104,10 +107,10 @@ $(HANDOFF_WORK)/ports.txt: rtl/conon_fex.v
 # file with its own late ones for the -max delays.
 SDC_SLOW := ss_100C_1v60
 SDC_FAST := ff_n40C_1v95
-SDC_INPUTS = ODB_FILE=$(RESULTS)/6_final.odb SRAM_LIB=$(SRAM_LIB) MODE=$* SDC=constraints/$*.sdc
+SDC_INPUTS = ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SRAM_LIB=$(SRAM_LIB) MODE=$* SDC=constraints/$*.sdc
 
 $(HANDOFF_WORK)/%_$(SDC_FAST).arrivals: constraints/%.sdc $(HANDOFF)/conon_fex_$(SDC_FAST).spef \
-  scripts/handoff_sdc.tcl $(DEFS)/6_final.def $(SRAM_LIB)
+  scripts/handoff_sdc.tcl $(HANDOFF_DEFS)/6_final.def $(SRAM_LIB)
 	mkdir -p $(HANDOFF_WORK)
 	$(SDC_INPUTS) CORNER=$(SDC_FAST) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(SDC_FAST).lib \
 	SPEF=$(HANDOFF)/conon_fex_$(SDC_FAST).spef ARRIVALS=$@ \
@@ -115,7 +118,7 @@ $(HANDOFF_WORK)/%_$(SDC_FAST).arrivals: constraints/%.sdc $(HANDOFF)/conon_fex_$
 	  || (tail -5 $(HANDOFF_WORK)/sdc_$*_$(SDC_FAST).log; exit 1)
 
 $(HANDOFF_MODES:%=$(HANDOFF)/%.sdc): $(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF_WORK)/%_$(SDC_FAST).arrivals \
-  $(HANDOFF)/conon_fex_$(SDC_SLOW).spef scripts/handoff_sdc.tcl $(DEFS)/6_final.def $(SRAM_LIB)
+  $(HANDOFF)/conon_fex_$(SDC_SLOW).spef scripts/handoff_sdc.tcl $(HANDOFF_DEFS)/6_final.def $(SRAM_LIB)
 	$(SDC_INPUTS) CORNER=$(SDC_SLOW) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(SDC_SLOW).lib \
 	SPEF=$(HANDOFF)/conon_fex_$(SDC_SLOW).spef ARRIVALS=$(HANDOFF_WORK)/$*_$(SDC_SLOW).arrivals \
 	HOLD_ARRIVALS=$(HANDOFF_WORK)/$*_$(SDC_FAST).arrivals OUT=$@ \
@@ -133,9 +136,9 @@ hold_CORNER := $(SDC_FAST)
 
 define sdc_session
 $(SDC_READBACK)/$(1)_$(2)_$(3).txt: $(4) $(HANDOFF)/conon_fex_$($(2)_CORNER).spef scripts/compare_handoff_sdc.tcl \
-  $(DEFS)/6_final.def $(SRAM_LIB)
+  $(HANDOFF_DEFS)/6_final.def $(SRAM_LIB)
 	mkdir -p $(SDC_READBACK)
-	MODE=$(1) CHECK=$(2) SDC=$(4) RESULT=$$@ DEF_FILE=$(DEFS)/6_final.def \
+	MODE=$(1) CHECK=$(2) SDC=$(4) RESULT=$$@ DEF_FILE=$(HANDOFF_DEFS)/6_final.def \
 	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	SRAM_LEF=$(VIEWS) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$($(2)_CORNER).lib SRAM_LIB=$(SRAM_LIB) \
 	SPEF=$(HANDOFF)/conon_fex_$($(2)_CORNER).spef \
