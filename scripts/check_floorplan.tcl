@@ -50,6 +50,7 @@ proc check_utilization {} {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $used / $core_area}]
@@ -314,13 +315,18 @@ proc check_layers {} {
   if {[dict size $grid] == 2 && [dict get $grid VDD] == [dict get $grid VSS]} {
     fail "VDD and VSS straps share one grid"
   }
+  # Routed layouts: every wire segment of a signal net, read with the wire decoder.
   set high 0
+  set top_level [[[$block getTech] findLayer met4] getRoutingLevel]
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > 4} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+          && [[$decoder getLayer] getRoutingLevel] > $top_level} {
         incr high
       }
     }
