@@ -24,7 +24,21 @@ global_route -start_incremental
 
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] 1
+  dict set start_cells [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+
+# No start cell may move. Fillers are refilled and not counted.
+proc moved_start_cells {stage} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {[dict get $::start_cells $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
+  }
+  utl::info FLW 983 "[llength $moved] start cells moved after $stage[expr {[llength $moved] ? ", first [lindex $moved 0]" : ""}]."
+  return [llength $moved]
 }
 
 # REGISTERS BY NAME
@@ -72,10 +86,10 @@ proc add_cell {name master pins} {
   return $inst
 }
 
-# Each cell drives a new net of its own name.
+# Each gate drives a new net of its own name. Netlist readers want cell and net names apart.
 proc gate {name master inputs {output X}} {
   set net [add_net eco1_$name]
-  add_cell eco1_$name $master [concat $inputs [list $output $net]]
+  add_cell eco1_${name}_gate $master [concat $inputs [list $output $net]]
   return $net
 }
 
@@ -325,18 +339,27 @@ proc release_sites {inst} {
 }
 
 # The legalizer then only checks the new cells, with every start cell held in place.
-proc legalize_new_cells {} {
-  set locked {}
+proc lock_start_cells {} {
+  set ::locked {}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_cells [$inst getName]]} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend ::locked $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
+}
+
+proc unlock_start_cells {} {
+  foreach inst $::locked {
     $inst setPlacementStatus PLACED
   }
+  set ::locked {}
+}
+
+proc legalize_new_cells {} {
+  lock_start_cells
+  detailed_placement
+  unlock_start_cells
 }
 
 # NEAREST COPIES
@@ -385,6 +408,48 @@ foreach inst $eco_cells {
 }
 utl::info FLW 980 "$retapped inputs taken from a nearer buffered copy."
 
+# TAP BUFFERS
+# A start net whose new loads lie far from its own pins gets a buffer beside its nearest pin, and
+# the buffer drives the new loads. The start net then gains only a short stub, so its slew and
+# timing stay as released, and the repair below works on new nets alone.
+set taps [dict create]
+foreach inst $eco_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [lsearch -exact $eco_nets $net] >= 0} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict lappend taps [$net getName] $iterm
+  }
+}
+set tap_count 0
+dict for {name loads} $taps {
+  set net [$block findNet $name]
+  set xs [lmap iterm $loads { lindex $target([$iterm getInst]) 0 }]
+  set ys [lmap iterm $loads { lindex $target([$iterm getInst]) 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $loads $iterm] >= 0} continue
+    lassign [centre [$iterm getInst]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [list $px $py]
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest_distance < 30000} continue
+  set tap_net [add_net eco1_tap_$tap_count]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set tap [add_cell eco1_tap_${tap_count}_gate buf_2 [list A $net X $tap_net]]
+  set target($tap) $nearest
+  incr tap_count
+}
+utl::info FLW 985 "$tap_count start nets tapped through a buffer beside their nearest pin."
+
 foreach inst $eco_cells {
   lassign $target($inst) x y
   set moved [place_in_free_sites $inst $x $y]
@@ -394,6 +459,7 @@ foreach inst $eco_cells {
 }
 utl::info FLW 982 "$removed_fillers fillers taken out under the new cells."
 legalize_new_cells
+moved_start_cells "the first legalization"
 
 # CLOCK
 # Each new flop joins the packer branch's leaf net whose buffer is nearest. The gates, the trunk
@@ -553,7 +619,8 @@ close $log_in
 close $log_out
 
 # TIMING REPAIR
-# Only the ECO's cells and nets may change: everything else is held by dont_touch.
+# Only the ECO's cells and nets may change: everything else, the start nets that gained a pin
+# included, is held by dont_touch.
 global_connect
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
@@ -561,16 +628,20 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $touched_nets [$net getName]] && [lsearch -exact $eco_nets $net] < 0} {
+  if {[lsearch -exact $eco_nets $net] < 0} {
     $net setDoNotTouch 1
   }
 }
-foreach name [dict keys $touched_nets] {
-  [$block findNet $name] setDoNotTouch 0
-}
+# The repair legalizes its buffers as it goes, so the start cells are locked for it too.
+lock_start_cells
+# The margins cover the difference between estimated and extracted wires, which took a new net
+# 18 ps over the slew limit in the first sign-off run.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+moved_start_cells "repair_design"
 repair_timing -setup -hold -hold_margin 0.1
+moved_start_cells "repair_timing"
+unlock_start_cells
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
@@ -591,6 +662,7 @@ foreach inst $repaired {
   place_in_free_sites $inst $x $y
 }
 legalize_new_cells
+moved_start_cells "the second legalization"
 
 # ROUTING
 set new_cells {}
@@ -612,12 +684,15 @@ foreach name [dict keys $touched_nets] {
   }
 }
 global_route -end_incremental
+moved_start_cells "global_route"
 detailed_route -droute_end_iter 64 -verbose 0 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
 if {[check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.log]} {
   repair_antennas -ratio_margin 30
   detailed_route -droute_end_iter 64 -verbose 0 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
   check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.log
 }
+
+moved_start_cells "detailed_route"
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
@@ -639,4 +714,26 @@ puts $summary "nets whose wires were redone: [llength [dict keys $touched_nets]]
 puts $summary "scan chain $chain, after [$previous getName]"
 close $summary
 
+# TIMING OF THE CHANGE
+# Extracted wires at both corners; the sign-off run times the whole block.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_pins {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend eco_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    }
+  }
+}
+set report [open $::env(REPORT_DIR)/eco_timing.rpt w]
+puts $report "Paths through the ECO's cells, extracted wires (max rules), both corners"
+close $report
+report_checks -through [lsort -unique $eco_pins] -path_delay max -group_path_count 5 -format end >> $::env(REPORT_DIR)/eco_timing.rpt
+report_checks -through [lsort -unique $eco_pins] -path_delay min -group_path_count 5 -format end >> $::env(REPORT_DIR)/eco_timing.rpt
+report_checks -through [lsort -unique $eco_pins] -path_delay max -fields {slew cap fanout} >> $::env(REPORT_DIR)/eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_DIR)/eco_timing.rpt
+
+if {[moved_start_cells "the fill"]} {
+  utl::error FLW 984 "Start cells moved."
+}
 write_db $::env(OUT_ODB)

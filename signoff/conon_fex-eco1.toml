@@ -14,9 +14,9 @@ gds = "$layout/6_final.gds"
 # ECO ON THE RELEASED LAYOUT
 [frozen]
 start = "build/flow/results/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fillers are taken out where the new cells and their buffers go, and the gaps are filled again"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_packer.slot_open*", "u_packer.slot_written*"]
+reason = "the ECO's four new flops join the packer branch's leaf nets; the tree's cells and the other sinks stay"
 
 # Bounds from the estimate written before the first ECO run (the ECO's run record).
 [[goal]]
