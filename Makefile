@@ -259,6 +259,7 @@ $(ECO_DEFS)/6_final.def $(ECO_DEFS)/6_final.gds &: $(BUILD)/stamps/eco_layout.sh
 	$(FLOW) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DEFS)/6_final.def
 	$(PYTHON_EXE) flow/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_DEFS)/6_final.gds
+	cp $(REPORTS)/pin_order.txt $(ECO_REPORTS)/pin_order.txt
 
 # ECO CHECKS
 $(ECO_CHECKS)/netlist/full/6_final.v $(ECO_CHECKS)/netlist/no_scan/6_final.v &: $(ECO_DEFS)/6_final.def \
@@ -285,3 +286,27 @@ eco-own-checks: eco-layout eco-clock-report $(ECO_NETLIST) $(ECO_CHECKS)/netlist
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_CHECKS)/netlist/no_scan/6_final.v \
 	  EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_SYNTH=$(ECO_NETLIST) \
 	  EQUIVALENCE_RUN=$(shell realpath -m build)/eco1/checks/equivalence
+
+# ECO HAND-OFF
+# The views of the ECO layout, written and read back as for the release, and an abstract that
+# must equal the released one, since the pins and the outline are frozen.
+.PHONY: eco-handoff
+eco-handoff: build/handoff/conon_fex.lef eco-layout eco-clock-report
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_BUILD)/handoff HANDOFF_DEFS=$(ECO_DEFS) \
+	  HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_REPORTS=$(ECO_REPORTS)
+	diff build/handoff/conon_fex.lef $(ECO_BUILD)/handoff/conon_fex.lef
+	@echo "eco-handoff: the abstract equals the released one"
+
+# SETUP BY PATH GROUP
+# From each sign-off run's own slow-corner extraction, so after make signoff.
+.PHONY: setup-groups
+setup-groups:
+	for run in conon_fex:$(RESULTS) conon_fex-eco1:$(ECO_RESULTS); do \
+	  for mode in func shift; do \
+	    ODB_FILE=$${run#*:}/6_final.odb SPEF_FILE=build/signoff/$${run%%:*}/parasitics/ss_100C_1v60.spef \
+	    SDC=constraints/$$mode.sdc MODE=$$mode SRAM_LIB=$(SRAM_LIB) REPORT=build/signoff/$${run%%:*}-setup-$$mode.txt \
+	    $(PNR) -exit scripts/setup_groups.tcl > build/signoff/$${run%%:*}-setup-$$mode.log 2>&1 \
+	      || { tail -3 build/signoff/$${run%%:*}-setup-$$mode.log; exit 1; }; \
+	    cat build/signoff/$${run%%:*}-setup-$$mode.txt; \
+	  done; \
+	done

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Landing check: sign-off front end, flow to placement, equivalence,
-# early sign-off, floorplan check, scan flush and four-state run.
+# early sign-off, floorplan check, scan flush and four-state run, and the
+# ECO's patched sources through the sign-off front end.
 set -u
 cd "$(dirname "$0")/.."
 threads="${CI_THREADS:-8}"
@@ -24,9 +25,10 @@ step() {
 
 # A run that ends without a verdict line, or with FAIL or ERROR, fails.
 signoff_step() {
-    local out="$1"
-    shift
-    signoff run signoff/conon_fex.toml "$@" -j "$threads" --out "$out" > "$out.log" 2>&1
+    local config="$1"
+    local out="$2"
+    shift 2
+    signoff run "$config" "$@" -j "$threads" --out "$out" > "$out.log" 2>&1
     local status=$?
     grep -vE "^\s+pass" "$out.log" | tail -40
     [ $status -eq 0 ] && tail -1 "$out.log" | grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)"
@@ -35,15 +37,19 @@ signoff_step() {
 mkdir -p build/ci
 
 # SIGN-OFF FRONT END
-step signoff-front signoff_step build/ci/front --only lock,design,bench,coverage,mutants
+step signoff-front signoff_step signoff/conon_fex.toml build/ci/front --only lock,design,bench,coverage,mutants
 
 # FLOW TO PLACEMENT
 step flow make -s NUM_CORES="$threads" ci-place
 step equivalence make -s equivalence
-step signoff-early signoff_step build/ci/early --early build/flow/results/3_place.def
+step signoff-early signoff_step signoff/conon_fex.toml build/ci/early --early build/flow/results/3_place.def
 step floorplan-check make -s check-floorplan
 step scan-sim make -s scan-sim
 step four-state make -s four-state
+
+# ECO 1: THE PATCHED SOURCES
+step eco-sources make -s eco-src
+step eco-signoff-front signoff_step signoff/conon_fex-eco1.toml build/ci/eco1-front --only lock,design,bench
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
