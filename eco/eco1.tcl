@@ -216,8 +216,18 @@ foreach inst $eco_cells {
     set target($inst) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   }
 }
+# The flag flops belong with the packer's slot registers, and the gates between settle round them.
+set home_points [lmap name {u_packer.commit_slot u_packer.result_slot u_packer.emit_slot \
+  "u_packer.slot_valid\[0\]" "u_packer.slot_valid\[1\]"} { centre [register $name] }]
+set home [list \
+  [expr {[tcl::mathop::+ {*}[lmap point $home_points { lindex $point 0 }]] / [llength $home_points]}] \
+  [expr {[tcl::mathop::+ {*}[lmap point $home_points { lindex $point 1 }]] / [llength $home_points]}]]
+foreach flop $new_flops {
+  set target($flop) $home
+}
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $eco_cells {
+    if {[lsearch -exact $new_flops $inst] >= 0} continue
     lassign [dict get $anchors $inst] fixed movable
     set points $fixed
     foreach neighbour $movable {
@@ -462,8 +472,9 @@ legalize_new_cells
 moved_start_cells "the first legalization"
 
 # CLOCK
-# Each new flop joins the packer branch's leaf net whose buffer is nearest. The gates, the trunk
-# and the balance cells stay as they are.
+# Each new flop joins the packer branch's leaf net that passes nearest, judged by the net's
+# buffer and sinks, so the leaf gains a short stub. The gates, the trunk and the balance cells
+# stay as they are.
 set leaf_nets [dict create]
 dict for {name inst} $registers {
   if {![string match u_packer.* $name]} continue
@@ -471,22 +482,24 @@ dict for {name inst} $registers {
   if {$clock eq "NULL"} continue
   set net [$clock getNet]
   if {![dict exists $leaf_nets [$net getName]]} {
-    dict set leaf_nets [$net getName] [centre [[$net getFirstOutput] getInst]]
+    dict set leaf_nets [$net getName] [lmap iterm [$net getITerms] { centre [$iterm getInst] }]
   }
 }
 foreach flop $new_flops {
   lassign [centre $flop] x y
   set best ""
-  foreach {name point} $leaf_nets {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
+  dict for {name points} $leaf_nets {
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
     }
   }
   [$flop findITerm CLK] connect [$block findNet $best]
   dict set touched_nets $best 1
-  utl::info FLW 976 [format "%s on %s, %.0f um from its buffer" [$flop getName] $best [expr {$best_distance / 1000.0}]]
+  utl::info FLW 976 [format "%s on %s, %.0f um from its nearest pin" [$flop getName] $best [expr {$best_distance / 1000.0}]]
 }
 
 # SCAN
