@@ -71,3 +71,13 @@ four-state: $(FOUR_STATE_RTL)
 	  grep -h "is unknown\|^checked\|^FATAL\|^four-state" $(FOUR_STATE_RUN)/simulation.log; \
 	  if [ $$status -ne 0 ]; then echo "four-state: FAIL, exit $$status, see $(FOUR_STATE_RUN)/simulation.log"; exit 1; fi
 	grep -q "^four-state: pass" $(FOUR_STATE_RUN)/simulation.log
+
+# MUTANTS OF A CHANGE
+# Each patch is applied to a copy of the patched sources, and the bench's runs go until one fails.
+MUTANT_SIMULATE := timeout 300 poppy sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --threads $(CHECK_THREADS) --seed 1 \
+  -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
+
+.PHONY: mutant-runs
+mutant-runs: $(MUTANT_SOURCES)/patched
+	SIMULATE='$(MUTANT_SIMULATE)' FIRST_RUN='$(MUTANT_FIRST_RUN)' \
+	  scripts/run_mutants.sh $(MUTANT_SOURCES) $(MUTANT_DESIGN) $(MUTANT_RUN) $(MUTANT_PATCHES)
