@@ -287,6 +287,15 @@ eco-own-checks: eco-layout eco-clock-report $(ECO_NETLIST) $(ECO_CHECKS)/netlist
 	  EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_SYNTH=$(ECO_NETLIST) \
 	  EQUIVALENCE_RUN=$(shell realpath -m build)/eco1/checks/equivalence
 
+# ECO MUTANTS
+# Mutants drawn by hand in the changed logic; those that no port can see stand apart in
+# eco/mutants/unobservable with their reasons in the verification note.
+.PHONY: eco-mutants
+eco-mutants:
+	$(MAKE) --no-print-directory mutant-runs MUTANT_SOURCES=$(ECO_SRC) MUTANT_DESIGN=eco/design.json \
+	  MUTANT_RUN=$(ECO_BUILD)/mutants MUTANT_FIRST_RUN=+test=coefficient_write \
+	  MUTANT_PATCHES="$(sort $(wildcard eco/mutants/*.patch))"
+
 # ECO HAND-OFF
 # The views of the ECO layout, written and read back as for the release, and an abstract that
 # must equal the released one, since the pins and the outline are frozen.

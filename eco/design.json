@@ -72,10 +72,10 @@
       "+test=lclk_reset",
       "+test=config",
       "+test=full",
-      "+test=registers",
+      "+test=registers +then=commands",
       "+test=fit",
-      "+test=commands",
-      "+test=drop_saturation"
+      "+test=drop_saturation",
+      "+test=coefficient_write"
     ]
   },
   "spec": "doc/specification.rst",

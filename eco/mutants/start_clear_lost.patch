@@ -1,0 +1,12 @@
+# Deliberate test fault: a slot keeps its flag from its previous window.
+--- a/rtl/fex_packer.v
++++ b/rtl/fex_packer.v
+@@ -270,7 +270,7 @@
+       slot_written <= 2'b00;
+     end else begin
+       slot_open    <= slot_counting;
+-      slot_written <= (slot_written & ~slot_starts) | (slot_counting & {2{coefficient_write}});
++      slot_written <= slot_written | (slot_counting & {2{coefficient_write}});
+     end
+   end
+ 
