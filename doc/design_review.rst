@@ -244,4 +244,116 @@ well.
      - The interface note states the outcome and the order in which the
        host changes weights, pedestals and the threshold: run enable off,
        STATUS windows held at 0, 1 us more, then the writes.
-     - not covered by a run; listed in the verification note's gaps
+     - release 1.0: not covered by a run. Release 1.1: the trailer's
+       coefficient-write bit (ECO 1) marks such fragments, covered by
+       ``coefficient_write``; see DR-22 to DR-29
+
+ECO 1: the coefficient-write bit
+--------------------------------
+
+The change (interface note, Coefficient writes, and the RTL of
+``fex_config_regs`` and ``fex_packer``) was read once more against the
+requirements by a reader who had no part in it, working failing cases
+only, by hand and in a simulation of its own with five clock phases and
+write times from F - 3 to F + 37 (1,400 fragments, 1,010 writes, no
+mismatch with the note). Rows marked "none" are cases worked to the end
+with no fault found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - With the east port stalled for 60 crossings and five accepts four
+       crossings apart, the packer had no free slot and the engines started
+       window 2 at F = 379, where the note's rule gave stamp + 18 = 252. A
+       write at 260 was flagged by the rule and not by the block, one at
+       380 the reverse. F shows at no port, and the note gave neither the
+       outcome nor that it is free.
+     - moderate
+     - The note states that a stalled link can delay the start beyond the
+       rule, that the outcome is then free from the rule's bound to 33
+       cycles after the fragment's header 0 enters the FIFO, and that the
+       bit is checked exactly only with ``frg_ready`` at 1.
+     - every run bounds F by the rule and the trailer's arrival;
+       ``coefficient_write`` keeps ``frg_ready`` at 1
+   * - DR-23
+     - The note defined the interval as the 35 cycles F to F + 34 and the
+       bit as "1 exactly when a write was applied within the interval",
+       and then said a write in F + 34 does not set it.
+     - minor
+     - The bit is defined over cycles F to F + 33; F + 34 is named as the
+       last read only.
+     - ``coefficient_write`` (writes in F + 34; mutant
+       ``last_cycle_counted`` caught)
+   * - DR-24
+     - With ``ENGINES`` at 2 the windows start 32 cycles apart and the last
+       threshold read is F + 42. A bench using the note's figures reported
+       18 false errors there.
+     - minor
+     - The note gives the figures for ``ENGINES`` at 3, as built.
+     - not covered: the block is built with three engines
+   * - DR-25
+     - With F_previous = 65,500 and a stamp of 65,520 the rule
+       max(stamp + 18, F_previous + 24) read literally gives 65,524, where
+       F is 2 after the wrap.
+     - minor
+     - The note takes cycle differences modulo 65,536.
+     - not covered: no run with coefficient writes wraps the stamp
+       (verification note, Not checked)
+   * - DR-26
+     - The host's procedure for a consistent set (run enable off, windows
+       held at 0, 1 us more) fails under backpressure: windows held falls
+       to 0 once the engines have read the last window's rows, and one
+       window started 1.49 us after stamp + 18. The bit does flag the
+       fragment.
+     - minor
+     - The note keeps the procedure and, with the link stalled, has the
+       host wait for the trailer of the last accepted event.
+     - not covered by a run
+   * - DR-27
+     - A write applied in the cycle of the first coefficient read (F) and
+       one in the cycle of the last threshold read (F + 34); a threshold
+       write alone between F + 23 and F + 33, after the last engine read.
+     - none
+     - F: reads at F see the old value and later ones the new, so the bit
+       is set. F + 34: every read sees the old value, so it is not. The
+       threshold write is set, since the threshold reads at F + 18 or
+       F + 26 and F + 34 differ.
+     - ``coefficient_write`` (mutants ``first_cycle_missed`` and
+       ``last_cycle_counted`` caught)
+   * - DR-28
+     - Two windows in flight, with a write between F + 24 and F + 33 of
+       the first, which is inside the second's interval too; a slot reused
+       after its trailer.
+     - none
+     - Each slot has its own flags, opened at its start and closed at its
+       channel 7 result, and cleared at its next start. Both fragments
+       are flagged.
+     - ``coefficient_write`` (25 writes inside two intervals; mutants
+       ``start_slot_swapped``, ``close_slot_swapped``, ``start_clear_lost``
+       caught)
+   * - DR-29
+     - A pclk reset mid-fit and in the apply cycle of a write; an lclk
+       reset while a flagged fragment is written; the run enable turned
+       off with six windows held; a write that carries the lost-request
+       flag and a request lost on the sclk side; writes to unlisted
+       addresses; the packer's gated clock.
+     - none
+     - The pclk reset clears the flags with the windows; the lclk reset
+       cuts only the fragment being written; held windows are fitted and
+       flagged as usual; a flagged write is applied and sets the bit, a
+       lost request never arrives; the decode matches the register table;
+       the packer's clock runs at every edge from F to F + 34.
+     - worked by the reader in a simulation that the project does not
+       keep. Unlisted addresses and pclk resets without writes:
+       ``coefficient_write`` and ``pclk_reset``. Not covered by a
+       run: writes in a pclk reset's cycle, lclk resets and run-enable
+       changes with writes, and the lost-request write, which cannot meet
+       a window being fitted (verification note, Mutants of the change)
+

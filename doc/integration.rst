@@ -191,6 +191,31 @@ This section follows the Conon-FEX interface (sections Resets, Accepts,
 Configuration requests and Fragment stream) and the Conon-FEX
 specification (sections Resets and FIFO stop and clear).
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed layout of release 1.0: bit 24 of the
+fragment trailer becomes the coefficient-write bit (interface note,
+Coefficient writes). For the top level:
+
+* Nothing changes at the boundary. The outline, the pins, their order and
+  shapes, the supply straps and the abstract are those of release 1.0;
+  the sign-off configuration of the ECO keeps them frozen, and
+  ``make eco-handoff`` fails unless the new abstract equals the released
+  one.
+* The link framer and the read-out system may read trailer bit 24, which
+  was 0 in release 1.0. A fragment with the bit set can mix two
+  coefficient sets among its channels.
+* The netlist, the SPEF files, the Liberty views and the hand-off SDC
+  come from the ECO layout, under ``build/eco1/handoff/``, and replace
+  those of release 1.0. 49 cells were added in the packer's and the
+  configuration registers' areas and no start cell moved. In the
+  read-back of the hand-off SDC every port row of the ECO layout lies
+  within 14 ps of release 1.0's (shift mode, lclk and ``scan_out``), and
+  within 1 ps in the functional mode.
+* Scan chain 7 holds four more flops (1,151). The scan ports are
+  unchanged.
+
 Hand-off
 --------
 

@@ -300,27 +300,29 @@ with the old value and channels fitted with the new one. Such a fragment
 has the coefficient-write bit set in its trailer. For a consistent set
 the host turns the run enable off, reads STATUS until windows held is 0,
 waits a further 1 us for the engines and the packer to finish the last
-window, and then writes.
+window, and then writes. Windows held falls to 0 once the engines have
+read the last window's rows, so while the east port holds words back the
+host waits instead for the trailer of the last accepted event.
 
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 The coefficient-write bit of a fragment's trailer is 1 exactly when a
 write to THRESHOLD, a PEDESTAL, an ENERGY_WEIGHT, a SHAPE_NORM, a
-TIME_WEIGHT or a PULSE_SHAPE register was applied within the window's
-interval. It is set whatever the value written, including the value the
-register already holds.
+TIME_WEIGHT or a PULSE_SHAPE register was applied in one of the cycles
+F to F + 33 of the window. It is set whatever the value written,
+including the value the register already holds.
 
-Cycles are numbered by the pclk cycle counter of the window stamp. A write
-is applied in the cycle at whose closing edge the register takes the new
-value, so reads in that cycle see the old value and reads after it the
-new one. A window's interval is the 35 cycles F to F + 34:
+Cycles are numbered by the pclk cycle counter of the window stamp, and
+differences are taken modulo 65,536. A write is applied in the cycle at
+whose closing edge the register takes the new value, so reads in that
+cycle see the old value and reads after it the new one. With ``ENGINES``
+at 3, as built, a window's reads lie in the 35 cycles F to F + 34:
 
 * F is the cycle in which the engines read the window's first
   coefficients and pedestals (tap 0 of their first channel).
 * F + 34 is the cycle in which the packer reads THRESHOLD for the
   window's last result, channel 7, and compares it with that energy.
-  Every read of the window lies in the interval.
 
 A write applied in cycles F to F + 33 can be seen by one read of the
 window and missed by another, so it sets the bit. A write applied in
@@ -329,8 +331,14 @@ the window's reads or by none, and does not set the bit.
 
 The engines start a window 18 cycles after its stamp, or 24 cycles after
 they started the previous window if that is later:
-F = max(stamp + 18, F_previous + 24). Only a packer with no free window
-slot delays the start further, which takes backpressure at the east port.
+F = max(stamp + 18, F_previous + 24). When the east port holds words
+back, the packer can lack a free window slot and the start comes later
+still, at a cycle that no port shows. It then lies before the cycle in
+which the fragment's header 0 enters the fragment FIFO, and for writes
+from max(stamp + 18, F_previous + 24) to 33 cycles after that header the
+outcome is free. A testbench checks the bit exactly only while
+``frg_ready`` is held at 1.
+
 A configuration write is applied in the cycle that ends with the sixth or
 seventh pclk edge after the sclk edge that samples its last data byte.
 Which of the two depends on the phase of the clocks and on the

@@ -6,8 +6,15 @@ on every bunch crossing, holds them for the trigger latency, and on each
 accept turns a seven-crossing window into energy, time and quality per
 channel. The read-out ASIC carries six copies, one for each eight channels
 of a 48-channel module. The block is built flat, as one level
-``conon_fex``, in sky130hd at the slow corner (ss, 1.60 V, 100 C), at
-about 37,000 cells with ten 512 x 32 SRAMs.
+``conon_fex``, in sky130hd at the slow corner (ss, 1.60 V, 100 C), with
+ten 512 x 32 SRAMs. The requirements estimate about 37,000 cells with the
+planned two fit engines. Synthesis of release 1.0 gives 32,336 cells with
+``ENGINES`` at 3, the top of its range (the SRAMs and clock gates
+included), and trial synthesis gave 26,089 with two. The block comes in
+under the estimate because 4,833 of its 7,650 registers load under an
+enable and map to one enable flip-flop each, with no multiplexer in
+front, and because each engine fits one channel at a time (about 6,800
+cells an engine), with one coefficient lookup shared by the three.
 
 What is seen at the ports and registers is defined in the interface note
 (Conon-FEX interface). This document is the plan: data flow, units,
@@ -61,9 +68,14 @@ chosen gain and finishes one channel every 8 cycles. The engines start
 together on every window and step their taps together, so
 ``fex_config_regs`` serves them one coefficient lookup: each cycle it
 selects the current tap's weights of both gains, indexed by engine 0's
-tap, and each engine takes the gain of its channel. ``fex_packer`` zero-suppresses the results, builds the
-fragment and the status records, and writes the fragment FIFO, which
-``fex_link_out`` reads on lclk.
+tap, and each engine takes the gain of its channel. ``fex_packer``
+zero-suppresses the results, builds the fragment and the status records,
+and writes the fragment FIFO, which ``fex_link_out`` reads on lclk. From
+release 1.1 the packer also marks, in the trailer, every fragment whose
+fit or zero suppression ran across a coefficient write (interface note,
+Coefficient writes). It keeps one open flag and one write flag for each
+of its two window slots, set from ``coefficient_write`` of
+``fex_config_regs``.
 
 Units
 -----

@@ -398,6 +398,143 @@ These cannot be seen at the ports:
      - ``post_channel`` does not change between a channel's sums and its
        result cycle, so the channel is right whenever ``valid_out`` is 1.
 
+Release 1.1: the coefficient-write bit
+--------------------------------------
+
+ECO 1 makes bit 24 of the trailer a flag (interface note, Coefficient
+writes). Its patch in ``eco/`` changes the reference model and the
+testbench with the RTL, and ``make eco-src`` applies it to a copy, from
+which the ECO's sign-off configuration builds the bench. Release 1.0's
+bench stays as it was.
+
+Checking
+~~~~~~~~
+
+The model logs every write to a register that the fit or the zero
+suppression reads, with the register set after it, and gives each
+fragment one of three decisions: the bit must be 1, must be 0, or may be
+either. "Either" is given only where the write's two possible apply
+edges, the sixth and the seventh pclk edge after its last byte, fall on
+the two sides of an interval end. The window's start F follows the rule
+of the interface note from the stamp in header 1.
+
+* In the runs of release 1.0 the bit is taken out of the word compare
+  and checked on its own. These runs do not know F exactly where the
+  link stalls, so F is bounded from below by the rule and from above by
+  the trailer's arrival. None of them writes a coefficient between an
+  accept and its trailer, and every fragment in them is decided "must be
+  0", so the bit is held at 0 throughout.
+* In the new run ``frg_ready`` stays 1, so F is exact. A fragment whose
+  bit is 0 must match, word for word, the fit with the one register set in
+  force at F. A flagged fragment is checked for its frame, channel order,
+  gains and trailer, and a channel's results are checked exactly only
+  where every set that it may have read agrees on that channel's
+  registers (460 to 509 channels in a run). A bit that disagrees with a
+  decision of 1 or 0 fails the run.
+
+Runs
+~~~~
+
+``registers`` and ``commands`` share one entry, ``+test=registers
++then=commands``, so that the bench keeps twelve runs. ``registers`` goes
+first because it reads the reset values; ``commands`` keeps its checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - What it does and checks
+     - Review cases
+   * - ``coefficient_write``
+     - 80 bursts of 1 to 8 windows, mostly four crossings apart, so that
+       they queue in the derandomizer. Each write's last byte is held back
+       to the sclk edge that puts its apply cycle at a chosen offset from F,
+       mostly F - 3 to F + 2 and F + 32 to F + 35, and otherwise at random.
+       Writes of every coefficient kind, some with the value already held,
+       and writes that must not set the bit: CONTROL, OFFSET, BUSY_DEPTH,
+       STATUS, DROP_COUNT, FRAGMENT_COUNT, 0x07, 0x37, 0x3F, 0x47, 0x4F and
+       0xFF, and reads during fitting. A write lost in a pclk reset, the
+       flagged rewrites, 0x05 and ten more bursts. The run fails with fewer
+       than 200 fragments, or if a decision kind, a write in the first or
+       the last cycle of an interval, or a write inside two intervals never
+       occurs. Seed 1: 427 fragments, 110 must be 1, 309 must be 0, 8
+       either (6 seen set), 257 writes, 25 of them inside two intervals.
+     - DR-21, DR-22 to DR-29
+
+Every run of the patched bench passes in Verilator and in the team
+simulator, and the new run passes with seeds 1 to 10. All twelve runs
+take about 1.3 s of processor time in Verilator.
+
+Mutants of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+Twelve mutants were drawn by hand in the changed logic and are kept in
+``eco/mutants/``. ``make eco-mutants`` checks that the clean copy passes
+every run and then runs each mutant until a run fails. All twelve are
+caught by ``coefficient_write``, and two of them by another run as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - ``trailer_bit_stuck``
+     - the trailer bit stuck at 0
+     - ``coefficient_write``
+   * - ``trailer_bit_inverted``
+     - the trailer bit inverted
+     - every run
+   * - ``trailer_slot_swapped``
+     - the trailer reads the other slot's flag
+     - ``coefficient_write``
+   * - ``last_cycle_counted``
+     - a write in F + 34 sets the bit
+     - ``coefficient_write``
+   * - ``first_cycle_missed``
+     - a write in F does not set the bit
+     - ``coefficient_write``
+   * - ``start_clear_lost``
+     - the flag is not cleared at the window's start
+     - ``coefficient_write``
+   * - ``start_slot_swapped``
+     - a window start opens the other slot
+     - ``coefficient_write``
+   * - ``close_slot_swapped``
+     - the last result closes the other slot
+     - ``coefficient_write``
+   * - ``threshold_address_moved``
+     - 0x05 decoded in place of 0x04
+     - ``coefficient_write``
+   * - ``pedestal_group_moved``
+     - group 0x0 decoded in place of 0x1
+     - ``coefficient_write``, ``sclk_reset``
+   * - ``unlisted_included``
+     - 0x37, 0x3F, 0x47 and 0x4F set the bit
+     - ``coefficient_write``
+   * - ``reads_counted``
+     - reads set the bit
+     - ``coefficient_write``, ``config``
+
+Two more cannot be seen at the ports and stand in
+``eco/mutants/unobservable/``. Given to the runner they survive, and it
+fails:
+
+* ``flag_reset_lost`` (the reset of the slot flags removed). A slot's
+  flags are set again at that slot's window start, which always comes
+  before its trailer, so the reset value never reaches the port.
+* ``lost_flag_ignored`` (a write that carries the lost-request flag does
+  not set the bit). Such a write cannot meet a window being fitted. The
+  flag is set only when a request meets a stopped configuration FIFO,
+  which takes a pclk reset, since pops are immediate and the FIFO never
+  fills. The pclk reset discards the windows and clears the run enable, a
+  flagged CONTROL write cannot set it again, and only 0x05 lets fitting
+  resume, which clears the flag. The interface note's statement that such
+  a write sets the bit in the same way is therefore not verified at the
+  ports.
+
 Checks on the netlist and layout
 --------------------------------
 
@@ -426,6 +563,26 @@ command does not:
 All three pass on the placed layout in the landing check and on the
 routed layout in ``make own-checks``.
 
+On release 1.1 ``make eco-own-checks`` runs them on the ECO layout, the
+equivalence proof against the patched RTL and the scan flush with the
+lengths that the ECO script writes (chain 7 takes the four new flops and
+grows from 1,147 to 1,151, 7,655 scan flops). It also runs the floorplan
+check on the routed ECO layout. That check had only run on placed
+layouts, where no signal net has a wire, and its wire-layer test did not
+run there: it now reads every signal wire with the wire decoder and
+compares with met4's routing level, and it leaves the filler cells out of
+the utilization. With met2 given in place of met4 it failed with 62,926
+shapes above the top layer.
+
+``make setup-groups`` gives the worst setup slack of each path group in
+each mode from a sign-off run's own extraction, with the binding path. It
+matches the sign-off command's worst setup, recovery and removal items
+within 2.3 ps. Its output-port rows read 96 to 166 ps lower than the
+sign-off command's output items, because the router's timer takes the
+output delay's reference pin at its early arrival; the documents quote
+the sign-off command's figures for the output ports. Given a missing
+parasitics file, or a mode whose expected group has no path, it fails.
+
 Not checked
 -----------
 
@@ -441,8 +598,22 @@ Not checked
 * How long ``busy`` stays 1 after an sclk reset, and the resumed flag of the
   first fragment after power-on.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0.
-* Weight, pedestal and threshold writes while held windows are still
-  fitted, whose outcome the interface note gives as a mix of old and new
-  values within one fragment. No run writes them with windows held.
+* In release 1.0, weight, pedestal and threshold writes while held
+  windows are still fitted. Release 1.1 flags them and its
+  ``coefficient_write`` run covers them, with these limits:
+
+  * F is exact only while ``frg_ready`` is 1, so the run has no
+    backpressure. Under backpressure a write during fitting could only be
+    decided "either".
+  * Flagged fragments are checked loosely, and the bit is not checked in
+    the "either" cases (6 to 12 a run). The bench does not use the clock
+    phase to choose between the sixth and the seventh edge.
+  * Words held back in the new run are dropped unchecked when a pclk
+    reset cuts their fragment.
+  * The stamp never wraps in a run with coefficient writes, and no run
+    changes the run enable or resets lclk while coefficient writes land.
+  * The runs of release 1.0 still build their expected words from the
+    registers at the accept, which is right only because they write no
+    coefficient between an accept and its trailer.
 * Saturation of DROP_COUNT at 65,535, which needs 65,536 dropped accepts.
   Its line is excluded from coverage with this reason.
