@@ -198,6 +198,7 @@ signoff: own-checks
 	signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
 	$(MAKE) --no-print-directory eco-own-checks
 	signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
+	$(MAKE) --no-print-directory setup-groups
 
 include tools/handoff.mk
 
@@ -286,6 +287,7 @@ eco-own-checks: eco-layout eco-clock-report $(ECO_NETLIST) $(ECO_CHECKS)/netlist
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(ECO_CHECKS)/netlist/no_scan/6_final.v \
 	  EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_SYNTH=$(ECO_NETLIST) \
 	  EQUIVALENCE_RUN=$(shell realpath -m build)/eco1/checks/equivalence
+	$(MAKE) --no-print-directory eco-mutants
 
 # ECO MUTANTS
 # Mutants drawn by hand in the changed logic; those that no port can see stand apart in

@@ -14,3 +14,18 @@ conon_fex,setup_slack_ns,0.753687
 conon_fex,synth_cells,32336
 conon_fex,timed_endpoints,42932
 conon_fex,wire_length_um,2.94904e+06
+conon_fex-eco1,bench_accept_interval_cycles,24
+conon_fex-eco1,bench_window_latency_cycles,11
+conon_fex-eco1,cell_area_um2,500817
+conon_fex-eco1,core_area_um2,7.42288e+06
+conon_fex-eco1,die_area_um2,7.67066e+06
+conon_fex-eco1,excepted_endpoints,624
+conon_fex-eco1,exceptions,34
+conon_fex-eco1,hold_slack_ns,0.05947
+conon_fex-eco1,max_delays_ns,41.239
+conon_fex-eco1,period_ns,24.95
+conon_fex-eco1,power_mw,120.066
+conon_fex-eco1,setup_slack_ns,0.753686
+conon_fex-eco1,synth_cells,32504
+conon_fex-eco1,timed_endpoints,42952
+conon_fex-eco1,wire_length_um,2.95538e+06
