@@ -289,6 +289,15 @@ eco-own-checks: eco-layout eco-clock-report $(ECO_NETLIST) $(ECO_CHECKS)/netlist
 	  EQUIVALENCE_RUN=$(shell realpath -m build)/eco1/checks/equivalence
 	$(MAKE) --no-print-directory eco-mutants
 
+# ECO PICTURE
+runs/figures/eco-1-cells.png: $(ECO_DEFS)/6_final.def eco/eco1_picture.tcl
+	DEF_FILE=$(ECO_DEFS)/6_final.def START_DEF=$(DEFS)/6_final.def IMAGE=$(CURDIR)/$@ SRAM_LEF=$(VIEWS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit eco/eco1_picture.tcl \
+	  > $(ECO_BUILD)/picture.log 2>&1 || (tail -5 $(ECO_BUILD)/picture.log; exit 1)
+
+.PHONY: eco-picture
+eco-picture: runs/figures/eco-1-cells.png
+
 # ECO MUTANTS
 # Mutants drawn by hand in the changed logic; those that no port can see stand apart in
 # eco/mutants/unobservable with their reasons in the verification note.
