@@ -384,7 +384,8 @@ every enable.
 The pipeline SRAM read clocks and the derandomizer write clocks sit in the
 window region. The derandomizer read clocks and all control flops sit on
 the ungated branch. In the built block the regions hold 96% of the pclk
-flops, above the 85% target:
+flops, above the 85% target (release 1.0; release 1.1 adds four flops to
+the packer branch):
 
 ========================  =====  ====================================
 Branch                    Flops  SRAM clock pins

@@ -1,11 +1,14 @@
 Runs
 ====
 
-One row per run that decided something. WNS and TNS are setup figures of
-the functional mode at the slow corner in ns (pclk, the worst clock),
-hold is the worst hold slack, overflow is global-route overflow in tracks,
-area is the standard-cell area in um2 without the SRAMs. Timing figures
-rest on the typical-only SRAM view and are estimates.
+One row per run that decided something. WNS and TNS are the worst setup
+figures of the functional mode at the slow corner in ns over every path
+group. From first-route on, the worst path is not a register path but the
+2.0 ns bound on the accept FIFO's write-pointer crossing; on release 1.0
+the pclk register paths end at +0.895 ns (the release records give every
+group). Hold is the worst hold slack, overflow is global-route overflow in
+tracks, area is the standard-cell area in um2 without the SRAMs. Timing
+figures rest on the typical-only SRAM view and are estimates.
 
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================
 Run                 Stage reached   WNS     TNS    Hold    Overflow  DRC  Area     Record
@@ -26,4 +29,8 @@ closure-G           GDS             n/a     n/a    n/a     1         n/a  n/a   
 closure-I           GDS             +0.754  0.00   +0.064  0         0    500,395  ``closure-clock.rst``
 closure-signoff     sign-off, 29    +0.754  0.00   +0.064  0         0    500,395  ``closure-signoff.rst``
 release-1.0         SIGNOFF PASS    +0.754  0.00   +0.064  0         0    500,395  ``release-1.0.rst``
+eco1-first          sign-off, 2     n/a     n/a    n/a     n/a       n/a  n/a      ``eco-1.rst``
+eco1-second         sign-off, 9     +0.754  0.00   +0.059  n/a       n/a  n/a      ``eco-1.rst``
+eco1-third          sign-off, 29    +0.754  0.00   +0.059  n/a       0    500,820  ``eco-1.rst``
+release-1.1         SIGNOFF PASS    +0.754  0.00   +0.059  n/a       0    500,820  ``release-1.1.rst``
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

@@ -67,7 +67,10 @@ Together the two parts passed 29 checks. The record check only wrote its
 figures in the first part, so the comparison with ``runs/signoff.csv``
 is left to the release run from a clean checkout.
 
-Figures, slack in ns at each corner (both modes alike):
+Figures, the worst slack in ns over every path group at each corner
+(both modes alike). The worst setup path is the 2.0 ns bound on the
+accept FIFO's write-pointer crossing, not a register path; the release
+1.0 record gives setup by path group.
 
 =====  =================  =================
 Mode   Setup ss/tt/ff     Hold ss/tt/ff

@@ -63,9 +63,34 @@ placed beside them ran ``signoff run --only lock``, which passed (2 of 2
 items), and the work-tree runs of the same commit passed it as well. The
 record check found all 17 figures within 2% of ``runs/signoff.csv``.
 
-Figures: setup +0.754 ns, hold +0.064 ns (fast corner), 32,336
-synthesized cells, 500,395 um2 of cells, 2.95 m of wire, 120.0 mW, IR drop
-0.04%, window latency 11 pclk edges, accept interval 24 cycles.
+Figures: worst setup +0.754 ns in both modes, hold +0.064 ns (fast
+corner), 32,336 synthesized cells, 500,395 um2 of cells, 2.95 m of wire,
+120.0 mW, IR drop 0.04%, window latency 11 pclk edges, accept interval 24
+cycles.
+
+The worst setup figure is not a register path. It is the 2.0 ns
+set_max_delay bound on the accept FIFO's write pointer
+(``u_accept_fifo.write_gray[2]`` to ``write_gray_stage1[2]``), which is
+the same in both modes. Setup by path group at the slow corner, from this
+run's own extraction, read afterwards with ``scripts/setup_groups.tcl``
+(the output ports are the sign-off command's own items):
+
+================  ========  ========  ==============================================================
+Group             func      shift     Binding path in func
+================  ========  ========  ==============================================================
+pclk registers    +0.895    +15.586   engine 2, ``y[0]`` to ``energy_low[22]``
+sclk registers    +13.507   +28.106   ``u_decoder.accept_seen`` to ``u_accept_fifo.storage[2][23]``
+lclk registers    +5.793    +32.493   ``u_fragment_fifo.read_binary[2]`` to ``u_link_out.output_data[17]``
+input ports       +3.230    +18.826   ``frg_ready`` to ``u_link_out.output_data[26]``
+output ports      +3.249    +24.516   engine 2 ``time_sum[24]`` to ``scan_out[5]``
+crossing bounds   +0.753    +0.753    ``u_accept_fifo.write_gray[2]`` to ``write_gray_stage1[2]``
+recovery          +4.187    +9.643    ``u_pclk_reset_sync.stage2`` to ``u_derandomizer.read_base[5]``
+================  ========  ========  ==============================================================
+
+In shift mode the pclk register paths are bound by an SRAM read into
+gain select (``u_pipe_ram_4`` to ``u_gain_select.flags[6]``), the input
+ports by ``cmd_accept`` and the output ports by ``busy``, with every
+clock at 40 ns.
 
 Hand-off::
 
