@@ -1,4 +1,4 @@
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_THREADS ?= 4
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -20,7 +20,7 @@ EQUIVALENCE_NETLIST ?= $(CHECKS)/netlist/no_scan/3_place.v
 EQUIVALENCE_RTL ?= $(RTL)
 EQUIVALENCE_SYNTH ?= $(NETLIST)
 EQUIVALENCE_STAGES ?= $(dir $(EQUIVALENCE_SYNTH))stages
-EQUIVALENCE_RUN ?= $(shell realpath -m build)/checks/equivalence
+EQUIVALENCE_RUN ?= $(shell realpath -m $(CHECKS))/equivalence
 
 equivalence: $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SYNTH)
 	rm -rf $(EQUIVALENCE_RUN)
@@ -48,7 +48,7 @@ SIMULATION = timeout $(1) poppy sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify --t
 SCAN_NETLIST ?= $(CHECKS)/netlist/full/3_place.v
 SCAN_STITCH_LOG ?= $(FLOW_LOGS)/3_3_place_gp.log
 SCAN_RUN ?= $(CHECKS)/scan_sim
-SCAN_TB ?= tests/scan_shift/scan_shift_tb.sv
+SCAN_TB ?= $(TESTS)/scan_shift/scan_shift_tb.sv
 
 scan-sim: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_RUN)
@@ -62,7 +62,7 @@ scan-sim: $(SCAN_NETLIST)
 # FOUR-STATE
 FOUR_STATE_RTL ?= $(RTL)
 FOUR_STATE_RUN ?= $(CHECKS)/four_state
-FOUR_STATE_TB ?= tests/four_state/four_state_tb.sv
+FOUR_STATE_TB ?= $(TESTS)/four_state/four_state_tb.sv
 
 four-state: $(FOUR_STATE_RTL)
 	mkdir -p $(FOUR_STATE_RUN)
