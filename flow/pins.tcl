@@ -50,22 +50,30 @@ proc bus {name width} {
 
 set pin_order {}
 
+# PIN PLAN
+# Positions and pitches are planned on the 144 x 72 pitch outline of release 1.0 and scaled to
+# this die, so a derivative keeps every port on the same edge, in the same order and at the same
+# relative place.
+set scale_x [expr {$die_width / 3916.8}]
+set scale_y [expr {$die_height / 1958.4}]
+
 # WEST: SAMPLES AND COMMANDS
 # Samples in bit order from south to north along the pipeline array, then the command port.
-place_edge west [concat [bus smp_data 192] smp_valid] 90.0 7.4
-place_edge west [concat [bus cmd_byte 8] cmd_strobe cmd_accept busy] 1560.0 10.0
+place_edge west [concat [bus smp_data 192] smp_valid] [expr {90.0 * $scale_y}] [expr {7.4 * $scale_y}]
+place_edge west [concat [bus cmd_byte 8] cmd_strobe cmd_accept busy] [expr {1560.0 * $scale_y}] [expr {10.0 * $scale_y}]
 
 # EAST: FRAGMENTS
 set fragment_ports [concat [bus frg_data 32] frg_valid frg_ready]
-place_edge east $fragment_ports [expr {$middle_y - 5.0 * [llength $fragment_ports]}] 10.0
+place_edge east $fragment_ports [expr {$middle_y - 5.0 * $scale_y * [llength $fragment_ports]}] [expr {10.0 * $scale_y}]
 
 # NORTH: CLOCKS AND RESETS
 # pclk enters at the middle, over the centre column that carries its trunk.
-place_edge north {sclk_rst_n sclk pclk_rst_n pclk lclk lclk_rst_n} [expr {$middle_x - 60.0}] 20.0
+place_edge north {sclk_rst_n sclk pclk_rst_n pclk lclk lclk_rst_n} [expr {$middle_x - 60.0 * $scale_x}] \
+  [expr {20.0 * $scale_x}]
 
 # SOUTH: SCAN
 set scan_ports [concat [bus scan_in 8] scan_en [bus scan_out 8]]
-place_edge south $scan_ports [expr {$middle_x - 20.0 * 8}] 20.0
+place_edge south $scan_ports [expr {$middle_x - 20.0 * 8 * $scale_x}] [expr {20.0 * $scale_x}]
 
 # PIN ORDER
 set order_file [open $::env(REPORTS_DIR)/pin_order.txt w]
