@@ -1,5 +1,32 @@
 NUM_CORES ?= 8
+
+# VARIANTS
+# Release 1.0 builds from rtl/ under build/flow. The compact derivative builds the release 1.1
+# sources, the ECO 1 patch applied to a copy of rtl/, in its own outline under build/compact.
+VARIANT ?= release
+BASE_RTL := $(sort $(wildcard rtl/*.v))
+ifeq ($(VARIANT),compact)
+BUILD := build/compact
+CONFIG := flow/compact/config.mk
+FLOORPLAN_TCL := flow/compact/floorplan.tcl
+RTL := $(addprefix build/eco1/src/,$(BASE_RTL))
+RTL_SOURCE := build/eco1/src/patched
+TESTS := build/eco1/src/tests
+CHECKS := build/compact/checks
+FIGURES := doc/figures/compact
+HANDOFF := build/compact/handoff
+else ifeq ($(VARIANT),release)
 BUILD := build/flow
+CONFIG := flow/config.mk
+FLOORPLAN_TCL := flow/floorplan.tcl
+RTL := $(BASE_RTL)
+RTL_SOURCE :=
+TESTS := tests
+CHECKS := build/checks
+FIGURES := doc/figures
+else
+$(error VARIANT is $(VARIANT), not release or compact)
+endif
 include tools/tools.mk
 
 export PDK_ROOT ?= /opt/pdk
@@ -8,17 +35,18 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 RESULTS := $(CURDIR)/$(BUILD)/orfs/results/sky130hd/conon_fex/base
 FLOW_REPORTS := $(CURDIR)/$(BUILD)/orfs/reports/sky130hd/conon_fex/base
 REPORTS := $(CURDIR)/$(BUILD)/reports
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
   NUM_CORES=$(NUM_CORES) $(PNR_FLOW_VARS)
 DEFS := $(BUILD)/results
 DEF = mkdir -p $(DEFS) && ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(DEFS)/$(1).def $(PNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-RTL := $(sort $(wildcard rtl/*.v))
-VIEWS := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-SRAM_LIB := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+# The run-time SRAM views are shared by every variant.
+VIEWS_BUILD := build/flow
+VIEWS := $(VIEWS_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LIB := $(VIEWS_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 NETLIST := $(BUILD)/synth/conon_fex.v
-FLOORPLAN_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/taps.tcl \
-  flow/clock_gates.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := $(CONFIG) $(FLOORPLAN_TCL) flow/pins.tcl flow/pdn.tcl flow/taps.tcl \
+  flow/clock_gates.tcl flow/scan_swap.tcl flow/sram_grid.tcl
 
 .PHONY: all synth floorplan place ci-place picture check-floorplan cts grt route final clock-report \
   trunk-plan unit-regions layout-pictures clean FORCE
@@ -26,7 +54,7 @@ all: place picture check-floorplan
 synth: $(NETLIST)
 floorplan: $(DEFS)/2_floorplan.def
 place: $(DEFS)/3_place.def $(REPORTS)/placed_func.rpt $(REPORTS)/placed_shift.rpt $(REPORTS)/congestion.log
-picture: doc/figures/placed.png
+picture: $(FIGURES)/placed.png
 cts: $(DEFS)/4_cts.def
 grt: $(DEFS)/5_1_grt.def
 route: $(DEFS)/5_route.def
@@ -34,36 +62,36 @@ final: $(DEFS)/6_final.def $(DEFS)/6_final.gds
 clock-report: $(REPORTS)/clock_report.txt
 trunk-plan: $(REPORTS)/trunk_plan.txt
 unit-regions: $(REPORTS)/unit_regions.txt
-layout-pictures: doc/figures/layout.png doc/figures/congestion.png
+layout-pictures: $(FIGURES)/layout.png $(FIGURES)/congestion.png
 ci-place: $(DEFS)/3_place.def
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so a stage reruns only
 # then, and never for a new date alone.
 define stamp
-$(BUILD)/stamps/$(1).sha: FORCE | $(3)
+$(or $(4),$(BUILD))/stamps/$(1).sha: FORCE | $(3)
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call stamp,views,flow/sram_views.sh))
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(VIEWS)))
+$(eval $(call stamp,views,flow/sram_views.sh,,$(VIEWS_BUILD)))
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(VIEWS) $(RTL_SOURCE)))
 $(eval $(call stamp,floorplan,$(NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS),$(NETLIST)))
-$(eval $(call stamp,place,$(DEFS)/2_floorplan.def flow/config.mk flow/routing_layers.tcl flow/scan_stitch.tcl \
+$(eval $(call stamp,place,$(DEFS)/2_floorplan.def $(CONFIG) flow/routing_layers.tcl flow/scan_stitch.tcl \
   flow/detail_place.tcl,$(DEFS)/2_floorplan.def))
-$(eval $(call stamp,cts,$(DEFS)/3_place.def flow/config.mk tools/tools.mk constraints/func.sdc \
+$(eval $(call stamp,cts,$(DEFS)/3_place.def $(CONFIG) tools/tools.mk constraints/func.sdc \
   flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl,$(DEFS)/3_place.def))
-$(eval $(call stamp,grt,$(DEFS)/4_cts.def flow/config.mk flow/global_route.tcl flow/routing_layers.tcl \
+$(eval $(call stamp,grt,$(DEFS)/4_cts.def $(CONFIG) flow/global_route.tcl flow/routing_layers.tcl \
   flow/antennas.tcl,$(DEFS)/4_cts.def))
-$(eval $(call stamp,route,$(DEFS)/5_1_grt.def flow/config.mk flow/clock_trim.tcl flow/clock_branches.tcl \
+$(eval $(call stamp,route,$(DEFS)/5_1_grt.def $(CONFIG) flow/clock_trim.tcl flow/clock_branches.tcl \
   flow/routing_layers.tcl,$(DEFS)/5_1_grt.def))
-$(eval $(call stamp,final,$(DEFS)/5_route.def flow/config.mk flow/gds_pins.py,$(DEFS)/5_route.def))
+$(eval $(call stamp,final,$(DEFS)/5_route.def $(CONFIG) flow/gds_pins.py,$(DEFS)/5_route.def))
 $(eval $(call stamp,reports,$(DEFS)/3_place.def constraints/func.sdc constraints/shift.sdc flow/report_timing.tcl \
   flow/congestion.tcl,$(DEFS)/3_place.def))
 
 # SRAM VIEWS
-$(VIEWS): $(BUILD)/stamps/views.sha
-	flow/sram_views.sh $(BUILD)/views
+$(VIEWS): $(VIEWS_BUILD)/stamps/views.sha
+	flow/sram_views.sh $(VIEWS_BUILD)/views
 
 # SYNTHESIS
 $(NETLIST): $(BUILD)/stamps/synth.sha
@@ -117,7 +145,7 @@ $(DEFS)/5_1_grt.def: $(BUILD)/stamps/grt.sha
 # final stage reads it.
 CELL_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 RCX_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-BALANCE_TOLERANCE := $(shell sed -n 's/^export FEX_BALANCE_TOLERANCE = //p' flow/config.mk)
+BALANCE_TOLERANCE := $(shell sed -n 's/^export FEX_BALANCE_TOLERANCE = //p' $(CONFIG))
 $(DEFS)/5_route.def: $(BUILD)/stamps/route.sha
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_untrimmed.odb
@@ -156,26 +184,26 @@ $(REPORTS)/unit_regions.txt: $(DEFS)/3_place.def scripts/unit_regions.tcl
 	$(PNR) -exit scripts/unit_regions.tcl > $(BUILD)/unit_regions.log 2>&1 || (tail -5 $(BUILD)/unit_regions.log; exit 1)
 
 # PICTURE
-doc/figures/placed.png: $(DEFS)/3_place.def flow/picture.tcl
-	mkdir -p doc/figures $(REPORTS)
+$(FIGURES)/placed.png: $(DEFS)/3_place.def flow/picture.tcl
+	mkdir -p $(FIGURES) $(REPORTS)
 	DEF_FILE=$(CURDIR)/$(DEFS)/3_place.def IMAGE=$(CURDIR)/$@ CONGESTION_IMAGE=$(REPORTS)/congestion.png \
 	SRAM_LEF=$(CURDIR)/$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # LAYOUT PICTURES
-doc/figures/layout.png: $(DEFS)/6_final.def flow/layout_picture.tcl
-	mkdir -p doc/figures
+$(FIGURES)/layout.png: $(DEFS)/6_final.def flow/layout_picture.tcl
+	mkdir -p $(FIGURES)
 	DEF_FILE=$(DEFS)/6_final.def IMAGE=$@ SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1
 
-doc/figures/congestion.png: $(DEFS)/5_1_grt.def flow/layout_picture.tcl flow/global_route.tcl
-	mkdir -p doc/figures
+$(FIGURES)/congestion.png: $(DEFS)/5_1_grt.def flow/layout_picture.tcl flow/global_route.tcl
+	mkdir -p $(FIGURES)
 	DEF_FILE=$(DEFS)/5_1_grt.def CONGESTION_IMAGE=$@ FEX_HOME=$(CURDIR) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl > $(BUILD)/congestion_picture.log 2>&1
 
 # FLOORPLAN CHECK
 check-floorplan: $(DEFS)/3_place.def
-	DEF_FILE=$(DEFS)/3_place.def CONFIG=flow/config.mk SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF_FILE=$(DEFS)/3_place.def CONFIG=$(CONFIG) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR) -exit scripts/check_floorplan.tcl
 
 clean:
@@ -198,6 +226,8 @@ signoff: own-checks
 	signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
 	$(MAKE) --no-print-directory eco-own-checks
 	signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
+	$(MAKE) --no-print-directory compact-own-checks compact-trunk-plan compact-unit-regions
+	signoff run signoff/conon_fex-compact.toml -j $(NUM_CORES) --out build/signoff/conon_fex-compact
 	$(MAKE) --no-print-directory setup-groups
 
 include tools/handoff.mk
@@ -208,7 +238,7 @@ include tools/handoff.mk
 ECO_BUILD := build/eco1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_SOURCES := $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tests/*/*.sv))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
 ECO_NETLIST := $(ECO_BUILD)/synth/conon_fex.v
 ECO_RESULTS := $(CURDIR)/$(BUILD)/orfs/results/sky130hd/conon_fex/eco1
 ECO_DEFS := $(ECO_BUILD)/results
@@ -223,13 +253,13 @@ eco-synth: $(ECO_NETLIST)
 eco-layout: $(ECO_DEFS)/6_final.def $(ECO_DEFS)/6_final.gds
 eco-clock-report: $(ECO_REPORTS)/clock_report.txt
 
-$(eval $(call stamp,eco_src,$(ECO_SOURCES) eco/eco1.patch))
+$(eval $(call stamp,eco_src,$(ECO_SOURCES) eco/eco1.patch,,$(ECO_BUILD)))
 $(eval $(call stamp,eco_synth,$(ECO_RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(ECO_SRC)/patched $(VIEWS)))
 $(eval $(call stamp,eco_layout,$(DEFS)/6_final.def eco/eco1.tcl flow/routing_layers.tcl constraints/func.sdc \
   flow/gds_pins.py,$(DEFS)/6_final.def))
 
 # PATCHED SOURCES
-$(ECO_SRC)/patched: $(BUILD)/stamps/eco_src.sha
+$(ECO_SRC)/patched: $(ECO_BUILD)/stamps/eco_src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb tests $(ECO_SRC)/
@@ -321,7 +351,7 @@ eco-handoff: build/handoff/conon_fex.lef eco-layout eco-clock-report
 # From each sign-off run's own slow-corner extraction, so after make signoff.
 .PHONY: setup-groups
 setup-groups:
-	for run in conon_fex:$(RESULTS) conon_fex-eco1:$(ECO_RESULTS); do \
+	for run in conon_fex:$(RESULTS) conon_fex-eco1:$(ECO_RESULTS) conon_fex-compact:$(COMPACT_RESULTS); do \
 	  for mode in func shift; do \
 	    ODB_FILE=$${run#*:}/6_final.odb SPEF_FILE=build/signoff/$${run%%:*}/parasitics/ss_100C_1v60.spef \
 	    SDC=constraints/$$mode.sdc MODE=$$mode SRAM_LIB=$(SRAM_LIB) REPORT=build/signoff/$${run%%:*}-setup-$$mode.txt \
@@ -330,3 +360,12 @@ setup-groups:
 	    cat build/signoff/$${run%%:*}-setup-$$mode.txt; \
 	  done; \
 	done
+
+# COMPACT DERIVATIVE
+# The release 1.1 sources in the outline of a 55% starting utilization. Every target of the
+# release flow runs for it with VARIANT=compact, under build/compact; compact-NAME is short for
+# that, as in make compact-place, compact-own-checks or compact-handoff.
+COMPACT_RESULTS := $(CURDIR)/build/compact/orfs/results/sky130hd/conon_fex/base
+
+compact-%: eco-src
+	$(MAKE) --no-print-directory VARIANT=compact $*

@@ -36,15 +36,31 @@ proc setting {name} {
   return [dict get $config $name]
 }
 
+# SRAM row orientations from the south, as the flow's settings give them, else those of release 1.0.
+proc planned_rows {name default} {
+  global config
+  if {[dict exists $config $name]} {
+    return [dict get $config $name]
+  }
+  return $default
+}
+
 proc near {a b} {
   return [expr {abs($a - $b) < 1e-3}]
 }
 
 # UTILIZATION
-# Cells and SRAMs over the core. The plan starts at 44 % from synthesis; taps, scan, buffering
-# and the tree add up to about 16 points, and a result below 40 % means the netlist lost logic.
+# Cells and SRAMs over the core. The outline is sized from synthesis for a starting utilization
+# (FEX_START_UTILIZATION, 44 % for release 1.0). Taps, scan, buffering and the tree add up to
+# about 16 points, and a result more than 4 points below the start means the netlist lost logic.
 proc check_utilization {} {
-  global block
+  global block config
+  set start 44.0
+  if {[dict exists $config FEX_START_UTILIZATION]} {
+    set start [dict get $config FEX_START_UTILIZATION]
+  }
+  set low [expr {$start - 4.0}]
+  set high [expr {$start + 16.0}]
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set used 0.0
@@ -55,8 +71,8 @@ proc check_utilization {} {
   }
   set utilization [expr {100.0 * $used / $core_area}]
   set text [format "utilization %.1f %% of the core" $utilization]
-  if {$utilization < 40.0 || $utilization > 60.0} {
-    fail "$text, outside 40 to 60 %"
+  if {$utilization < $low || $utilization > $high} {
+    fail "$text, outside $low to $high %"
   } else {
     pass $text
   }
@@ -122,7 +138,8 @@ proc check_array {kind count orientations} {
 
 # KEEP-OUTS
 # No cell may stand within the halo of an SRAM, and every channel between two neighbouring
-# SRAMs of an array is covered by a soft placement blockage.
+# SRAMs of an array is covered by a soft placement blockage. SRAMs of different arrays face
+# each other across the logic, which is no channel.
 proc check_keepouts {macros} {
   global block dbu
   lassign [setting MACRO_PLACE_HALO] halo_x halo_y
@@ -157,6 +174,9 @@ proc check_keepouts {macros} {
   set channels 0
   foreach first $macros {
     foreach second $macros {
+      regexp {^u_([a-z]+)_ram} [$first getName] -> first_array
+      regexp {^u_([a-z]+)_ram} [$second getName] -> second_array
+      if {$first_array ne $second_array} continue
       set a [$first getBBox]
       set b [$second getBBox]
       if {[$a xMax] <= [$b xMin] && [$a yMin] == [$b yMin]} {
@@ -459,8 +479,8 @@ if {[catch {
   set row_height [microns [$site getHeight]]
 
   check_utilization
-  set pipeline [check_array pipe 6 {R0 MX R0}]
-  set derandomizer [check_array derand 4 {MX R0}]
+  set pipeline [check_array pipe 6 [planned_rows FEX_PIPE_ROWS {R0 MX R0}]]
+  set derandomizer [check_array derand 4 [planned_rows FEX_DERAND_ROWS {MX R0}]]
   check_keepouts [concat [dict values $pipeline] [dict values $derandomizer]]
   check_pins
   check_layers
