@@ -351,11 +351,12 @@ eco-handoff: build/handoff/conon_fex.lef eco-layout eco-clock-report
 # From each sign-off run's own slow-corner extraction, so after make signoff.
 .PHONY: setup-groups
 setup-groups:
-	for run in conon_fex:$(RESULTS) conon_fex-eco1:$(ECO_RESULTS) conon_fex-compact:$(COMPACT_RESULTS); do \
+	for run in conon_fex:$(DEFS) conon_fex-eco1:$(ECO_DEFS) conon_fex-compact:build/compact/results; do \
 	  for mode in func shift; do \
-	    ODB_FILE=$${run#*:}/6_final.odb SPEF_FILE=build/signoff/$${run%%:*}/parasitics/ss_100C_1v60.spef \
-	    SDC=constraints/$$mode.sdc MODE=$$mode SRAM_LIB=$(SRAM_LIB) REPORT=build/signoff/$${run%%:*}-setup-$$mode.txt \
-	    $(PNR) -exit scripts/setup_groups.tcl > build/signoff/$${run%%:*}-setup-$$mode.log 2>&1 \
+	    DEF_FILE=$${run#*:}/6_final.def SPEF_FILE=build/signoff/$${run%%:*}/parasitics/ss_100C_1v60.spef \
+	    SDC=constraints/$$mode.sdc MODE=$$mode SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    REPORT=build/signoff/$${run%%:*}-setup-$$mode.txt \
+	    $(OPENROAD) -exit scripts/setup_groups.tcl > build/signoff/$${run%%:*}-setup-$$mode.log 2>&1 \
 	      || { tail -3 build/signoff/$${run%%:*}-setup-$$mode.log; exit 1; }; \
 	    cat build/signoff/$${run%%:*}-setup-$$mode.txt; \
 	  done; \
@@ -365,7 +366,5 @@ setup-groups:
 # The release 1.1 sources in the outline of a 55% starting utilization. Every target of the
 # release flow runs for it with VARIANT=compact, under build/compact; compact-NAME is short for
 # that, as in make compact-place, compact-own-checks or compact-handoff.
-COMPACT_RESULTS := $(CURDIR)/build/compact/orfs/results/sky130hd/conon_fex/base
-
 compact-%: eco-src
 	$(MAKE) --no-print-directory VARIANT=compact $*

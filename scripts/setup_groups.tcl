@@ -1,11 +1,14 @@
 # INPUTS
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach name {ODB_FILE SPEF_FILE SDC SRAM_LIB MODE REPORT} {
+foreach name {DEF_FILE SPEF_FILE SDC SRAM_LIB SRAM_LEF PLATFORM_DIR MODE REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
 }
-foreach file [list $slow_lib $::env(ODB_FILE) $::env(SPEF_FILE) $::env(SDC) $::env(SRAM_LIB)] {
+set tech_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+set cell_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+foreach file [list $slow_lib $tech_lef $cell_lef $::env(SRAM_LEF) $::env(DEF_FILE) $::env(SPEF_FILE) $::env(SDC) \
+                $::env(SRAM_LIB)] {
   if {![file isfile $file] || ![file readable $file]} {
     error "missing input file $file"
   }
@@ -16,9 +19,16 @@ if {$mode ni {func shift}} {
 }
 
 # SLOW CORNER
+# The layout is read from its DEF by the timer that the sign-off command runs. The router's timer
+# counts an output delay with a reference pin from the pin's early arrival and credits the clock
+# path it shares with the launch, so it read the output ports up to 0.25 ns below the sign-off
+# items, which take the late arrival with no credit.
 read_liberty $slow_lib
 read_liberty $::env(SRAM_LIB)
-read_db $::env(ODB_FILE)
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $::env(SRAM_LEF)
+read_def $::env(DEF_FILE)
 read_spef $::env(SPEF_FILE)
 
 # SIGN-OFF CONSTRAINTS
@@ -35,7 +45,7 @@ set every 10000000
 set expected_empty [expr {$mode eq "shift" ? {removal} : {}}]
 
 proc name_of {object} {
-  expr {$object eq "" ? "" : [get_full_name $object]}
+  expr {$object in {"" NULL} ? "" : [get_full_name $object]}
 }
 
 proc row {label ends} {
@@ -92,11 +102,11 @@ foreach end [find_timing_paths -path_delay max -path_group [list {path delay}] \
 lappend rows [row "crossing bounds" [with_role setup $ends]]
 
 # asynchronous
-set ends [find_timing_paths -path_delay max -path_group asynchronous \
-  -group_path_count $every -endpoint_path_count 1]
+# Reset ports are bounded by set_max_delay, so their recovery checks fall in the path delay group,
+# and every group is searched.
+set ends [find_timing_paths -path_delay max -group_path_count $every -endpoint_path_count 1]
 lappend rows [row recovery [with_role recovery $ends]]
-set ends [find_timing_paths -path_delay min -path_group asynchronous \
-  -group_path_count $every -endpoint_path_count 1]
+set ends [find_timing_paths -path_delay min -group_path_count $every -endpoint_path_count 1]
 lappend rows [row removal [with_role removal $ends]]
 
 # TABLE
