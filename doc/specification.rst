@@ -489,6 +489,151 @@ rows face their write pins into the channel between them, fed from gain
 select to the west, and their read pins out to the north and south, from
 where the read data run west to the engines.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+``conon_fex-compact`` is the release 1.1 block (the 1.0 RTL with ECO 1)
+in the outline that a 55% starting utilization gives. Its function,
+clocks, modes, ports, port budgets, scan chains and targets are those of
+the block, and only the floorplan, the pin positions and the trunk's
+lengths change.
+
+Synthesis of the 1.1 sources gives 32,514 cells and 381,358 um2, which
+with the ten SRAMs is 3,226,743 um2. At 55% that needs a core of
+5.87 mm2, a 2:1 core of 3,425 x 1,713 um, or a die of 3,465 x 1,753 um
+with the 20 um margin. The 2:1 die on the 27.2 um grid nearest to it is
+128 x 64 pitches, 3,481.6 x 1,740.8 um (6,060,769 um2). Its core holds
+624 rows of 7,481 sites (20.24 to 3,461.50 by 21.76 to 1,719.04 um,
+5,840,781 um2), so the starting utilization is 55.2%. The neighbours on
+the grid, 126 x 63 and 130 x 65 pitches, give 57.1% and 53.5%.
+
+The four SRAM columns and their two 60 um gaps take 2,852 um of the
+3,441 um core width, so 589 um is left for the west margin, the centre
+column and the east strip, against 1,024 um in release 1.0. We keep the
+west-to-east data flow and the pipeline array of 1.0, and move the
+derandomizer array to the south-east corner, level with the two lower
+pipeline rows. The logic of the engines, the configuration registers and
+the packer then gets one band of 718 um above the derandomizer array,
+where release 1.0 had bands of 490 um on both sides of it and used only
+the northern one. Coordinates are in the core, in um, from its
+south-west corner:
+
+==================  ==================  ==============  ===============================================
+Region              x                   y               Contents
+==================  ==================  ==============  ===============================================
+West margin         0 to 60             all             sample and command port registers, west pins
+Pipeline array      60.26 to 1,486.72   59.84 to        2 columns x 3 rows, rows R0, MX, MX from the
+                                        1,504.54        south
+North band, west    60 to 1,487         above 1,504.5   write pins of the top pipeline row
+Centre column       1,486.72 to         all             trunk and gates at the branch point, window
+                    1,958.22                            reader, staging, gain select, accept and
+                                                        configuration FIFO read sides
+Derandomizer array  1,958.22 to         59.84 to        2 columns x 2 rows, rows MX, R0 from the south
+                    3,384.68            979.58
+North band, east    1,958 to 3,385      above 979.6     engines, configuration registers, packer,
+                                                        fragment FIFO, lclk logic
+East strip          3,384.68 to         all             east pins, read controls of the east
+                    3,441.26                            derandomizer column
+==================  ==================  ==============  ===============================================
+
+The rows sit where the router reaches stacked SRAM pins (each top edge
+0.8 to 1.5 um above a multiple of 6.9 um), so the planned 100 um row gaps
+become 86.7 um and 108.4 um. The SRAMs keep a 10 um halo, and soft
+blockages cover every channel of each array. Each channel is sized from
+the pins that open into it, against the horizontal tracks of met1 and
+met3 (met2 and met4 in the column gaps) less the routing reserves:
+
+==================================  =====  =================================================  =======  ======
+Channel                             Width  Pins that open into it                             Signals  Tracks
+==================================  =====  =================================================  =======  ======
+Pipeline, rows 1 and 2 (pclk)       86.7   read data, read address and clock of four SRAMs    140      319
+Pipeline, rows 2 and 3              108.4  write data of row 2 (sclk), read data of row 3     150      398
+Derandomizer, rows 1 and 2          86.7   write data, mask and addresses of four SRAMs       160      319
+South band                          59.8   pipeline row 1 write data, derandomizer row 1      150      220
+                                           read data
+Column gaps                         60.3   read controls of the west column, write controls   50       165
+                                           of the east column
+==================================  =====  =================================================  =======  ======
+
+The top pipeline row is mirrored like the middle one, so its read data
+open into the second channel, which meets the centre column 400 um above
+the staging registers. Upright, as in release 1.0, they left the array on
+its north side and ran down the west edge of the centre column through
+the engines (the compact floorplan run record, attempt A). The first
+pipeline channel and the derandomizer channel lie at the same height, so
+the 192 read bits enter the centre column beside their staging registers
+and the 128-bit write path leaves it straight east into the derandomizer
+channel. The derandomizer's bottom row is mirrored as in 1.0, so its read
+data leave on its south side and reach the engines through the column
+gap.
+
+The busiest region is the centre column between y = 230 and 860 um,
+which holds the 1,344-bit staging register, gain select and the window
+reader. In the routed release 1.0 the box of 550 x 600 um that held the
+same logic used 13, 21, 18 and 17% of the met1 to met4 tracks. The
+compact column is 471.5 um wide, so if the logic keeps its wire and only
+narrows, it uses about 15, 25, 21 and 20%, against 80, 85, 90 and 90% of
+the tracks that the reserves (0.20, 0.15, 0.10, 0.10) leave. The averages
+therefore fit. The gcells that bind are those that straddle an SRAM edge,
+where half the gcell is blocked: release 1.0's tightest, at 99%, was such
+a gcell. We expect the compact block to bind at the west edge of the
+centre column, at the mouth of the first pipeline channel, where 140
+signals enter, and it fits because none of them runs vertically there.
+
+The pins keep release 1.0's edges, layers and order, and their positions
+and pitches are scaled by 128/144, the ratio of the outlines, by
+``flow/pins.tcl``:
+
+=======================  =====  ============================  =======
+Ports                    Edge   From (um)                     Pitch
+=======================  =====  ============================  =======
+``smp_data``, valid      west   y = 79.9                      6.58
+``cmd_*``, ``busy``      west   y = 1,386.9                   8.89
+``frg_*``                east   y = 719.1                     8.89
+clocks and resets        north  x = 1,687.5 (pclk 1,740.9)    17.8
+``scan_*``               south  x = 1,598.7                   17.8
+=======================  =====  ============================  =======
+
+Positions snap to the routing tracks, so single pitches vary by a track.
+The power grid script is that of the block: both die sides are whole
+pitches of 27.2 um, so the met5 straps lie on the top-level grid as in
+1.0. The static drop of release 1.0 was 0.04% at 120 mW with the same
+strap pitch over a longer die, and the compact block draws the same
+power, so we expect the same order, within the block's 1.5% share.
+
+The pclk trunk keeps its structure: one ``clkbuf_16`` at the port drives
+850 um of double-width met4 straight down to the branch point at the
+middle of the die (x = 1,741, y = 862 to 879 um), where the seven gates
+stand in one column at level 2. The branch point lies in the centre
+column, 100 um below the north band's logic and 380 um above the staging
+registers. Each branch reaches its sinks over these distances from the
+gates (Manhattan, farthest sink, release 1.0 against the compact layout
+of the floorplan run record's attempt B):
+
+==================  ============  ============  ===============================================
+Branch              1.0 (um)      Compact (um)  Farthest sinks in the compact block
+==================  ============  ============  ===============================================
+window              1,708         1,404         pipeline read clocks of the lower west SRAM
+engine 0, 1, 2      885 to       1,318 to      the engines' north-east corners
+                    1,370         1,716
+configuration       847           1,075         configuration registers, north band
+packer              1,889         1,959         fragment FIFO write side, east end of the band
+ungated             2,244         2,427         read clocks of the derandomizer's bottom row
+==================  ============  ============  ===============================================
+
+The window branch carries all ten SRAM clock pins of the pclk tree, and
+it is the branch that the smaller outline shortens: both arrays now have
+their pclk SRAM pins beside the centre column. The engines and the
+packer spread along the north band and reach as far as in 1.0. We aim at
+3.0 ns, 0.1 ns below release 1.0's 3.094 ns. The trunk saves about
+0.03 ns, and the window branch, 300 um shorter with its heavy SRAM pins,
+one buffer stage of about 0.1 ns. The engines reach up to 0.35 mm
+further than in 1.0, but they carry no SRAM pin. Every branch is balanced
+to the latest one, so the aim holds only while no engine or packer
+branch ends more than 0.1 ns after the window branch, and the clock
+report of each layout shows whether it does. sclk and lclk keep
+conventional trees from the same north-middle entry.
+
 Power grid
 ----------
 
