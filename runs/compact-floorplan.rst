@@ -1,0 +1,90 @@
+Compact derivative: floorplan
+=============================
+
+The compact derivative builds the release 1.1 sources in a die of
+128 x 64 pitches (3,481.6 x 1,740.8 um), the outline that a 55% starting
+utilization gives to their netlist (the specification, Floorplan,
+Compact derivative). Synthesis of the patched copy gives 32,514 cells
+and 3,226,743 um2 with the SRAMs, the same netlist as ECO 1's, so the
+starting utilization is 55.2% of the 5,840,781 um2 core.
+
+The arrangement of attempt A was fixed before its run: the pipeline array
+of release 1.0 with its rows R0, MX, R0, 60 um from the west core edge,
+and the derandomizer array moved to the south-east, its rows (MX, R0)
+level with the two lower pipeline rows. The specification's subsection
+was written after attempt A, and describes attempt B. Every attempt ran
+the whole flow, which takes about 90 s on 8 threads here, and was judged
+at placement and global route. Routing and the sign-off groups slack,
+electrical and clocks ran on each too.
+
+Attempt A: the release 1.0 pipeline rows
+----------------------------------------
+
+Placement met the pclk paths with +0.704 ns on estimated wires, and the
+stock-reserve congestion estimate ended with no overflow and its
+tightest gcell at 99%. Global routing with the flow's reserves also ended
+with no overflow, after four extra rounds, but its tightest gcell was
+over the limit::
+
+  [INFO GRT-9011] Tightest area (1490.4, 1380.0) (1518.0, 1407.6) um: 104% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The gcell straddles the east edge of ``u_pipe_ram_5`` (x = 1,506.96 um),
+at mid-height of the top pipeline row, in the centre column's north part
+where engines 1 and 2 sit (``runs/figures/compact-A-congestion.png``).
+The wires through it are local wiring of engine 2 and through-wires on
+met2 and met4. Tracing the through-wires back through their buffers
+gives the read data of the top pipeline row::
+
+  net2266 from u_pipe_ram_4.u_macro/dout1[3] to _50955_ _42489_
+  net2349 from u_pipe_ram_4.u_macro/dout1[26] to _50973_ _42500_
+  net2411 from u_pipe_ram_5.u_macro/dout1[14] to _50988_ _42509_
+
+Upright, the top row puts its read pins on its north side. Its 64 read
+bits leave the array there, turn east into the centre column and run
+400 um down its west edge, past the engines, to the staging registers at
+y = 500 um. The rest of the layout was sound: the routed block had no
+antenna fault, the clock report passed (pclk 2.971 ns,
+skew 0.248 ns, every gate at level 2, 96.0% gated), and sign-off's
+slack, electrical and clocks groups passed with +0.743 ns of setup and
++0.056 ns of hold.
+
+Attempt B: the top pipeline row mirrored
+----------------------------------------
+
+The arrangement changes, not the settings: the top pipeline row is
+mirrored like the middle one (rows R0, MX, MX), so its read pins open
+into the channel between the middle and top rows. That channel meets the
+centre column 400 um above the staging registers, and the read bus no
+longer passes the engines. The channel now carries the middle row's
+write data (sclk) beside the top row's read data (pclk), 150 signals in
+108.4 um, and the top row's write data take the band above the array,
+which had carried its read data before.
+
+The tightest gcell moved to where the plan expected it, the west edge of
+the centre column at the mouth of the first pipeline channel, and fell
+to 99% (``doc/figures/compact/congestion.png`` is the global route of
+attempt B, ``doc/figures/compact/placed.png`` its placement)::
+
+  [INFO GRT-9011] Tightest area (1504.2, 469.2) (1531.8, 496.8) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+==============================  ==============  ==============
+Figure                          A               B
+==============================  ==============  ==============
+pclk setup at placement (ns)    +0.704          +0.681
+Tightest gcell, estimate        99%             95%
+Global-route overflow           0 (4 rounds)    0 (3 rounds)
+Tightest gcell, global route    104%            99%
+Wire length, global route       3.709 m         3.691 m
+pclk insertion, skew (ns)       2.971, 0.248    2.847, 0.216
+sclk insertion, skew (ns)       2.454, 0.198    2.332, 0.176
+lclk insertion, skew (ns)       1.531, 0.022    1.477, 0.032
+==============================  ==============  ==============
+
+The routed box of the busiest region (the centre column from y = 230 to
+860 um, 471.5 x 630 um) uses 12, 21, 16 and 15% of the met1 to met4
+tracks, against the 15, 25, 21 and 20% that the plan estimated from
+release 1.0.
+
+Not tried: the derandomizer's bottom row upright (its read clocks would
+come 416 um nearer the branch point, and its write data would take the
+south band), because attempt B met every figure without it.
