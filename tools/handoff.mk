@@ -16,7 +16,8 @@ RCX_ff_n40C_1v95 := min
 HANDOFF_VIEWS := $(HANDOFF)/conon_fex.gds $(HANDOFF)/conon_fex.lef $(HANDOFF)/conon_fex.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/conon_fex_$(corner).spef) \
   $(foreach view,$(HANDOFF_TIMING),$(HANDOFF)/conon_fex_$(view).lib) \
-  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/pin_order.txt $(HANDOFF)/clock_report.txt
+  $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/pin_order.txt $(HANDOFF)/clock_report.txt \
+  $(HANDOFF)/trunk_plan.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/ports.txt $(HANDOFF_WORK)/view_comparison.txt scripts/check_handoff.tcl
@@ -93,6 +94,10 @@ $(HANDOFF)/pin_order.txt: $(HANDOFF_DEFS)/6_final.def
 	cp $(HANDOFF_REPORTS)/pin_order.txt $@
 
 $(HANDOFF)/clock_report.txt: $(HANDOFF_REPORTS)/clock_report.txt
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/trunk_plan.txt: $(HANDOFF_REPORTS)/trunk_plan.txt
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
