@@ -307,6 +307,10 @@ $(ECO_REPORTS)/clock_report.txt: $(ECO_DEFS)/6_final.def scripts/clock_report.tc
 	$(PNR) -exit scripts/clock_report.tcl > $(ECO_BUILD)/clock_report.log 2>&1 \
 	  || (tail -5 $(ECO_BUILD)/clock_report.log; exit 1)
 
+$(ECO_REPORTS)/trunk_plan.txt: $(ECO_DEFS)/6_final.def scripts/trunk_plan.tcl
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb REPORT=$@ \
+	$(PNR) -exit scripts/trunk_plan.tcl > $(ECO_BUILD)/trunk_plan.log 2>&1 || (tail -5 $(ECO_BUILD)/trunk_plan.log; exit 1)
+
 eco-own-checks: eco-layout eco-clock-report $(ECO_NETLIST) $(ECO_CHECKS)/netlist/full/6_final.v
 	DEF_FILE=$(ECO_DEFS)/6_final.def CONFIG=flow/config.mk SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR) -exit scripts/check_floorplan.tcl
@@ -341,7 +345,7 @@ eco-mutants:
 # The views of the ECO layout, written and read back as for the release, and an abstract that
 # must equal the released one, since the pins and the outline are frozen.
 .PHONY: eco-handoff
-eco-handoff: build/handoff/conon_fex.lef eco-layout eco-clock-report
+eco-handoff: build/handoff/conon_fex.lef eco-layout eco-clock-report $(ECO_REPORTS)/trunk_plan.txt
 	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_BUILD)/handoff HANDOFF_DEFS=$(ECO_DEFS) \
 	  HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_REPORTS=$(ECO_REPORTS)
 	diff build/handoff/conon_fex.lef $(ECO_BUILD)/handoff/conon_fex.lef

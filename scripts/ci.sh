@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Landing check: sign-off front end, flow to placement, equivalence,
-# early sign-off, floorplan check, scan flush and four-state run, and the
-# ECO's patched sources through the sign-off front end.
+# early sign-off, floorplan check, scan flush and four-state run, the
+# ECO's patched sources through the sign-off front end, and the compact
+# derivative's front end, flow to placement, equivalence, early sign-off
+# and floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 threads="${CI_THREADS:-8}"
@@ -50,6 +52,14 @@ step four-state make -s four-state
 # ECO 1: THE PATCHED SOURCES
 step eco-sources make -s eco-src
 step eco-signoff-front signoff_step signoff/conon_fex-eco1.toml build/ci/eco1-front --only lock,design,bench
+
+# COMPACT DERIVATIVE: THE RELEASE 1.1 SOURCES IN THE SMALLER OUTLINE
+step compact-signoff-front signoff_step signoff/conon_fex-compact.toml build/ci/compact-front --only lock,design,bench
+step compact-flow make -s NUM_CORES="$threads" compact-ci-place
+step compact-equivalence make -s compact-equivalence
+step compact-signoff-early signoff_step signoff/conon_fex-compact.toml build/ci/compact-early \
+    --early build/compact/results/3_place.def
+step compact-floorplan-check make -s compact-check-floorplan
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
