@@ -216,6 +216,71 @@ Coefficient writes). For the top level:
 * Scan chain 7 holds four more flops (1,151). The scan ports are
   unchanged.
 
+Compact derivative
+------------------
+
+``conon_fex-compact`` is release 1.1 in a smaller outline, for a top level
+that needs the area (the specification, Floorplan, Compact derivative).
+It is a separate block with its own views, under
+``build/compact/handoff/`` (``make compact-handoff``), and takes the
+place of a ``conon_fex`` in the top level's floorplan. For the top level:
+
+* Die 3,481.6 x 1,740.8 um, 128 x 64 pitches of the 27.2 um grid, long
+  side east-west, 5.86 mm2 less per block than release 1.0 and 35.2 mm2
+  less for six. The block must be placed on the grid.
+* The met5 supply straps keep the grid: 62 of each net, 1.6 um wide,
+  from x = 20.24 to 3,461.50 um. VSS lies at 13.6 + 27.2k um
+  (40.8 to 1,700.0, k = 1 to 62) and VDD at 27.2k um (54.4 to 1,713.6,
+  k = 2 to 63). The die height is an even number of pitches, so the
+  straps stay on their nets' tracks in every orientation, as in 1.0.
+* Every port keeps its edge, layer and order. Positions and pitches are
+  release 1.0's scaled by 128/144 and snapped to the routing tracks, so
+  the top level's channels to the block shrink with it:
+
+  ===================  =====  =============================================  ======================================
+  Edge                 Layer  Ports                                          Pin centres (um)
+  ===================  =====  =============================================  ======================================
+  west (x = 0)         met3   ``smp_data[0]`` to ``smp_data[191]``,          y = 79.90 to 1,342.66, about 6.6 apart
+                              ``smp_valid``
+  west                 met3   ``cmd_byte[0]`` to ``cmd_byte[7]``,            y = 1,386.86 to 1,475.26, about 8.9
+                              ``cmd_strobe``, ``cmd_accept``, ``busy``       apart
+  east (x = 3,481.6)   met3   ``frg_data[0]`` to ``frg_data[31]``,           y = 719.10 to 1,012.86, about 8.9 apart
+                              ``frg_valid``, ``frg_ready``
+  north (y = 1,740.8)  met2   ``sclk_rst_n``, ``sclk``, ``pclk_rst_n``,      x = 1,687.51, 1,705.45, 1,722.93,
+                              ``pclk``, ``lclk``, ``lclk_rst_n``             1,740.87, 1,758.35, 1,776.29
+  south (y = 0)        met2   ``scan_in[0]`` to ``scan_in[7]``,              x = 1,598.73 to 1,883.01, about 17.8
+                              ``scan_en``, ``scan_out[0]`` to                apart, ``scan_en`` at 1,740.87
+                              ``scan_out[7]``
+  ===================  =====  =============================================  ======================================
+
+* Clock arrivals at the slow corner, from the clock report of the compact
+  layout (SRAM clock pins included):
+
+  =====  =============  ===========  =========
+  Clock  Earliest (ns)  Latest (ns)  Skew (ns)
+  =====  =============  ===========  =========
+  sclk   2.156          2.332        0.176
+  pclk   2.631          2.847        0.216
+  lclk   1.445          1.477        0.032
+  =====  =============  ===========  =========
+
+  sclk and pclk arrive 0.19 and 0.25 ns earlier than in release 1.0, and
+  lclk 0.31 ns later. Its 65 flops (the fragment FIFO's read side and the
+  output register) sit at the east end of the north band, beside the east
+  pins, 2.0 mm from the port on average against 1.5 mm in 1.0.
+* The scan chains hold 694 (sclk), 65 (lclk), 1,150 on chains 2 to 6 and
+  1,146 on chain 7 (pclk), 7,655 flops in all, as stitched by location in
+  the new placement. The longest chain takes 1,150 shift cycles.
+* The netlist, SPEF files, Liberty views, hand-off SDC, pin order, clock
+  report and trunk plan report come from the compact layout. Its port
+  timing differs from release 1.1's by the new clock arrivals and wires,
+  so the top level must time it with its own views.
+
+What stays: the function of release 1.1 with trailer bit 24, the ports,
+clocks, modes, port budgets, constraints, reset behaviour, the IR share of
+1.5% each for the block and the top level, and the set of hand-off views
+with the checks made on them.
+
 Hand-off
 --------
 
