@@ -574,14 +574,22 @@ compares with met4's routing level, and it leaves the filler cells out of
 the utilization. With met2 given in place of met4 it failed with 62,926
 shapes above the top layer.
 
+The compact derivative runs the same three checks on its own layout
+(``make compact-own-checks``): the scan flush with the chain lengths of
+its own stitch (694, 65, 1,150 on chains 2 to 6 and 1,146 on chain 7,
+7,655 scan flops), the four-state run on the patched RTL, and the
+equivalence proof of its routed netlist against the patched RTL. Its
+bench is the locked release 1.1 bench, unchanged.
+
 ``make setup-groups`` gives the worst setup slack of each path group in
-each mode from a sign-off run's own extraction, with the binding path. It
-matches the sign-off command's worst setup, recovery and removal items
-within 2.3 ps. Its output-port rows read 96 to 166 ps lower than the
-sign-off command's output items, because the router's timer takes the
-output delay's reference pin at its early arrival; the documents quote
-the sign-off command's figures for the output ports. Given a missing
-parasitics file, or a mode whose expected group has no path, it fails.
+each mode from a sign-off run's own extraction, with the binding path,
+for all three configurations. It runs in the sign-off command's timer on
+the routed DEF. Run in the router's timer, it had read the output ports
+96 to 251 ps below the sign-off items, because that timer takes an output
+delay's reference pin at its early arrival and credits the clock path
+shared with the launch. Now its worst setup, output, recovery and removal
+rows equal the sign-off items within 1 ps. Given a missing input file, or
+a mode whose expected group has no path, it fails.
 
 Not checked
 -----------
