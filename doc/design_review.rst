@@ -357,3 +357,53 @@ with no fault found.
        changes with writes, and the lost-request write, which cannot meet
        a window being fitted (verification note, Mutants of the change)
 
+
+Compact derivative: the floorplan
+---------------------------------
+
+The derivative's floorplan (the specification, Floorplan, Compact
+derivative) was reviewed by a reader with only the requirements, the
+specification and the SRAM's LEF, after the first two layouts had run.
+The reader recomputed the outline, coordinates, channel counts, pin
+positions, strap offsets, trunk and reach, and found them as stated, and
+found no fault in the data flow, pins, power grid, gated share, latency,
+enable paths, hold or scan. Three faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - The insertion aim was derived from the window branch, said to carry
+       all ten SRAM clock pins. The pclk tree has 14, and the four
+       derandomizer read clocks on the ungated branch are the farthest
+       sinks (2,424 um from the gates, the bottom-east SRAM's ``clk1``).
+       Every branch is balanced to the latest, so shortening the window
+       branch does not lower insertion.
+     - minor
+     - The aim rests on the trunk and on the ungated, engine and packer
+       branches, and the clock report decides it. The bottom row upright
+       (ungated reach 2.0 mm) was laid out and missed the skew target.
+     - clock report of each layout; floorplan run record, attempts B to D
+   * - DR-31
+     - The column-gap row counted only the SRAMs' side pins (50). The
+       derandomizer gap also carries the bottom row's read data north to
+       the engines, 96 signals in all.
+     - minor
+     - The channel table lists the two gaps apart: 48 and 96 signals
+       against 170 tracks.
+     - global route of attempt B: no overflow
+   * - DR-32
+     - The mouth of the first pipeline channel was said to fit without a
+       figure, while the east column's read address turns there, in
+       gcells half blocked by the SRAM corners.
+     - minor
+     - The specification gives the routed figure (99%) and the one wider
+       channel on the pin grid (135.6 um), which was laid out (attempt E)
+       and not taken.
+     - global route's tightest gcell, each layout

@@ -551,8 +551,10 @@ Pipeline, rows 2 and 3              108.4  write data of row 2 (sclk), read data
 Derandomizer, rows 1 and 2          86.7   write data, mask and addresses of four SRAMs       160      319
 South band                          59.8   pipeline row 1 write data, derandomizer row 1      150      220
                                            read data
-Column gaps                         60.3   read controls of the west column, write controls   50       165
+Pipeline column gap                 60.3   read controls of the west column, write controls   48       170
                                            of the east column
+Derandomizer column gap             60.3   the same controls (32), and the bottom row's read  96       170
+                                           data on their way north to the engines (64)
 ==================================  =====  =================================================  =======  ======
 
 The top pipeline row is mirrored like the middle one, so its read data
@@ -578,7 +580,13 @@ therefore fit. The gcells that bind are those that straddle an SRAM edge,
 where half the gcell is blocked: release 1.0's tightest, at 99%, was such
 a gcell. We expect the compact block to bind at the west edge of the
 centre column, at the mouth of the first pipeline channel, where 140
-signals enter, and it fits because none of them runs vertically there.
+signals enter. Most of them run on east into the staging registers, but
+the read address of the east pipeline column turns there, since it is
+routed as one bus over three sides, so that mouth has no margin to
+spare: the routed layout puts it at 99%. The next row position on the
+SRAM pin grid would widen the first channel from 86.7 to 135.6 um at the
+cost of 49 um of the north band. It was tried (the floorplan run record,
+attempt E) and is not taken, for the reasons given there.
 
 The pins keep release 1.0's edges, layers and order, and their positions
 and pitches are scaled by 128/144, the ratio of the outlines, by
@@ -621,18 +629,31 @@ packer              1,889         1,959         fragment FIFO write side, east e
 ungated             2,244         2,427         read clocks of the derandomizer's bottom row
 ==================  ============  ============  ===============================================
 
-The window branch carries all ten SRAM clock pins of the pclk tree, and
-it is the branch that the smaller outline shortens: both arrays now have
-their pclk SRAM pins beside the centre column. The engines and the
-packer spread along the north band and reach as far as in 1.0. We aim at
-3.0 ns, 0.1 ns below release 1.0's 3.094 ns. The trunk saves about
-0.03 ns, and the window branch, 300 um shorter with its heavy SRAM pins,
-one buffer stage of about 0.1 ns. The engines reach up to 0.35 mm
-further than in 1.0, but they carry no SRAM pin. Every branch is balanced
-to the latest one, so the aim holds only while no engine or packer
-branch ends more than 0.1 ns after the window branch, and the clock
-report of each layout shows whether it does. sclk and lclk keep
-conventional trees from the same north-middle entry.
+The pclk tree has 14 SRAM clock pins: ten on the window branch (the six
+pipeline read clocks and the four derandomizer write clocks) and the
+four derandomizer read clocks on the ungated branch. The window branch
+is the one that the smaller outline shortens, because both arrays now
+have its SRAM pins beside the centre column. The branch that reaches
+furthest is the ungated one: the read clocks of the derandomizer's
+bottom row lie at its south-east corners, 2.4 mm from the gates, 0.18 mm
+further than in 1.0. The engines and the packer spread along the north
+band and reach up to 0.35 mm further than in 1.0. Every branch is
+balanced to the latest one, so the insertion delay is set by the
+ungated branch or by an engine or packer branch, not by the window
+branch.
+
+We aim at 3.0 ns, 0.1 ns below release 1.0's 3.094 ns, and the aim rests
+on two figures. The trunk saves about 0.03 ns. The ungated branch drives
+only 283 sinks and, in release 1.0, ended 0.03 ns before the latest
+branch although it reached 0.35 mm further than the packer, so its
+reach weighs less than its light load. The engine and packer subtrees
+must then come in about 0.07 ns faster than in 1.0 for the aim to hold.
+That is not shown before the tree is built, and the clock report of each
+layout decides it. The alternative that shortens the ungated branch, the
+derandomizer's bottom row upright (read clocks 416 um nearer, 2.0 mm
+from the gates), was tried and missed the skew target (the floorplan run
+record, attempts C and D). sclk and lclk keep conventional trees from the
+same north-middle entry.
 
 Power grid
 ----------

@@ -85,6 +85,56 @@ The routed box of the busiest region (the centre column from y = 230 to
 tracks, against the 15, 25, 21 and 20% that the plan estimated from
 release 1.0.
 
-Not tried: the derandomizer's bottom row upright (its read clocks would
-come 416 um nearer the branch point, and its write data would take the
-south band), because attempt B met every figure without it.
+Attempts C to E: the review's alternatives
+------------------------------------------
+
+The review of the plan (design review, DR-30 to DR-32) proposed two
+changes, and each was laid out on B:
+
+* C: the derandomizer's bottom row upright (rows R0, R0), which brings its
+  read clocks 416 um nearer the gates and its read data into the channel
+  between the rows, 416 um nearer the engines. Its write data take the
+  south band instead.
+* D: C with the first channel widened. The next row position whose SRAM
+  top edge lies 0.8 to 1.5 um above a 6.9 um multiple is 49 um up, so the
+  first channel becomes 135.6 um and the second pipeline channel and the
+  north band lose 49 um. A step of one 6.9 um period, which the review
+  proposed, falls between placement rows.
+* E: B with the first channel widened as in D.
+
+==============================  ==============  ==============  ==============
+Figure                          C               D               E
+==============================  ==============  ==============  ==============
+Global-route overflow           1 track         0               0
+Tightest gcell, global route    97%             92%             95%
+Wire length, global route       3.682 m         3.707 m         3.700 m
+pclk insertion, skew (ns)       3.347, 0.623    2.797, 0.615    2.882, 0.352
+Window branch skew (ns)         0.571           0.476           0.352
+==============================  ==============  ==============  ==============
+
+C and D missed the 0.6 ns skew target inside the window branch, which the
+branch trim cannot mend, since it delays whole branches. In D the write
+clocks of the east derandomizer column came first (``u_derand_ram_1``
+and ``_3`` ``clk0`` at 2.183 and 2.187 ns) and the top west pipeline
+row's read clock last (``u_pipe_ram_4`` ``clk1`` at 2.658 ns). With the
+bottom row upright the write clocks of one column lie 500 um apart, at
+the south band and at the channel, and the tree builder gave the two
+groups subtrees of different depth. C also ended global routing one
+track over and put insertion at 3.347 ns.
+
+E kept every clock target and left its tightest gcell at 95%, in the
+north band, but sign-off's electrical check failed on it::
+
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: sclk_rst_n
+
+In E's placement ``sclk_rst_n`` drove one repair buffer, and the timing
+repair after the tree removed it, so the port met the synchronizer flops
+directly. B keeps its port buffer (``input304``). Nothing in the flow
+holds a port buffer through repair, and only sign-off sees its loss.
+That is a weakness of the flow, listed in the README.
+
+B stays the layout: of the five it is the only one that kept every gcell
+at or below 100%, met every clock target and passed sign-off's slack,
+electrical and clocks groups. Its tightest gcell at 99% has no margin, as in
+release 1.0, so every later change of the compact layout is judged again
+at global route.
