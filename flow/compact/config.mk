@@ -39,6 +39,9 @@ export MACRO_PLACE_HALO = 10 10
 # floorplan check expects.
 export FEX_PIPE_ROWS = R0 MX MX
 export FEX_DERAND_ROWS = MX R0
+# Planned gaps between the SRAM rows from the south, before each row moves to a placement row
+# where the router reaches its pins.
+export FEX_ROW_GAPS = 100 100
 export TAPCELL_TCL = $(FEX_HOME)/flow/taps.tcl
 export POST_TAPCELL_TCL = $(FEX_HOME)/flow/clock_gates.tcl
 export PDN_TCL = $(FEX_HOME)/flow/pdn.tcl

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] .. sram_grid.tcl]
 set column_gap 60.0
-set row_gap 100.0
 
 # PIPELINE ARRAY
 # Two columns by three rows, 60 um in from the west core edge. Rows run from the south in the
@@ -11,7 +10,7 @@ set pipe_columns [list [column_x 60.0]]
 lappend pipe_columns [column_x [expr {[lindex $pipe_columns 0] - $core_x + $sram_width + $column_gap}]]
 set pipe_rows {}
 set pipe_y 60.0
-foreach orientation $::env(FEX_PIPE_ROWS) {
+foreach orientation $::env(FEX_PIPE_ROWS) row_gap [concat $::env(FEX_ROW_GAPS) 0] {
   set y [sram_row_y $pipe_y]
   lappend pipe_rows [list $y $orientation]
   set pipe_y [expr {$y - $core_y + $sram_height + $row_gap}]
