@@ -7,7 +7,8 @@ group. From first-route on, the worst path is not a register path but the
 2.0 ns bound on the accept FIFO's write-pointer crossing; on release 1.0
 the pclk register paths end at +0.895 ns (the release records give every
 group). Hold is the worst hold slack, overflow is global-route overflow in
-tracks, area is the standard-cell area in um2 without the SRAMs. Timing
+tracks (with the tightest gcell for the compact layouts), area is the
+standard-cell area in um2 without the SRAMs. Timing
 figures rest on the typical-only SRAM view and are estimates.
 
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================
@@ -33,4 +34,11 @@ eco1-first          sign-off, 2     n/a     n/a    n/a     n/a       n/a  n/a   
 eco1-second         sign-off, 9     +0.754  0.00   +0.059  n/a       n/a  n/a      ``eco-1.rst``
 eco1-third          sign-off, 29    +0.754  0.00   +0.059  n/a       0    500,820  ``eco-1.rst``
 release-1.1         SIGNOFF PASS    +0.754  0.00   +0.059  n/a       0    500,820  ``release-1.1.rst``
+compact-A           GDS             +0.743  0.00   +0.056  0 (104%)  n/a  n/a      ``compact-floorplan.rst``
+compact-B           GDS             +0.744  0.00   +0.070  0 (99%)   0    501,455  ``compact-floorplan.rst``
+compact-C           GDS             n/a     n/a    n/a     1         n/a  n/a      ``compact-floorplan.rst``
+compact-D           GDS             n/a     n/a    n/a     0 (92%)   n/a  n/a      ``compact-floorplan.rst``
+compact-E           GDS, sign-off   +0.747  0.00   +0.010  0 (95%)   n/a  n/a      ``compact-floorplan.rst``
+                    groups, 1 fail
+compact-signoff     SIGNOFF PASS    +0.744  0.00   +0.070  0 (99%)   0    501,455  ``compact-floorplan.rst``
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

@@ -138,3 +138,19 @@ at or below 100%, met every clock target and passed sign-off's slack,
 electrical and clocks groups. Its tightest gcell at 99% has no margin, as in
 release 1.0, so every later change of the compact layout is judged again
 at global route.
+
+Sign-off of attempt B
+---------------------
+
+The whole sign-off run of attempt B (``signoff run
+signoff/conon_fex-compact.toml --record``, 8 threads, 29 minutes) ended::
+
+  SIGNOFF PASS conon_fex-compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote the configuration's 15 figures to ``runs/signoff.csv``: setup
++0.744 ns (the accept FIFO's 2.0 ns crossing bound, as in release 1.0),
+hold +0.070 ns at the fast corner, 501,455 um2 of cells, 2.82 m of wire,
+119.3 mW, IR drop 0.039% on each rail, LVS matched on 374,516 instances,
+236 DRC rules with no marker, die area 6,060,769 um2 against the goal of
+6,060,770 um2. The SRAM timing and power rest on the kit's typical-only
+view, so every timing, clock, power and IR figure is an estimate.

@@ -14,6 +14,21 @@ conon_fex,setup_slack_ns,0.753687
 conon_fex,synth_cells,32336
 conon_fex,timed_endpoints,42932
 conon_fex,wire_length_um,2.94904e+06
+conon_fex-compact,bench_accept_interval_cycles,24
+conon_fex-compact,bench_window_latency_cycles,11
+conon_fex-compact,cell_area_um2,501455
+conon_fex-compact,core_area_um2,5.84078e+06
+conon_fex-compact,die_area_um2,6.06077e+06
+conon_fex-compact,excepted_endpoints,624
+conon_fex-compact,exceptions,34
+conon_fex-compact,hold_slack_ns,0.069986
+conon_fex-compact,max_delays_ns,41.239
+conon_fex-compact,period_ns,24.95
+conon_fex-compact,power_mw,119.327
+conon_fex-compact,setup_slack_ns,0.744484
+conon_fex-compact,synth_cells,32504
+conon_fex-compact,timed_endpoints,42952
+conon_fex-compact,wire_length_um,2.816e+06
 conon_fex-eco1,bench_accept_interval_cycles,24
 conon_fex-eco1,bench_window_latency_cycles,11
 conon_fex-eco1,cell_area_um2,500817
