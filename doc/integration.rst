@@ -226,7 +226,7 @@ It is a separate block with its own views, under
 place of a ``conon_fex`` in the top level's floorplan. For the top level:
 
 * Die 3,481.6 x 1,740.8 um, 128 x 64 pitches of the 27.2 um grid, long
-  side east-west, 5.86 mm2 less per block than release 1.0 and 35.2 mm2
+  side east-west, 1.61 mm2 less per block than release 1.0 and 9.66 mm2
   less for six. The block must be placed on the grid.
 * The met5 supply straps keep the grid: 62 of each net, 1.6 um wide,
   from x = 20.24 to 3,461.50 um. VSS lies at 13.6 + 27.2k um

@@ -9,16 +9,25 @@ programmed offset, chooses a gain per channel, queues the window in a
 seven-tap optimal filters in three fit engines. Zero-suppressed fragments
 leave through an asynchronous FIFO to the link framer. The block is one
 flat sky130hd level, `conon_fex`, at 85 MHz (ss, 1.60 V, 100 C), with ten
-512 x 32 SRAMs and a regionally gated pclk trunk.
+512 x 32 SRAMs and a regionally gated pclk trunk. A compact derivative,
+`conon_fex-compact`, builds the same function in an outline 21% smaller.
 
 ![Routed layout](doc/figures/layout.png)
 
 The picture is the routed layout of release 1.0 (run I, `runs/closure-clock.rst`,
 built from commit 4f1b93d). Release 1.1 adds 48 cells to it and moves none
-(`runs/figures/eco-1-cells.png`).
+(`runs/figures/eco-1-cells.png`). The compact derivative's layout is
+`doc/figures/compact/layout.png` (attempt B, `runs/compact-floorplan.rst`).
 
 ## Releases
 
+* Release 2.0: the compact derivative `conon_fex-compact`, release 1.1's
+  sources (the 1.0 RTL with `eco/eco1.patch`) synthesized afresh and laid
+  out in the outline of a 55% starting utilization, 128 x 64 pitches of
+  27.2 um (3,481.6 x 1,740.8 um, 55.2%), with its own floorplan, pin
+  positions and trunk lengths (the specification, Floorplan, Compact
+  derivative; `runs/compact-floorplan.rst`). Ports, pin order, clocks,
+  modes, constraints, scan chains and targets are release 1.1's.
 * Release 1.1, commit 2702356: ECO 1 on the routed layout of
   release 1.0. Bit 24 of the fragment trailer marks every fragment whose fit
   or zero suppression may have read a coefficient register in two states
@@ -31,48 +40,104 @@ built from commit 4f1b93d). Release 1.1 adds 48 cells to it and moves none
 
 ## Targets and results
 
-The figures come from the release runs, `make signoff` from a clean
-checkout (`runs/release-1.0.rst`, `runs/release-1.1.rst`), which ended in
-SIGNOFF PASS for both configurations, and from the project's own clock
-report and setup-by-group report of those runs. SRAM timing and power
-rest on the kit's typical-only SRAM view (derated 10%), so every timing,
-clock and IR figure here is an estimate.
+The figures of releases 1.0 and 1.1 come from their release runs, `make
+signoff` from a clean checkout (`runs/release-1.0.rst`,
+`runs/release-1.1.rst`), and those of the compact derivative from the
+sign-off run of its layout (`runs/compact-floorplan.rst`, attempt B), each
+ending in SIGNOFF PASS, with the project's own clock report and setup
+report per path group. Setup and hold are the sign-off command's items.
+SRAM timing and power rest on the kit's typical-only SRAM view (derated
+10%), so every timing, clock, power and IR figure here is an estimate.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Status |
-|---|---|---|---|---|
-| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns worst in both modes, a crossing bound; per path group below | +0.754 ns, the same path; per path group below | met |
-| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner) | +0.059 ns, the same scan path | met |
-| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | pclk 3.097, sclk 2.520, lclk 1.163 ns | met |
-| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | met |
-| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | met |
-| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | met |
-| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | met |
-| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | met |
-| Die area | at most 7,670,700 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | met |
-| Cells | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | met |
-| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | incremental, on the ECO's nets only | met |
-| Router DRC, antennas | none | 0, 0 | 0, 0 | met |
-| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | 0 markers, LVS matched (584,772 instances) | met |
-| ECO: cells added, removed, moved; nets rerouted | goals from the estimate: 210, 150, 0, 300 | | 48, 0, 0, 103 | met |
-
-Setup per path group at the slow corner with OCV, from each sign-off run's
-own extraction (`make setup-groups`; the output ports are the sign-off
-command's items, since the router's timer reads them up to 0.17 ns lower):
-
-| Group, slow corner | 1.0 func | 1.0 shift | 1.1 func | 1.1 shift | Binding path in func |
+| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | Status |
 |---|---|---|---|---|---|
-| pclk registers | +0.895 | +15.586 | +0.895 | +15.586 | engine 2, `y[0]` to `energy_low[22]` |
+| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns in both modes, the accept FIFO's crossing bound | +0.754 ns, the same path | +0.744 ns, the same bound | met |
+| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner, a scan path) | +0.059 ns, the same scan path | +0.070 ns (fast corner, `smp_data[158]` to its port register) | met |
+| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | pclk 3.097, sclk 2.520, lclk 1.163 ns | pclk 2.847, sclk 2.332, lclk 1.477 ns | met |
+| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | met |
+| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | met |
+| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | met |
+| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | met |
+| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | met |
+| Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | met |
+| Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | met |
+| Cells | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | 32,504 | met |
+| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | incremental, on the ECO's nets only | 0 tracks over, the same reserves, tightest 99% | met |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | met |
+| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | 0 markers, LVS matched (584,772 instances) | 0 markers, LVS matched (374,516 instances) | met |
+| ECO: cells added, removed, moved; nets rerouted | goals from the estimate: 210, 150, 0, 300 | | 48, 0, 0, 103 | | met |
+
+Setup per path group at the slow corner with OCV, from each sign-off
+run's own extraction, by `make setup-groups`. The report runs in the
+sign-off command's timer, so its worst setup, output, recovery and
+removal rows equal the sign-off items (the crossing bound's 0.7537 ns
+reads +0.754 in both). An earlier version ran in the router's timer,
+which counts an output delay with a reference pin from that register's
+early arrival and credits the clock path it shares with the launch, and
+read the output ports 0.17 ns (1.0) and 0.25 ns (1.1) lower, with
+`u_engine_0.quality_sum[47]` to `scan_out[2]` as the binding path
+(`tools/README.rst`).
+
+| Group, slow corner | 1.0 func | 1.0 shift | 1.1 func | 1.1 shift | Binding path in func (1.0 and 1.1) |
+|---|---|---|---|---|---|
+| pclk registers | +0.896 | +15.586 | +0.896 | +15.586 | engine 2, `y[0]` to `energy_low[22]` |
 | sclk registers | +13.507 | +28.106 | +13.507 | +28.106 | `u_decoder.accept_seen` to `u_accept_fifo.storage[2][23]` |
-| lclk registers | +5.793 | +32.493 | +5.793 | +32.493 | `u_fragment_fifo.read_binary[2]` to `u_link_out.output_data[17]` |
+| lclk registers | +5.795 | +32.495 | +5.795 | +32.495 | `u_fragment_fifo.read_binary[2]` to `u_link_out.output_data[17]` |
 | input ports | +3.230 | +18.826 | +3.230 | +18.826 | `frg_ready` to `u_link_out.output_data[26]` |
 | output ports | +3.249 | +24.516 | +3.251 | +24.516 | engine 2 `time_sum[24]` to `scan_out[5]` |
-| crossing bounds | +0.753 | +0.753 | +0.753 | +0.753 | `u_accept_fifo.write_gray[2]` to `write_gray_stage1[2]` (2.0 ns bound) |
-| recovery | +4.187 | +9.643 | +4.187 | +9.643 | `u_pclk_reset_sync.stage2` to `u_derandomizer.read_base[5]` |
+| crossing bounds | +0.754 | +0.754 | +0.754 | +0.754 | `u_accept_fifo.write_gray[2]` to `write_gray_stage1[2]` (2.0 ns bound) |
+| recovery | +4.189 | +9.643 | +4.189 | +9.643 | `u_pclk_reset_sync.stage2` to `u_derandomizer.read_base[5]` |
+| removal | +0.865 | none | +0.866 | none | `u_pclk_reset_sync.stage2` to `u_config.energy_bank[131]` |
 
-In shift mode, with every clock at 40 ns, the pclk register paths are
-bound by an SRAM read into gain select, the input ports by `cmd_accept`
-and the output ports by `busy`.
+The compact derivative, with the binding paths of both modes:
+
+| Group, slow corner | func | shift | Binding path in func | Binding path in shift |
+|---|---|---|---|---|
+| pclk registers | +0.946 | +15.418 | engine 0, `y[0]` to `square_high[17]` | `u_pipe_ram_0` `dout1[4]` to `u_gain_select.flags[0]` |
+| sclk registers | +14.796 | +29.395 | `u_decoder.accept_seen` to `u_accept_fifo.storage[3][23]` | the same |
+| lclk registers | +5.103 | +31.803 | `u_fragment_fifo.read_binary[2]` to `u_link_out.output_data[23]` | the same |
+| input ports | +3.502 | +19.576 | `frg_ready` to `u_link_out.fragment_open` | `cmd_accept` to `u_decoder.drop_count[3]` |
+| output ports | +3.357 | +23.780 | `u_engine_1.divisor[20]` to `scan_out[3]` | `u_decoder.busy_register` to `busy` |
+| crossing bounds | +0.744 | +0.744 | `u_accept_fifo.write_gray[0]` to `write_gray_stage1[0]` (2.0 ns bound) | the same |
+| recovery | +3.738 | +9.327 | `u_pclk_reset_sync.stage2` to `u_config.time_bank[182]` | `lclk_rst_n` to `u_lclk_reset_sync.stage1` (10 ns bound) |
+| removal | +0.919 | none | `u_pclk_reset_sync.stage2` to `u_config.time_bank[126]` | |
+
+Margins thinner than release 1.0's, with their causes:
+
+* lclk registers, 0.69 ns in both modes: the read-pointer decode of the
+  fragment FIFO is mapped to smaller gates (`and3_1` where 1.0 has
+  `and3_4`), 0.66 ns slower from clock to D. The wire (297 um) and the
+  later lclk tree cost only 0.03 ns.
+* Crossing bound, 0.010 ns: 22 um more wire between bit 0's two gates
+  of the Gray write pointer. The bound ignores clock latency.
+* Recovery in func, 0.45 ns: the pclk reset reaches the configuration
+  registers in the north band through three hold buffers and a chain of
+  13 buffers (1,894 um routed), and the launch (ungated branch) and
+  capture (configuration branch) share only the trunk, so the clock
+  reconvergence credit falls from 0.173 to 0.049 ns.
+* pclk registers in shift, 0.17 ns: the SRAM read into `flags[0]` shares
+  less of the window subtree with its capture flop (credit 0.160 against
+  0.285 ns), and its data run 1,597 um against 1,370.
+* `busy` in shift, 0.74 ns: from the register's Q to the port takes
+  2.49 ns against 1.82 ns, because one 957 um span of the net has no
+  repeater, and the port budget counts from a mean sclk arrival 0.17 ns
+  earlier.
+* Recovery in shift, 0.32 ns: `lclk_rst_n` enters at the north edge 661 um
+  from its synchronizer and arrives after 1.056 ns, where 1.0's worst
+  reset input, `pclk_rst_n`, took 0.762 ns. The 10 ns bound ignores clock
+  latency.
+
+Hold at the fast corner is thinner on the input ports (`smp_data[158]`
+has +0.070 ns against +0.212 ns in 1.0), because its port path holds an
+input buffer and a `clkbuf_4` (0.180 ns) where 1.0 has a
+`clkdlybuf4s50_1` (0.326 ns). The block's
+worst hold, +0.070 ns, is better than 1.0's +0.064 ns.
+
+In shift mode, with every clock at 40 ns, the pclk register paths of
+releases 1.0 and 1.1 are bound by an SRAM read into gain select, the
+input ports by `cmd_accept` and the output ports by `busy`, as in the
+compact derivative.
 
 ## What is closed and open
 
@@ -88,14 +153,24 @@ the routed 1.0 database, with its own sign-off configuration, frozen
 table and goals; the hand-off views of both releases, each read back and
 checked; the project's own checks on both layouts (clock report, trunk
 plan, floorplan check, scan flush, four-state run, equivalence of the
-routed netlist, and the mutants of the change).
+routed netlist, and the mutants of the change). The compact derivative:
+its floorplan plan, reviewed once with three findings fixed; five laid-out
+arrangements, of which the one that kept every gcell at or below 100% and
+every clock target is the layout; its sign-off configuration, which
+includes both locked limits files; its own checks (clock report, trunk
+plan, unit regions, floorplan check, scan flush, four-state run,
+equivalence of the routed netlist with the 1.1 RTL); its hand-off views,
+written and read back (`make compact-handoff`); and its landing checks.
 
 Signed off: `make signoff` from a clean checkout of commit 2702356
 rebuilt release 1.0 to GDS and ECO 1 on it, passed the
 project's own checks on both and ended in SIGNOFF PASS for both
 configurations (`runs/release-1.1.rst`), and `make eco-handoff` wrote and
 read back every view of release 1.1, whose abstract equals the released
-one. Nothing stands in `signoff/pending`.
+one. The compact layout's own sign-off run ended in SIGNOFF PASS
+(`runs/compact-floorplan.rst`); release 2.0 is signed off only by a clean
+`make signoff` of all three configurations, whose record is
+`runs/release-2.0.rst`. Nothing stands in `signoff/pending`.
 
 Open, with their reasons in the records:
 
@@ -109,6 +184,17 @@ Open, with their reasons in the records:
   incrementally and was not judged that way.
 * IR drop is static with ideal supplies at the met5 pins; the chip grid's
   share is the top level's (`doc/integration.rst`).
+* The compact layout's tightest gcell is 99%, at the mouth of the first
+  pipeline channel, so it has no routing margin; the wider channel that
+  would give one was laid out and lost a port buffer in timing repair
+  (`runs/compact-floorplan.rst`, attempt E).
+* Nothing in the flow keeps an input port's buffer through the timing
+  repair after the clock tree: in attempt E the repair removed the only
+  buffer of `sclk_rst_n`, and only sign-off's electrical check saw it.
+  The released layouts keep every port buffer.
+* The compact derivative's insertion aim of 3.0 ns was met (2.847 ns),
+  but it rests on the tree builder's result, not on a derivation that
+  holds before the tree (design review, DR-30).
 * The coefficient-write bit is checked exactly only while the link takes
   every word; under backpressure its outcome is free by the interface
   note. A write carrying the lost-request flag can never meet a window
@@ -120,7 +206,7 @@ Open, with their reasons in the records:
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run, and the ECO's patched sources through the sign-off front end |
+| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run, the ECO's patched sources through the sign-off front end, and the compact derivative's front end, flow to placement, equivalence, early sign-off and floorplan check |
 | `make place` | synthesis through detailed placement, a DEF per stage under `build/flow/results/` |
 | `make final` | clock tree, routing, fill, the final DEF and the GDS of release 1.0 |
 | `make own-checks` | clock report, floorplan check, four-state run, scan flush and equivalence on the routed block |
@@ -128,10 +214,11 @@ Open, with their reasons in the records:
 | `make eco-own-checks` | the same own checks on the ECO layout, against the patched RTL |
 | `make eco-mutants` | the mutants of the changed logic against the patched testbench |
 | `make trunk-plan`, `make unit-regions` | the reports behind the trunk plan and the floorplan table |
-| `make handoff`, `make eco-handoff` | GDS, LEF abstract, netlist, SPEF per corner, Liberty per mode and corner, SDC, pin order and clock report of release 1.0 under `build/handoff/`, or of release 1.1 under `build/eco1/handoff/`, read back and checked; the ECO's abstract must equal the released one |
-| `make signoff` | all of the above but the hand-off, from a clean checkout, then the sign-off command on both configurations and the setup report per path group |
-| `make setup-groups` | setup slack per path group and mode from both sign-off runs |
-| `signoff run signoff/conon_fex.toml`, `signoff run signoff/conon_fex-eco1.toml` | the project's sign-off of release 1.0 and of release 1.1 |
+| `make handoff`, `make eco-handoff` | GDS, LEF abstract, netlist, SPEF per corner, Liberty per mode and corner, SDC, pin order, clock report and trunk plan report of release 1.0 under `build/handoff/`, or of release 1.1 under `build/eco1/handoff/`, read back and checked; the ECO's abstract must equal the released one. `make compact-handoff` writes the compact derivative's under `build/compact/handoff/` |
+| `make compact-NAME` | any target above for the compact derivative, under `build/compact/` (`compact-place`, `compact-final`, `compact-own-checks`, `compact-handoff`, ...) |
+| `make signoff` | all of the above but the hand-off, from a clean checkout, then the sign-off command on the three configurations and the setup report per path group |
+| `make setup-groups` | setup slack per path group and mode from the three sign-off runs |
+| `signoff run signoff/conon_fex.toml`, `signoff run signoff/conon_fex-eco1.toml`, `signoff run signoff/conon_fex-compact.toml` | the project's sign-off of release 1.0, release 1.1 and the compact derivative |
 
 The project needs the installed `signoff` command (its sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -148,9 +235,9 @@ is the build folder; it can be a link to a cache folder.
 | `eco/` | ECO 1: the patch to the RTL, model and testbench, the script on the routed database, the design description of the patched copy, the mutants of the change |
 | `tests/` | the scan flush and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing hooks |
+| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing hooks; `flow/compact/` holds the compact derivative's settings, floorplan and design description |
 | `tools/` | everything that names the team's tools: make includes, synthesis script, versions |
 | `scripts/` | the project's own checks and the landing check |
-| `signoff/` | sign-off configurations of both releases, locked limits, pending items |
+| `signoff/` | the three sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface note, design review, verification, integration notes |
 | `runs/` | run table and run records |
