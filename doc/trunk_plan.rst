@@ -231,6 +231,58 @@ The one difference is in the flop counts. The ``window`` branch holds
 1,590 flops, one fewer than the specification's table gives, and pclk
 6,892 in all.
 
+Compact derivative
+------------------
+
+``conon_fex-compact`` keeps the structure in its smaller die
+(3,481.6 x 1,740.8 um). The figures below come from its layout, attempt
+B of the compact floorplan run record, and are in the hand-off as
+``trunk_plan.txt`` and ``clock_report.txt`` (``make compact-handoff``).
+
+* The pclk pin is on met2 at (1,740.87, 1,740.56). One ``clkbuf_16`` at
+  (1,736.04, 1,716.32) drives 837 um of met4 with the ``clock_trunk`` rule
+  down to the gates, and the clock reaches them at 0.493 ns. The seven
+  gates are the only loads of that net, so each is at level 2.
+* The gates stand in one column at x = 1,740.64, y = 862.24 to 878.56,
+  the middle of the die (1,740.8, 870.4). Their enable registers sit 8 to
+  12 um away on the ungated branch.
+* The derandomizer array is in the south-east, so the read clocks of its
+  bottom row, at its south-east corners, are the farthest pclk sinks,
+  3,294 um from the port. The pipeline read clocks and the derandomizer
+  write clocks hang on ``window`` as in release 1.0.
+
+=========  =====  =====  =====  ========  ========  =========  =============================  ==============
+Region     Depth  Flops  SRAMs  Min (ns)  Max (ns)  Skew (ns)  Centre of the sinks            Farthest (um)
+=========  =====  =====  =====  ========  ========  =========  =============================  ==============
+config     8      929    0      2.788     2.810     0.022      2,054.96, 1,240.32             1,144.71
+engine_0   7      920    0      2.706     2.754     0.048      2,415.50, 1,357.56             1,391.47
+engine_1   8      920    0      2.784     2.822     0.038      2,204.25, 1,444.36             1,707.30
+engine_2   8      835    0      2.798     2.832     0.034      1,850.41, 1,303.32             1,621.80
+free       9      279    4      2.765     2.847     0.083      2,044.45, 920.97               3,293.72
+packer     7      1423   0      2.645     2.707     0.061      2,986.82, 1,278.20             2,251.72
+window     6      1590   10     2.631     2.777     0.146      1,695.75, 520.09               2,265.57
+=========  =====  =====  =====  ========  ========  =========  =============================  ==============
+
+The farthest distance is from the pclk port. 6,617 of the 6,896 pclk
+flops (96.0%) are behind a gate other than ``free``.
+
+======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
+Clock   Flops  SRAMs  Depth  Min (ns)  Max (ns)  Target  Skew (ns)  Skew target  Result
+======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
+sclk    694    6      8      2.156     2.332     3.500   0.176      0.600        met
+pclk    6896   14     11     2.631     2.847     3.500   0.216      0.600        met
+lclk    65     0      8      1.445     1.477     3.500   0.032      0.600        met
+======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
+
+Both reports pass on the compact layout. pclk insertion is 2.847 ns
+against the 3.0 ns aimed at, and the ungated branch is the latest. The
+trim on the routed layout, on its own extraction before fill, left every
+branch between 2.812 and 2.936 ns. The clock report, on the final
+extraction, reads them 0.04 to 0.11 ns earlier, and the packer branch
+0.14 ns before the latest. The enable registers are reached at 2.765 to
+2.847 ns and the gates at 0.493 ns, so an enable's setup path loses about
+2.3 ns, as in release 1.0.
+
 Making the tables again
 -----------------------
 
@@ -252,6 +304,8 @@ Insertion delay to balance                      ``make clock-report``      Domai
 
 ``make clock-report`` writes ``build/flow/reports/clock_report.txt`` from
 the final DEF and SPEF, and ``make trunk-plan`` writes
-``build/flow/reports/trunk_plan.txt`` from the final database. The
+``build/flow/reports/trunk_plan.txt`` from the final database. For the
+compact derivative, ``make compact-clock-report`` and
+``make compact-trunk-plan`` write them under ``build/compact/reports/``. The
 commit of the layout and any uncommitted flow change go in the
 paragraph at the top.
