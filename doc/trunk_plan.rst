@@ -278,7 +278,7 @@ Both reports pass on the compact layout. pclk insertion is 2.847 ns
 against the 3.0 ns aimed at, and the ungated branch is the latest. The
 trim on the routed layout, on its own extraction before fill, left every
 branch between 2.812 and 2.936 ns. The clock report, on the final
-extraction, reads them 0.04 to 0.11 ns earlier, and the packer branch
+extraction, reads them 0.08 to 0.11 ns earlier, and the packer branch
 0.14 ns before the latest. The enable registers are reached at 2.765 to
 2.847 ns and the gates at 0.493 ns, so an enable's setup path loses about
 2.3 ns, as in release 1.0.
