@@ -691,7 +691,8 @@ Risks
   run record).
 * Global-route congestion in the centre column. The tightest gcell reads
   99% to 104% across clock-tree changes, so every layout change is
-  judged again at global route.
+  judged again at global route. The compact derivative's reads 99%, at
+  the mouth of the first pipeline channel.
 * Enable paths into gates near the root. The enable flops sit beside
   their gates.
 * Staging fan-out through gain select into the 128-bit write path. The
