@@ -23,10 +23,10 @@ Attempt A: the release 1.0 pipeline rows
 Placement met the pclk paths with +0.704 ns on estimated wires, and the
 stock-reserve congestion estimate ended with no overflow and its
 tightest gcell at 99%. Global routing with the flow's reserves also ended
-with no overflow, after four extra rounds, but its tightest gcell was
-over the limit::
-
-  [INFO GRT-9011] Tightest area (1490.4, 1380.0) (1518.0, 1407.6) um: 104% of what detailed routing can fill; 0.0% of the die is above 100%.
+with no overflow, after four extra rounds, but its tightest gcell, at
+(1,490.4 to 1,518.0, 1,380.0 to 1,407.6) um, was filled to 104% of what
+detailed routing can use (the router's own words are in the tools
+README, section Log excerpts of the compact floorplan).
 
 The gcell straddles the east edge of ``u_pipe_ram_5`` (x = 1,506.96 um),
 at mid-height of the top pipeline row, in the centre column's north part
@@ -62,10 +62,9 @@ which had carried its read data before.
 
 The tightest gcell moved to where the plan expected it, the west edge of
 the centre column at the mouth of the first pipeline channel, and fell
-to 99% (``doc/figures/compact/congestion.png`` is the global route of
-attempt B, ``doc/figures/compact/placed.png`` its placement)::
-
-  [INFO GRT-9011] Tightest area (1504.2, 469.2) (1531.8, 496.8) um: 99% of what detailed routing can fill; 0.0% of the die is above 100%.
+to 99%, at (1,504.2 to 1,531.8, 469.2 to 496.8) um
+(``doc/figures/compact/congestion.png`` is the global route of attempt
+B, ``doc/figures/compact/placed.png`` its placement).
 
 ==============================  ==============  ==============
 Figure                          A               B
