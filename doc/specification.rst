@@ -613,7 +613,7 @@ The pclk trunk keeps its structure: one ``clkbuf_16`` at the port drives
 850 um of double-width met4 straight down to the branch point at the
 middle of the die (x = 1,741, y = 862 to 879 um), where the seven gates
 stand in one column at level 2. The branch point lies in the centre
-column, 100 um below the north band's logic and 380 um above the staging
+column, about 120 um below the north band's logic and 380 um above the staging
 registers. Each branch reaches its sinks over these distances from the
 gates (Manhattan, farthest sink, release 1.0 against the compact layout
 of the floorplan run record's attempt B):

@@ -43,4 +43,6 @@ compact-D           GDS             n/a     n/a    n/a     0 (92%)   n/a  n/a   
 compact-E           GDS, sign-off   +0.747  0.00   +0.010  0 (95%)   n/a  n/a      ``compact-floorplan.rst``
                     groups, 1 fail
 compact-signoff     SIGNOFF PASS    +0.744  0.00   +0.070  0 (99%)   0    501,455  ``compact-floorplan.rst``
+release-2.0         SIGNOFF PASS,   +0.744  0.00   +0.070  0 (99%)   0    501,455  ``release-2.0.rst``
+                    three configs
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

@@ -21,7 +21,8 @@ built from commit 4f1b93d). Release 1.1 adds 48 cells to it and moves none
 
 ## Releases
 
-* Release 2.0: the compact derivative `conon_fex-compact`, release 1.1's
+* Release 2.0, commit 7b05a04 (tag v2.0): the compact derivative
+  `conon_fex-compact`, release 1.1's
   sources (the 1.0 RTL with `eco/eco1.patch`) synthesized afresh and laid
   out in the outline of a 55% starting utilization, 128 x 64 pitches of
   27.2 um (3,481.6 x 1,740.8 um, 55.2%), with its own floorplan, pin
@@ -40,12 +41,12 @@ built from commit 4f1b93d). Release 1.1 adds 48 cells to it and moves none
 
 ## Targets and results
 
-The figures of releases 1.0 and 1.1 come from their release runs, `make
-signoff` from a clean checkout (`runs/release-1.0.rst`,
-`runs/release-1.1.rst`), and those of the compact derivative from the
-sign-off run of its layout (`runs/compact-floorplan.rst`, attempt B), each
+The figures come from the release runs, `make signoff` from a clean
+checkout (`runs/release-1.0.rst`, `runs/release-1.1.rst` and, for all
+three configurations, `runs/release-2.0.rst` of commit 7b05a04), each
 ending in SIGNOFF PASS, with the project's own clock report and setup
-report per path group. Setup and hold are the sign-off command's items.
+report per path group. The release 2.0 run rebuilt the 1.0 and 1.1
+layouts byte for byte and gave the same figures. Setup and hold are the sign-off command's items.
 SRAM timing and power rest on the kit's typical-only SRAM view (derated
 10%), so every timing, clock, power and IR figure here is an estimate.
 
@@ -162,15 +163,20 @@ plan, unit regions, floorplan check, scan flush, four-state run,
 equivalence of the routed netlist with the 1.1 RTL); its hand-off views,
 written and read back (`make compact-handoff`); and its landing checks.
 
-Signed off: `make signoff` from a clean checkout of commit 2702356
-rebuilt release 1.0 to GDS and ECO 1 on it, passed the
-project's own checks on both and ended in SIGNOFF PASS for both
-configurations (`runs/release-1.1.rst`), and `make eco-handoff` wrote and
-read back every view of release 1.1, whose abstract equals the released
-one. The compact layout's own sign-off run ended in SIGNOFF PASS
-(`runs/compact-floorplan.rst`); release 2.0 is signed off only by a clean
-`make signoff` of all three configurations, whose record is
-`runs/release-2.0.rst`. Nothing stands in `signoff/pending`.
+Signed off: `make signoff NUM_CORES=8` from a clean checkout of commit
+7b05a04 (release 2.0) rebuilt release 1.0 to GDS, ECO 1 on it and the
+compact derivative from the release 1.1 sources, passed the project's
+own checks on all three layouts, and printed in 112 minutes
+(`runs/release-2.0.rst`):
+
+    SIGNOFF PASS conon_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS conon_fex-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS conon_fex-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+`make compact-handoff` then wrote and read back every view of the compact
+layout. The views of releases 1.0 and 1.1 were written and checked in
+their own release runs (`runs/release-1.1.rst`). Nothing stands in
+`signoff/pending`.
 
 Open, with their reasons in the records:
 
