@@ -35,9 +35,10 @@ built from commit 4f1b93d). Release 1.1 adds 48 cells to it and moves none
   (interface note, Coefficient writes). The change is a patch in `eco/`
   and a script on the routed 1.0 database (`runs/eco-1.rst`).
 * Release 1.0, commit b36a96b: the block as designed
-  (`runs/release-1.0.rst`). Its RTL, testbench, constraints and layout
-  scripts are unchanged, and `make` still rebuilds its layout byte for
-  byte.
+  (`runs/release-1.0.rst`). Its RTL, testbench and constraints are
+  unchanged. Its floorplan and pin scripts now share their SRAM and pin
+  procedures with the derivative, and `make` still rebuilds its layout
+  byte for byte.
 
 ## Targets and results
 
