@@ -81,3 +81,12 @@ MUTANT_SIMULATE := timeout 300 poppy sim -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecif
 mutant-runs: $(MUTANT_SOURCES)/patched
 	SIMULATE='$(MUTANT_SIMULATE)' FIRST_RUN='$(MUTANT_FIRST_RUN)' \
 	  scripts/run_mutants.sh $(MUTANT_SOURCES) $(MUTANT_DESIGN) $(MUTANT_RUN) $(MUTANT_PATCHES)
+
+# BENCH AT TWO PERIODS
+# The locked bench's runs on the given sources, once as locked and once from a copy with pclk at
+# BENCH_PCLK_PERIOD.
+BENCH_PCLK_PERIOD ?= 10.000
+.PHONY: bench-periods
+bench-periods: $(BENCH_SOURCES)/patched
+	SIMULATE='$(MUTANT_SIMULATE)' scripts/bench_periods.sh $(BENCH_SOURCES) $(BENCH_DESIGN) $(BENCH_RUN) \
+	  $(BENCH_PCLK_PERIOD)
