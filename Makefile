@@ -15,6 +15,29 @@ TESTS := build/eco1/src/tests
 CHECKS := build/compact/checks
 FIGURES := doc/figures/compact
 HANDOFF := build/compact/handoff
+else ifeq ($(VARIANT),fast)
+BUILD := build/fast
+CONFIG := flow/fast/config.mk
+CONFIG_FILES := flow/config.mk flow/fast/trial.mk flow/fast/config.mk
+FLOORPLAN_TCL := flow/floorplan.tcl
+RTL := $(addprefix build/eco1/src/,$(BASE_RTL))
+RTL_SOURCE := build/eco1/src/patched
+TESTS := build/eco1/src/tests
+CHECKS := build/fast/checks
+FIGURES := doc/figures/fast
+HANDOFF := build/fast/handoff
+FUNC_SDC := constraints/fast/func.sdc
+else ifeq ($(VARIANT),fast-trial)
+BUILD := build/fast-trial
+CONFIG := flow/fast/trial.mk
+CONFIG_FILES := flow/config.mk flow/fast/trial.mk
+FLOORPLAN_TCL := flow/floorplan.tcl
+RTL := $(addprefix build/eco1/src/,$(BASE_RTL))
+RTL_SOURCE := build/eco1/src/patched
+TESTS := build/eco1/src/tests
+CHECKS := build/fast-trial/checks
+FIGURES := build/fast-trial/figures
+FUNC_SDC := constraints/fast/func.sdc
 else ifeq ($(VARIANT),release)
 BUILD := build/flow
 CONFIG := flow/config.mk
@@ -25,8 +48,10 @@ TESTS := tests
 CHECKS := build/checks
 FIGURES := doc/figures
 else
-$(error VARIANT is $(VARIANT), not release or compact)
+$(error VARIANT is $(VARIANT), not release, compact, fast or fast-trial)
 endif
+FUNC_SDC ?= constraints/func.sdc
+CONFIG_FILES ?= $(CONFIG)
 include tools/tools.mk
 
 export PDK_ROOT ?= /opt/pdk
@@ -36,7 +61,7 @@ RESULTS := $(CURDIR)/$(BUILD)/orfs/results/sky130hd/conon_fex/base
 FLOW_REPORTS := $(CURDIR)/$(BUILD)/orfs/reports/sky130hd/conon_fex/base
 REPORTS := $(CURDIR)/$(BUILD)/reports
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
-  NUM_CORES=$(NUM_CORES) $(PNR_FLOW_VARS)
+  NUM_CORES=$(NUM_CORES) FEX_BUILD_DIR=$(BUILD) $(PNR_FLOW_VARS)
 DEFS := $(BUILD)/results
 DEF = mkdir -p $(DEFS) && ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(DEFS)/$(1).def $(PNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
@@ -45,7 +70,7 @@ VIEWS_BUILD := build/flow
 VIEWS := $(VIEWS_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_LIB := $(VIEWS_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 NETLIST := $(BUILD)/synth/conon_fex.v
-FLOORPLAN_SCRIPTS := $(CONFIG) $(FLOORPLAN_TCL) flow/pins.tcl flow/pdn.tcl flow/taps.tcl \
+FLOORPLAN_SCRIPTS := $(CONFIG_FILES) $(FLOORPLAN_TCL) flow/pins.tcl flow/pdn.tcl flow/taps.tcl \
   flow/clock_gates.tcl flow/scan_swap.tcl flow/sram_grid.tcl
 
 .PHONY: all synth floorplan place ci-place picture check-floorplan cts grt route final clock-report \
@@ -75,18 +100,18 @@ $(or $(4),$(BUILD))/stamps/$(1).sha: FORCE | $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call stamp,views,flow/sram_views.sh,,$(VIEWS_BUILD)))
-$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(VIEWS) $(RTL_SOURCE)))
-$(eval $(call stamp,floorplan,$(NETLIST) constraints/func.sdc $(FLOORPLAN_SCRIPTS),$(NETLIST)))
-$(eval $(call stamp,place,$(DEFS)/2_floorplan.def $(CONFIG) flow/routing_layers.tcl flow/scan_stitch.tcl \
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC) $(VIEWS),$(VIEWS) $(RTL_SOURCE)))
+$(eval $(call stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(NETLIST)))
+$(eval $(call stamp,place,$(DEFS)/2_floorplan.def $(CONFIG_FILES) flow/routing_layers.tcl flow/scan_stitch.tcl \
   flow/detail_place.tcl,$(DEFS)/2_floorplan.def))
-$(eval $(call stamp,cts,$(DEFS)/3_place.def $(CONFIG) tools/tools.mk constraints/func.sdc \
+$(eval $(call stamp,cts,$(DEFS)/3_place.def $(CONFIG_FILES) tools/tools.mk $(FUNC_SDC) \
   flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl,$(DEFS)/3_place.def))
-$(eval $(call stamp,grt,$(DEFS)/4_cts.def $(CONFIG) flow/global_route.tcl flow/routing_layers.tcl \
+$(eval $(call stamp,grt,$(DEFS)/4_cts.def $(CONFIG_FILES) flow/global_route.tcl flow/routing_layers.tcl \
   flow/antennas.tcl,$(DEFS)/4_cts.def))
-$(eval $(call stamp,route,$(DEFS)/5_1_grt.def $(CONFIG) flow/clock_trim.tcl flow/clock_branches.tcl \
+$(eval $(call stamp,route,$(DEFS)/5_1_grt.def $(CONFIG_FILES) flow/clock_trim.tcl flow/clock_branches.tcl \
   flow/routing_layers.tcl,$(DEFS)/5_1_grt.def))
-$(eval $(call stamp,final,$(DEFS)/5_route.def $(CONFIG) flow/gds_pins.py,$(DEFS)/5_route.def))
-$(eval $(call stamp,reports,$(DEFS)/3_place.def constraints/func.sdc constraints/shift.sdc flow/report_timing.tcl \
+$(eval $(call stamp,final,$(DEFS)/5_route.def $(CONFIG_FILES) flow/gds_pins.py,$(DEFS)/5_route.def))
+$(eval $(call stamp,reports,$(DEFS)/3_place.def $(FUNC_SDC) constraints/shift.sdc flow/report_timing.tcl \
   flow/congestion.tcl,$(DEFS)/3_place.def))
 
 # SRAM VIEWS
@@ -95,7 +120,7 @@ $(VIEWS): $(VIEWS_BUILD)/stamps/views.sha
 
 # SYNTHESIS
 $(NETLIST): $(BUILD)/stamps/synth.sha
-	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" SYNTH_SDC=constraints/func.sdc SRAM_LIB=$(SRAM_LIB) \
+	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SRAM_LIB=$(SRAM_LIB) \
 	SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	$(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; exit 1)
 
@@ -104,7 +129,7 @@ $(NETLIST): $(BUILD)/stamps/synth.sha
 $(DEFS)/2_floorplan.def: $(BUILD)/stamps/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 	$(call DEF,2_floorplan)
 	mkdir -p $(REPORTS)
@@ -119,8 +144,8 @@ $(DEFS)/3_place.def: $(BUILD)/stamps/place.sha
 
 $(REPORTS)/placed_func.rpt $(REPORTS)/placed_shift.rpt &: $(BUILD)/stamps/reports.sha
 	mkdir -p $(REPORTS)
-	for mode in func shift; do \
-	  ODB_FILE=$(RESULTS)/3_place.odb MODE=$$mode SDC=constraints/$$mode.sdc REPORT=$(REPORTS)/placed_$$mode.rpt \
+	for run in func:$(FUNC_SDC) shift:constraints/shift.sdc; do mode=$${run%%:*}; \
+	  ODB_FILE=$(RESULTS)/3_place.odb MODE=$$mode SDC=$${run#*:} REPORT=$(REPORTS)/placed_$$mode.rpt \
 	  SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR) -exit flow/report_timing.tcl > $(BUILD)/timing_$$mode.log 2>&1 || exit 1; \
 	done
@@ -145,12 +170,12 @@ $(DEFS)/5_1_grt.def: $(BUILD)/stamps/grt.sha
 # final stage reads it.
 CELL_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 RCX_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-BALANCE_TOLERANCE := $(shell sed -n 's/^export FEX_BALANCE_TOLERANCE = //p' $(CONFIG))
+BALANCE_TOLERANCE := $(shell sed -n 's/^export FEX_BALANCE_TOLERANCE = //p' $(CONFIG_FILES) | tail -n 1)
 $(DEFS)/5_route.def: $(BUILD)/stamps/route.sha
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_untrimmed.odb
 	ODB_FILE=$(RESULTS)/5_4_route_untrimmed.odb OUT_FILE=$(RESULTS)/5_route.odb SPEF_FILE=$(BUILD)/clock_trim.spef \
-	SDC=constraints/func.sdc CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_MAX) \
+	SDC=$(FUNC_SDC) CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_MAX) \
 	FEX_BALANCE_TOLERANCE=$(BALANCE_TOLERANCE) \
 	$(PNR) -threads $(NUM_CORES) -exit flow/clock_trim.tcl > $(BUILD)/clock_trim.log 2>&1 \
 	  || (tail -5 $(BUILD)/clock_trim.log; exit 1)
@@ -166,7 +191,7 @@ $(DEFS)/6_final.def $(DEFS)/6_final.gds &: $(BUILD)/stamps/final.sha
 # CLOCK REPORT
 $(REPORTS)/clock_report.txt: $(DEFS)/6_final.def scripts/clock_report.tcl
 	mkdir -p $(REPORTS)
-	DEF_FILE=$(DEFS)/6_final.def SPEF_FILE=$(RESULTS)/6_final.spef SDC=constraints/func.sdc REPORT=$@ \
+	DEF_FILE=$(DEFS)/6_final.def SPEF_FILE=$(RESULTS)/6_final.spef SDC=$(FUNC_SDC) REPORT=$@ \
 	SRAM_LEF=$(VIEWS) SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR) -exit scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || (tail -5 $(BUILD)/clock_report.log; exit 1)
 
@@ -182,6 +207,23 @@ $(REPORTS)/unit_regions.txt: $(DEFS)/3_place.def scripts/unit_regions.tcl
 	mkdir -p $(REPORTS)
 	ODB_FILE=$(RESULTS)/3_place.odb REPORT=$@ \
 	$(PNR) -exit scripts/unit_regions.tcl > $(BUILD)/unit_regions.log 2>&1 || (tail -5 $(BUILD)/unit_regions.log; exit 1)
+
+# TIMING BY UNIT
+# Setup by path group and unit, the worst distinct paths and each regional gate's enable, after
+# placement (ideal clocks) and on the routed block (the final extraction).
+.PHONY: units
+units: $(REPORTS)/units_placed.txt $(REPORTS)/units_routed.txt
+$(REPORTS)/units_placed.txt: $(DEFS)/3_place.def scripts/timing_units.tcl $(FUNC_SDC)
+	mkdir -p $(REPORTS)
+	ODB_FILE=$(RESULTS)/3_place.odb STAGE=placed MODE=func SDC=$(FUNC_SDC) SRAM_LIB=$(SRAM_LIB) \
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
+	$(PNR) -exit scripts/timing_units.tcl > $(BUILD)/units_placed.log 2>&1 || (tail -5 $(BUILD)/units_placed.log; exit 1)
+
+$(REPORTS)/units_routed.txt: $(DEFS)/6_final.def scripts/timing_units.tcl $(FUNC_SDC)
+	mkdir -p $(REPORTS)
+	DEF_FILE=$(DEFS)/6_final.def SPEF_FILE=$(RESULTS)/6_final.spef STAGE=routed MODE=func SDC=$(FUNC_SDC) \
+	SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
+	$(PNR) -exit scripts/timing_units.tcl > $(BUILD)/units_routed.log 2>&1 || (tail -5 $(BUILD)/units_routed.log; exit 1)
 
 # PICTURE
 $(FIGURES)/placed.png: $(DEFS)/3_place.def flow/picture.tcl
@@ -372,3 +414,13 @@ setup-groups:
 # that, as in make compact-place, compact-own-checks or compact-handoff.
 compact-%: eco-src
 	$(MAKE) --no-print-directory VARIANT=compact $*
+
+# 100 MHZ GRADE
+# The trial: the release 1.1 sources unchanged, synthesized and placed in release 1.0's outline
+# with pclk at 10.000 ns, under build/fast-trial (make fast-trial-place).
+fast-trial-%: eco-src
+	$(MAKE) --no-print-directory VARIANT=fast-trial $*
+
+# The grade itself, under build/fast (make fast-place, fast-own-checks, fast-handoff).
+fast-%: eco-src
+	$(MAKE) --no-print-directory VARIANT=fast $*

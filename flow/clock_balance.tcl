@@ -65,6 +65,30 @@ set ::clock_tree_built 1
 source $::env(FEX_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# The repair can take out the only buffer between a port and its logic, which sign-off wants kept.
+# Where FEX_KEEP_PORT_BUFFERS is set, the buffers on the signal ports' nets are held from here on.
+if {[info exists ::env(FEX_KEEP_PORT_BUFFERS)] && $::env(FEX_KEEP_PORT_BUFFERS)} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $clock_ports || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {[is_repeater [$iterm getInst]]} {
+        lappend port_buffers [[$iterm getInst] getName]
+      }
+    }
+  }
+  set_dont_touch [get_cells $port_buffers]
+  utl::info FLW 955 "Held [llength $port_buffers] port buffers through the repair."
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
