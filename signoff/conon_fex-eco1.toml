@@ -11,6 +11,15 @@ synth = "$netlist"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # ECO ON THE RELEASED LAYOUT
 [frozen]
 start = "build/flow/results/6_final.def"

@@ -5,13 +5,8 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Each configuration names its own modes, since the 100 MHz grade reads its own functional
+# constraints.
 
 # SCAN
 [[inserted]]

@@ -9,3 +9,12 @@ layout = "build/flow/results"
 synth = "$netlist"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
