@@ -412,6 +412,95 @@ same north-middle entry. The far sclk sinks are about 3.6 mm away, so the
 first two levels of the sclk tree get the trunk's double width and
 spacing.
 
+100 MHz grade
+~~~~~~~~~~~~~
+
+``conon_fex-fast`` is the same block with pclk at 100 MHz (10.000 ns,
+setup uncertainty 0.300 ns) in func mode. sclk, lclk and the shift mode
+are unchanged, and so are release 1.0's outline, pins, straps and SRAM
+arrangement, so the top level can take either grade in the same place.
+The function at the ports is release 1.1's.
+
+We measured before planning. The release 1.1 sources were synthesized
+again with pclk at 10.000 ns and laid out in release 1.0's floorplan with
+release 1.0's flow, scan, gates, OCV and uncertainty (the grade's trial
+run record). Synthesis at the shorter period restructures the engines'
+arithmetic, and the trial needs no register anywhere:
+
+=========================================  ==============  ==============
+Figure (slow corner)                       1.1 at 85 MHz   trial, 100 MHz
+=========================================  ==============  ==============
+Standard cells after synthesis             32,504          34,538
+pclk setup at placement, ideal clocks      not recorded    +0.471
+pclk setup, routed, sign-off               +0.754          +0.690
+Worst engine path, logic and wire          9.3 to 9.5      7.7 to 7.9
+Engine 2 ``y[0]`` to ``energy_low[22]``    +0.765          +1.102
+Worst SRAM read path                       +2.373          +1.423
+Worst clock-gating setup                   +7.745          +5.565
+Worst synchronizer settling slack          +9.875          +8.217
+pclk insertion, skew                       3.097, 0.267    3.559, 0.408
+Hold, sign-off                             +0.059          +0.021
+=========================================  ==============  ==============
+
+The routed figures, sign-off's aside, come from the final extraction of
+each layout. The engine 2 path that the 85 MHz record names, +0.896 ns at
+sign-off there, was expected at about -0.8 ns by scaling the period. In
+the trial it has about 20 cells in place of 31 and +1.102 ns. The longest logic
+left is the engines' step and slice arithmetic, 7.7 to 7.9 ns of cells
+and wire, within the 10 ns period less the uncertainty, the flop's setup
+and the clock's arrival, so no path's logic depth calls for a register.
+Every unit keeps positive slack at placement and after routing (window
+reader and staging +0.74, gain select +1.42, derandomizer +1.50, packer
++1.17, fragment FIFO write side +1.71 ns in the routed trial).
+
+What binds is the clock tree. The trial's pclk insertion came to
+3.559 ns, over the 3.5 ns target. The ungated branch reaches 283 sinks
+spread over 1.7 x 1.3 mm, and the tree builder gave it 38 leaf clusters
+and 9 levels, 2.44 ns below its gate against 1.87 ns in release 1.0. The
+routed trim then delays every regional branch to that branch's latest
+sink. The grade therefore changes the flow, not the RTL:
+
+* Its own functional constraints, generated from release 1.0's with the
+  three pclk lines changed (period, setup uncertainty, and the one-period
+  bound on the pclk-read FIFO storage). Synthesis reads them, so the
+  netlist is built for 10 ns.
+* Sink clusters of up to 400 um in the tree builder. The ungated branch
+  then has 27 leaves and 7 levels, 1.65 ns below its gate, and the routed
+  grade has pclk insertion 3.288 ns and skew 0.271 ns. The gated branches
+  keep 7 to 10 levels.
+* The timing repair after the tree holds every signal port's buffer, so
+  that it cannot leave a port without one.
+
+Since the RTL is release 1.1's, the window latency (11 pclk edges
+measured, 14 allowed), the engines' 8 cycles a channel, the accept
+interval (24 cycles measured, 32 allowed), the flops, the gated share
+(96.0%) and the eight scan chains (694, 65, 1,150 x 5 and 1,146 flops)
+stay as they are. The bench measures the same latency and interval with
+pclk at 10.000 ns as at 11.764 ns. The synthesized standard cells grow by
+2,034 (6,257 um2, 1.6% of the cell area), which leaves the starting
+utilization at 43.6%.
+
+The faster clock shortens three margins that the RTL relies on:
+
+* Each enable still loses the subtree delay, about 2.7 ns, and now keeps
+  at least 5.76 ns of clock-gating setup slack in the routed grade.
+* A pclk synchronizer's first stage has at least 8.2 ns to settle beyond
+  the second stage's setup, against 9.9 ns at 85 MHz. The kit's views give
+  no resolution time constant, so the failure rate is not computed. The
+  1.7 ns lost is the whole change.
+* Accepts at least four crossings apart are at least 9.9 pclk cycles
+  apart, so windows start at least 8 edges apart after synchronization
+  (7 at 85 MHz), and the staging argument of the fixed-latency section
+  holds with more room. The busiest engine finishes a window every
+  24 cycles, 240 ns, and the link needs 237 ns for the longest fragment
+  (19 words at 80.16 MHz). The link keeps up with the engines by 3 ns a
+  window, and the 16-word fragment FIFO and the 73-window derandomizer
+  absorb stalls of ``frg_ready``. The 32-cycle limit on the accept
+  interval, 320 ns at 100 MHz, is far above what the link needs.
+
+Hold at the fast corner, +0.021 ns in the trial, is thin. The flow keeps
+its 0.1 ns hold repair margin, and sign-off judges the result.
+
 Floorplan
 ---------
 
@@ -498,8 +587,8 @@ clocks, modes, ports, port budgets, scan chains and targets are those of
 the block, and only the floorplan, the pin positions and the trunk's
 lengths change.
 
-Synthesis of the 1.1 sources gives 32,514 cells and 381,358 um2, which
-with the ten SRAMs is 3,226,743 um2. At 55% that needs a core of
+Synthesis of the 1.1 sources gives 32,504 standard cells of 381,358 um2,
+which with the ten SRAMs is 3,226,743 um2. At 55% that needs a core of
 5.87 mm2, a 2:1 core of 3,425 x 1,713 um, or a die of 3,465 x 1,753 um
 with the 20 um margin. The 2:1 die on the 27.2 um grid nearest to it is
 128 x 64 pitches, 3,481.6 x 1,740.8 um (6,060,769 um2). Its core holds

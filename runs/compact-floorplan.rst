@@ -4,8 +4,8 @@ Compact derivative: floorplan
 The compact derivative builds the release 1.1 sources in a die of
 128 x 64 pitches (3,481.6 x 1,740.8 um), the outline that a 55% starting
 utilization gives to their netlist (the specification, Floorplan,
-Compact derivative). Synthesis of the patched copy gives 32,514 cells
-and 3,226,743 um2 with the SRAMs, the same netlist as ECO 1's, so the
+Compact derivative). Synthesis of the patched copy gives 32,504 standard
+cells, and 3,226,743 um2 with the ten SRAMs, the same netlist as ECO 1's, so the
 starting utilization is 55.2% of the 5,840,781 um2 core.
 
 The arrangement of attempt A was fixed before its run: the pipeline array
