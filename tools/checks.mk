@@ -90,3 +90,41 @@ BENCH_PCLK_PERIOD ?= 10.000
 bench-periods: $(BENCH_SOURCES)/patched
 	SIMULATE='$(MUTANT_SIMULATE)' scripts/bench_periods.sh $(BENCH_SOURCES) $(BENCH_DESIGN) $(BENCH_RUN) \
 	  $(BENCH_PCLK_PERIOD)
+
+# POWER AT THE WORKLOAD
+# The bench's workload on the netlist written from the layout, with a second top that dumps the
+# design's nets, then the layout's power from that dump at the typical corner.
+# The netlist is made only where it is missing, because its rule hangs on the layout's stamps, and
+# a script newer than the netlist would redo a layout that another run may be building. A netlist
+# older than the DEF stops the run instead.
+# The dump module is plain Verilog (.v), because every tests/*/*.sv belongs to the release 1.1
+# sources and their stamp.
+RCX_NOMINAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+POWER_NETLIST ?= $(CHECKS)/netlist/full/6_final.v
+POWER_DEF ?= $(DEFS)/6_final.def
+POWER_SDC ?= $(FUNC_SDC)
+POWER_BENCH_FILES ?= model/fex_model.sv tb/fex_tb_pkg.sv tb/conon_fex_tb.sv
+POWER_SCLK_PERIOD ?= 24.95
+POWER_LIMITS ?= signoff/conon_fex.limits.toml
+POWER_RUN ?= $(BUILD)/power
+POWER_SRAM_MW = $(shell sed -n 's/^macro_mw\.sky130_sram_2kbyte_1rw1r_32x512_8 *= *\([0-9.]*\).*/\1/p' $(POWER_LIMITS))
+
+.PHONY: power-report
+power-report:
+	test -f $(POWER_NETLIST) || $(MAKE) --no-print-directory $(POWER_NETLIST)
+	@test $(POWER_NETLIST) -nt $(POWER_DEF) \
+	  || { echo "power-report: FAIL, $(POWER_NETLIST) is older than $(POWER_DEF), write it again"; exit 1; }
+	rm -rf $(POWER_RUN)
+	mkdir -p $(POWER_RUN)
+	$(call SIMULATION,900) --top conon_fex_tb --top activity_dump $(POWER_NETLIST) $(POWER_BENCH_FILES) \
+	  tests/power/activity_dump.v +test=workload +period_ns=$(POWER_SCLK_PERIOD) \
+	  +activity_file=$(POWER_RUN)/workload.vcd > $(POWER_RUN)/simulation.log 2>&1; status=$$?; \
+	  grep -h "^SUMMARY test\|^ERROR\|^BENCH" $(POWER_RUN)/simulation.log; \
+	  if [ $$status -ne 0 ]; then echo "power-report: FAIL, simulation exit $$status, see $(POWER_RUN)/simulation.log"; exit 1; fi
+	grep -q "^BENCH PASS" $(POWER_RUN)/simulation.log
+	DEF_FILE=$(POWER_DEF) SDC=$(POWER_SDC) ACTIVITY_FILE=$(POWER_RUN)/workload.vcd ACTIVITY_SCOPE=conon_fex_tb/dut \
+	SPEF_FILE=$(POWER_RUN)/typical.spef RCX_RULES=$(RCX_NOMINAL) REPORT=$(POWER_RUN)/power.txt \
+	SRAM_ALLOWANCE_MW=$(POWER_SRAM_MW) SRAM_LEF=$(VIEWS) SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -threads $(CHECK_THREADS) -exit scripts/power_report.tcl > $(POWER_RUN)/power.log 2>&1 \
+	  || (tail -3 $(POWER_RUN)/power.log; echo "power-report: FAIL, see $(POWER_RUN)/power.log"; exit 1)
+	cat $(POWER_RUN)/power.txt

@@ -45,9 +45,15 @@ $(HANDOFF)/conon_fex_%.spef: $(HANDOFF_DEFS)/6_final.def scripts/handoff_views.t
 # The router's timing model counts the port driver into every arc, so the views are written from
 # a copy of each mode's SDC without set_driving_cell. Each mode and corner runs in a session of
 # its own, because with several corners loaded the fast model took the slow clock-to-output times.
-$(HANDOFF_WORK)/views_%.sdc: constraints/%.sdc
+HANDOFF_SDC_func ?= $(FUNC_SDC)
+HANDOFF_SDC_shift ?= constraints/shift.sdc
+
+define views_sdc
+$(HANDOFF_WORK)/views_$(1).sdc: $(HANDOFF_SDC_$(1))
 	mkdir -p $(HANDOFF_WORK)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $$< > $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call views_sdc,$(mode))))
 
 define timing_view
 $(HANDOFF)/conon_fex_$(1)_$(2).lib: $(HANDOFF)/conon_fex_$(2).spef $(HANDOFF_WORK)/views_$(1).sdc \
@@ -112,23 +118,26 @@ $(HANDOFF_WORK)/ports.txt: rtl/conon_fex.v
 # file with its own late ones for the -max delays.
 SDC_SLOW := ss_100C_1v60
 SDC_FAST := ff_n40C_1v95
-SDC_INPUTS = ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SRAM_LIB=$(SRAM_LIB) MODE=$* SDC=constraints/$*.sdc
-
-$(HANDOFF_WORK)/%_$(SDC_FAST).arrivals: constraints/%.sdc $(HANDOFF)/conon_fex_$(SDC_FAST).spef \
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)_$(SDC_FAST).arrivals: $(HANDOFF_SDC_$(1)) $(HANDOFF)/conon_fex_$(SDC_FAST).spef \
   scripts/handoff_sdc.tcl $(HANDOFF_DEFS)/6_final.def $(SRAM_LIB)
 	mkdir -p $(HANDOFF_WORK)
-	$(SDC_INPUTS) CORNER=$(SDC_FAST) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(SDC_FAST).lib \
-	SPEF=$(HANDOFF)/conon_fex_$(SDC_FAST).spef ARRIVALS=$@ \
-	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*_$(SDC_FAST).log 2>&1 \
-	  || (tail -5 $(HANDOFF_WORK)/sdc_$*_$(SDC_FAST).log; exit 1)
+	ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SRAM_LIB=$(SRAM_LIB) MODE=$(1) SDC=$(HANDOFF_SDC_$(1)) \
+	CORNER=$(SDC_FAST) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(SDC_FAST).lib \
+	SPEF=$(HANDOFF)/conon_fex_$(SDC_FAST).spef ARRIVALS=$$@ \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(SDC_FAST).log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(SDC_FAST).log; exit 1)
 
-$(HANDOFF_MODES:%=$(HANDOFF)/%.sdc): $(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF_WORK)/%_$(SDC_FAST).arrivals \
+$(HANDOFF)/$(1).sdc: $(HANDOFF_SDC_$(1)) $(HANDOFF_WORK)/$(1)_$(SDC_FAST).arrivals \
   $(HANDOFF)/conon_fex_$(SDC_SLOW).spef scripts/handoff_sdc.tcl $(HANDOFF_DEFS)/6_final.def $(SRAM_LIB)
-	$(SDC_INPUTS) CORNER=$(SDC_SLOW) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(SDC_SLOW).lib \
-	SPEF=$(HANDOFF)/conon_fex_$(SDC_SLOW).spef ARRIVALS=$(HANDOFF_WORK)/$*_$(SDC_SLOW).arrivals \
-	HOLD_ARRIVALS=$(HANDOFF_WORK)/$*_$(SDC_FAST).arrivals OUT=$@ \
-	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*_$(SDC_SLOW).log 2>&1 \
-	  || (tail -5 $(HANDOFF_WORK)/sdc_$*_$(SDC_SLOW).log; exit 1)
+	ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SRAM_LIB=$(SRAM_LIB) MODE=$(1) SDC=$(HANDOFF_SDC_$(1)) \
+	CORNER=$(SDC_SLOW) CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(SDC_SLOW).lib \
+	SPEF=$(HANDOFF)/conon_fex_$(SDC_SLOW).spef ARRIVALS=$(HANDOFF_WORK)/$(1)_$(SDC_SLOW).arrivals \
+	HOLD_ARRIVALS=$(HANDOFF_WORK)/$(1)_$(SDC_FAST).arrivals OUT=$$@ \
+	$(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$(SDC_SLOW).log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/sdc_$(1)_$(SDC_SLOW).log; exit 1)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
 # SDC READ-BACK
 # The sign-off constraints and the hand-off SDC are timed in sessions of their own, setup at the
@@ -151,7 +160,7 @@ $(SDC_READBACK)/$(1)_$(2)_$(3).txt: $(4) $(HANDOFF)/conon_fex_$($(2)_CORNER).spe
 	  > $(SDC_READBACK)/$(1)_$(2)_$(3).log 2>&1 || (tail -5 $(SDC_READBACK)/$(1)_$(2)_$(3).log; exit 1)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold,\
-  $(eval $(call sdc_session,$(mode),$(check),signoff,constraints/$(mode).sdc))\
+  $(eval $(call sdc_session,$(mode),$(check),signoff,$(HANDOFF_SDC_$(mode))))\
   $(eval $(call sdc_session,$(mode),$(check),handoff,$(HANDOFF)/$(mode).sdc))))
 
 # The table is compared on every call, and a miss fails the hand-off.
