@@ -96,8 +96,7 @@ ci-place: $(DEFS)/3_place.def
 define stamp
 $(or $(4),$(BUILD))/stamps/$(1).sha: FORCE | $(3)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(eval $(call stamp,views,flow/sram_views.sh,,$(VIEWS_BUILD)))
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC) $(VIEWS),$(VIEWS) $(RTL_SOURCE)))
@@ -259,17 +258,35 @@ include tools/checks.mk
 FINAL_NETLIST := $(CHECKS)/netlist/full/6_final.v
 FINAL_NETLIST_NO_SCAN := $(CHECKS)/netlist/no_scan/6_final.v
 
-.PHONY: own-checks signoff
+.PHONY: own-checks signoff signoff-lane-1 signoff-lane-2
 own-checks: final clock-report check-floorplan four-state
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST_NO_SCAN)
 
-signoff: own-checks
+# Two lanes run side by side, each in turn: release 1.0 and its ECO, then the compact derivative
+# and the 100 MHz grade. Each lane's output goes to its log, which is printed when both are done.
+signoff-lane-1: own-checks
 	signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
 	$(MAKE) --no-print-directory eco-own-checks
 	signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
+
+signoff-lane-2:
 	$(MAKE) --no-print-directory compact-own-checks compact-trunk-plan compact-unit-regions
 	signoff run signoff/conon_fex-compact.toml -j $(NUM_CORES) --out build/signoff/conon_fex-compact
+	$(MAKE) --no-print-directory fast-own-checks fast-trunk-plan fast-unit-regions fast-units fast-bench-periods \
+	  fast-bench-copy
+	signoff run signoff/conon_fex-fast.toml -j $(NUM_CORES) --out build/signoff/conon_fex-fast
+
+SIGNOFF_LANES := build/signoff/lanes
+signoff: $(VIEWS) eco-src
+	mkdir -p $(SIGNOFF_LANES)
+	$(MAKE) --no-print-directory signoff-lane-1 > $(SIGNOFF_LANES)/1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-lane-2 > $(SIGNOFF_LANES)/2.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	cat $(SIGNOFF_LANES)/1.log $(SIGNOFF_LANES)/2.log; \
+	echo "lane 1 exit $$first_status, lane 2 exit $$second_status"; \
+	grep -h "^SIGNOFF" $(SIGNOFF_LANES)/1.log $(SIGNOFF_LANES)/2.log; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
 	$(MAKE) --no-print-directory setup-groups
 
 include tools/handoff.mk
@@ -397,10 +414,13 @@ eco-handoff: build/handoff/conon_fex.lef eco-layout eco-clock-report $(ECO_REPOR
 # From each sign-off run's own slow-corner extraction, so after make signoff.
 .PHONY: setup-groups
 setup-groups:
-	for run in conon_fex:$(DEFS) conon_fex-eco1:$(ECO_DEFS) conon_fex-compact:build/compact/results; do \
+	for run in conon_fex:$(DEFS): conon_fex-eco1:$(ECO_DEFS): conon_fex-compact:build/compact/results: \
+	  conon_fex-fast:build/fast/results:fast/; do \
+	  name=$${run%%:*}; rest=$${run#*:}; defs=$${rest%%:*}; folder=$${rest#*:}; \
 	  for mode in func shift; do \
-	    DEF_FILE=$${run#*:}/6_final.def SPEF_FILE=build/signoff/$${run%%:*}/parasitics/ss_100C_1v60.spef \
-	    SDC=constraints/$$mode.sdc MODE=$$mode SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sdc=constraints/$$mode.sdc; [ $$mode = shift ] || sdc=constraints/$$folder$$mode.sdc; \
+	    DEF_FILE=$$defs/6_final.def SPEF_FILE=build/signoff/$$name/parasitics/ss_100C_1v60.spef \
+	    SDC=$$sdc MODE=$$mode SRAM_LIB=$(SRAM_LIB) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    REPORT=build/signoff/$${run%%:*}-setup-$$mode.txt \
 	    $(OPENROAD) -exit scripts/setup_groups.tcl > build/signoff/$${run%%:*}-setup-$$mode.log 2>&1 \
 	      || { tail -3 build/signoff/$${run%%:*}-setup-$$mode.log; exit 1; }; \
@@ -421,6 +441,49 @@ compact-%: eco-src
 fast-trial-%: eco-src
 	$(MAKE) --no-print-directory VARIANT=fast-trial $*
 
-# The grade itself, under build/fast (make fast-place, fast-own-checks, fast-handoff).
+# The grade itself, under build/fast (make fast-place, fast-own-checks, fast-units).
 fast-%: eco-src
 	$(MAKE) --no-print-directory VARIANT=fast $*
+
+# The grade's functional constraints are committed, and must equal what their generator writes.
+.PHONY: fast-sdc-check
+fast-sdc-check:
+	mkdir -p build/fast
+	scripts/fast_sdc.sh constraints/func.sdc build/fast/func.sdc
+	diff constraints/fast/func.sdc build/fast/func.sdc
+	@echo "fast-sdc-check: constraints/fast/func.sdc is up to date"
+
+# The locked bench's twelve runs with pclk at 11.764 ns and at 10.000 ns, on the release 1.1 RTL.
+.PHONY: fast-bench-periods fast-bench-copy fast-handoff
+fast-bench-periods: eco-src
+	$(MAKE) --no-print-directory bench-periods BENCH_SOURCES=$(ECO_SRC) BENCH_DESIGN=flow/fast/design.json \
+	  BENCH_RUN=build/fast/bench_periods
+
+# The locked bench with pclk at 10.000 ns, which the grade's sign-off configuration lists.
+FAST_BENCH := build/fast/bench/conon_fex_tb.sv
+fast-bench-copy: $(FAST_BENCH)
+$(FAST_BENCH): $(ECO_SRC)/patched scripts/bench_copy.sh
+	scripts/bench_copy.sh $(ECO_SRC)/tb/conon_fex_tb.sv $@ 10.000
+
+# The grade's views, and an abstract that must equal release 1.0's, since the outline, pins and
+# straps are the same.
+fast-handoff: build/handoff/conon_fex.lef eco-src
+	$(MAKE) --no-print-directory VARIANT=fast handoff
+	diff build/handoff/conon_fex.lef build/fast/handoff/conon_fex.lef
+	@echo "fast-handoff: the abstract equals release 1.0's"
+
+# POWER AT THE WORKLOAD
+# Release 1.1 and the 100 MHz grade from the same workload run, each at its own pclk: the locked
+# bench for release 1.1, and its copy at 10.000 ns for the grade.
+ECO_BENCH_FILES := $(ECO_SRC)/model/fex_model.sv $(ECO_SRC)/tb/fex_tb_pkg.sv
+.PHONY: eco-power-report fast-power-report
+eco-power-report: eco-src
+	$(MAKE) --no-print-directory power-report POWER_NETLIST=$(ECO_CHECKS)/netlist/full/6_final.v \
+	  POWER_DEF=$(ECO_DEFS)/6_final.def POWER_SDC=constraints/func.sdc \
+	  POWER_BENCH_FILES="$(ECO_BENCH_FILES) $(ECO_SRC)/tb/conon_fex_tb.sv" \
+	  POWER_LIMITS=signoff/conon_fex.limits.toml POWER_RUN=$(ECO_BUILD)/power
+
+fast-power-report: eco-src $(FAST_BENCH)
+	$(MAKE) --no-print-directory VARIANT=fast power-report POWER_SDC=constraints/fast/func.sdc \
+	  POWER_BENCH_FILES="$(ECO_BENCH_FILES) $(FAST_BENCH)" \
+	  POWER_LIMITS=signoff/conon_fex-fast.limits.toml POWER_RUN=build/fast/power

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Landing check: sign-off front end, flow to placement, equivalence,
 # early sign-off, floorplan check, scan flush and four-state run, the
-# ECO's patched sources through the sign-off front end, and the compact
-# derivative's front end, flow to placement, equivalence, early sign-off
-# and floorplan check.
+# ECO's patched sources through the sign-off front end with the release 1.1
+# bench, and for the compact derivative and the 100 MHz grade their lock
+# and design checks, flow to placement, equivalence, early sign-off and
+# floorplan check. The grade also checks its generated constraints and runs
+# the bench at both pclk periods.
 set -u
 cd "$(dirname "$0")/.."
 threads="${CI_THREADS:-8}"
@@ -54,12 +56,23 @@ step eco-sources make -s eco-src
 step eco-signoff-front signoff_step signoff/conon_fex-eco1.toml build/ci/eco1-front --only lock,design,bench
 
 # COMPACT DERIVATIVE: THE RELEASE 1.1 SOURCES IN THE SMALLER OUTLINE
-step compact-signoff-front signoff_step signoff/conon_fex-compact.toml build/ci/compact-front --only lock,design,bench
+# The release 1.1 bench runs once, in the ECO's front end above.
+step compact-signoff-front signoff_step signoff/conon_fex-compact.toml build/ci/compact-front --only lock,design
 step compact-flow make -s NUM_CORES="$threads" compact-ci-place
 step compact-equivalence make -s compact-equivalence
 step compact-signoff-early signoff_step signoff/conon_fex-compact.toml build/ci/compact-early \
     --early build/compact/results/3_place.def
 step compact-floorplan-check make -s compact-check-floorplan
+
+# 100 MHZ GRADE: THE RELEASE 1.1 SOURCES WITH PCLK AT 10 NS IN THE RELEASE 1.0 OUTLINE
+step fast-constraints make -s fast-sdc-check
+step fast-signoff-front signoff_step signoff/conon_fex-fast.toml build/ci/fast-front --only lock,design
+step fast-bench-periods make -s fast-bench-periods
+step fast-flow make -s NUM_CORES="$threads" fast-ci-place
+step fast-equivalence make -s fast-equivalence
+step fast-signoff-early signoff_step signoff/conon_fex-fast.toml build/ci/fast-early \
+    --early build/fast/results/3_place.def
+step fast-floorplan-check make -s fast-check-floorplan
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
