@@ -27,7 +27,7 @@
     },
     {
       "port": "pclk",
-      "period_ns": 10.0,
+      "period_ns": 11.764,
       "target_ns": 10.0
     },
     {
