@@ -407,3 +407,96 @@ enable paths, hold or scan. Three faults were shown:
        channel on the pin grid (135.6 um), which was laid out (attempt E)
        and not taken.
      - global route's tightest gcell, each layout
+
+100 MHz grade
+-------------
+
+The grade's plan (the specification, Clocks and regional gating, 100 MHz
+grade) was reviewed by a reader with only the requirements, the
+specification, the interface note, the grade's limits and constraints and
+the measured timing and clock reports of the trial, the grade and release
+1.1. The reader worked the latency, accept spacing, offset range, busy,
+throughput, enable, synchronizer, crossing-bound, reset, scan-port, clock,
+IR and utilization cases at 100 MHz and found them within their limits
+(fixed latency at most 12 edges of 14, gate enables +5.76 ns, scan ports
++1.46 ns, IR at most 0.71% by the strap estimate), and found no reason
+for an RTL register. Eight faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - The configuration write pointer kept its 5.0 ns bound. With sclk
+       insertion at 3.0 ns and the pointer at its bound, the latest pclk
+       edge that misses it lies 30.22 ns after the sampling sclk edge, past
+       the third pclk edge at 30.1 ns, so the write lands at the eighth
+       edge, not the sixth or seventh of the interface. At 85 MHz the
+       margin was 5.5 ns.
+     - medium
+     - The grade's constraints bound that pointer at 2.0 ns, as the accept
+       pointer is, which leaves 2.3 ns at the sclk insertion target.
+     - sign-off's slack items (path delay group); RTL simulation cannot
+       show it
+   * - DR-34
+     - The plan's list of shortened margins left out the SRAM read path,
+       which has half a period after the falling edge. Its worst slack
+       falls from 2.37 to 1.77 ns, so the grade tolerates a slow-corner
+       clock to output of about 2.2 ns where the only 100 C view of a
+       sibling macro gives about 6.5 ns derated.
+     - medium
+     - Listed in the plan and as an open risk of the grade. No RTL change
+       recovers it within the 14-edge latency.
+     - none; needs a slow-corner view of the macro
+   * - DR-35
+     - The plan credited the cluster option with 0.79 ns on the ungated
+       branch and 7 levels, where the clock reports give 0.24 ns (3.448 to
+       3.212 ns) and depth 8, and the trial's late branches were regional
+       ones that the trim had delayed. The insertion margin (0.21 ns) is
+       smaller than the 0.46 ns that resynthesis alone moved it.
+     - medium
+     - The plan names the estimate after the tree as such, and the clock
+       report of each rebuild decides. The grade's layout record gives
+       each run's report.
+     - clock report of each layout
+   * - DR-36
+     - The link was said to keep up with the engines by 3 ns a window. A
+       status record after a 19-word fragment makes 20 words, 249.5 ns
+       against 240 ns.
+     - low
+     - The plan gives 249.5 ns and a link-bound interval of 25 cycles,
+       within the 32-cycle limit.
+     - ``workload`` measures 24 cycles without pending reads
+   * - DR-37
+     - Hold at the fast corner was shown only for the trial, whose tree
+       the grade replaced.
+     - low
+     - The grade's sign-off gives hold at every corner in both modes.
+     - sign-off's slack items
+   * - DR-38
+     - With the 10.0 ns reset bound, the pclk side's stop request can
+       follow a pclk reset by about 1.74 pclk cycles (1.63 at 85 MHz),
+       where the interface said words can leave the fragment FIFO for one
+       pclk cycle after the assertion.
+     - low
+     - The interface now says two pclk cycles, which holds for every
+       release.
+     - none; a timing statement RTL simulation cannot show
+   * - DR-39
+     - The interface gave pclk-derived figures for 85 MHz only (window
+       stamps, the derandomizer's 21 us, 2.66 MHz sustained).
+     - low
+     - The interface has a section for the grade with its figures.
+     - none needed
+   * - DR-40
+     - The grade's limits sign off static IR at 3%, while the plan gives
+       the block 1.5% and the chip grid the rest.
+     - low
+     - The integration notes say that the top level checks the sum, as for
+       every release. The grade's own drop is far inside 1.5%.
+     - sign-off's ir item

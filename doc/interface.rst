@@ -178,7 +178,7 @@ in its own domain. While a domain is in reset its ports take nothing.
   counted until the host reloads the registers and sets the run enable.
   The first fragment after the reset has the pclk-reset flag. Words
   already in the fragment FIFO can still be loaded for the east port for
-  one pclk cycle and three lclk cycles after the assertion, while the
+  two pclk cycles and three lclk cycles after the assertion, while the
   lclk side learns of the reset. A word offered at the east port stays
   offered until it is taken. If a fragment was open (its header sent and
   no trailer), the abort trailer follows.
@@ -360,3 +360,21 @@ Other requests and events:
 * An lclk reset cuts the fragment that the packer is writing, whose
   trailer is then never sent. The bit of every later fragment is
   unaffected.
+
+100 MHz grade
+-------------
+
+``conon_fex-fast`` has the same ports, registers, commands and fragments.
+Its pclk runs at 100 MHz, so the figures that count pclk cycles change
+their meaning in time:
+
+============================================  ==========  ==========
+Figure                                        85 MHz      100 MHz
+============================================  ==========  ==========
+pclk period (window stamp unit)               11.764 ns   10.000 ns
+Windows held after the run enable goes off    about 21 us about 17.5 us
+Sustained accepts at one per 32 cycles        2.66 MHz    3.125 MHz
+============================================  ==========  ==========
+
+Every rule above that counts pclk edges or cycles holds unchanged,
+configuration writes at the sixth or seventh pclk edge included.

@@ -454,20 +454,26 @@ reader and staging +0.74, gain select +1.42, derandomizer +1.50, packer
 +1.17, fragment FIFO write side +1.71 ns in the routed trial).
 
 What binds is the clock tree. The trial's pclk insertion came to
-3.559 ns, over the 3.5 ns target. The ungated branch reaches 283 sinks
-spread over 1.7 x 1.3 mm, and the tree builder gave it 38 leaf clusters
-and 9 levels, 2.44 ns below its gate against 1.87 ns in release 1.0. The
-routed trim then delays every regional branch to that branch's latest
-sink. The grade therefore changes the flow, not the RTL:
+3.559 ns, over the 3.5 ns target, on the configuration and engine 0 and 1
+branches. The tree builder gave the ungated branch, whose 283 sinks are
+spread over 1.7 x 1.3 mm, 38 leaf clusters and 9 levels, 2.44 ns below its
+gate by the estimate after the tree (release 1.0: 1.87 ns). Routed, that
+branch's latest sink set the trim's target, and the trim delayed every
+regional branch to it, so the branches that came out last were regional
+ones. The grade therefore changes the flow and the constraints, not the
+RTL:
 
-* Its own functional constraints, generated from release 1.0's with the
-  three pclk lines changed (period, setup uncertainty, and the one-period
-  bound on the pclk-read FIFO storage). Synthesis reads them, so the
-  netlist is built for 10 ns.
-* Sink clusters of up to 400 um in the tree builder. The ungated branch
-  then has 27 leaves and 7 levels, 1.65 ns below its gate, and the routed
-  grade has pclk insertion 3.288 ns and skew 0.271 ns. The gated branches
-  keep 7 to 10 levels.
+* Its own functional constraints, generated from release 1.0's: pclk at
+  10.000 ns with 0.300 ns of setup uncertainty, the one-period bound on
+  the pclk-read FIFO storage at 10.000 ns, and the configuration FIFO's
+  write pointer bound at 2.0 ns like the accept pointer (the design
+  review, DR-33). Synthesis reads them, so the netlist is built for 10 ns.
+* Sink clusters of up to 400 um in the tree builder. After the tree, the
+  ungated branch has 27 leaves and 7 levels, 1.65 ns below its gate by the
+  same estimate. The grade's clock report decides the result, and every
+  rebuild is judged on its own report.
+* More of each layer kept back in global routing (FEX_ROUTING_RESERVES),
+  which the grade's layout record derives.
 * The timing repair after the tree holds every signal port's buffer, so
   that it cannot leave a port without one.
 
@@ -480,26 +486,40 @@ pclk at 10.000 ns as at 11.764 ns. The synthesized standard cells grow by
 2,034 (6,257 um2, 1.6% of the cell area), which leaves the starting
 utilization at 43.6%.
 
-The faster clock shortens three margins that the RTL relies on:
+The faster clock shortens four margins:
 
-* Each enable still loses the subtree delay, about 2.7 ns, and now keeps
-  at least 5.76 ns of clock-gating setup slack in the routed grade.
+* Each enable loses the ungated branch's delay below the trunk, about
+  2.7 ns, and keeps at least 5.76 ns of clock-gating setup slack in the
+  routed grade (7.75 ns at 85 MHz).
+* The SRAM read data leave after the falling edge and are captured at the
+  next rising edge, so the read path has half a period, 0.88 ns less than
+  at 85 MHz. Its worst slack falls from 2.37 to about 1.8 ns. This path
+  rests on the typical-only view, so the grade tolerates an SRAM clock to
+  output of about 2.2 ns at the slow corner (2.8 ns at 85 MHz). No RTL
+  change recovers it within the 14-edge latency, since reading every
+  second cycle would put the last row in staging at edge 18. It stays a
+  risk of the grade until the macro has a slow-corner view.
 * A pclk synchronizer's first stage has at least 8.2 ns to settle beyond
   the second stage's setup, against 9.9 ns at 85 MHz. The kit's views give
-  no resolution time constant, so the failure rate is not computed. The
-  1.7 ns lost is the whole change.
-* Accepts at least four crossings apart are at least 9.9 pclk cycles
+  no resolution time constant, so the failure rate is not computed.
+* Accepts at least four crossings apart are at least 9.98 pclk cycles
   apart, so windows start at least 8 edges apart after synchronization
   (7 at 85 MHz), and the staging argument of the fixed-latency section
   holds with more room. The busiest engine finishes a window every
-  24 cycles, 240 ns, and the link needs 237 ns for the longest fragment
-  (19 words at 80.16 MHz). The link keeps up with the engines by 3 ns a
-  window, and the 16-word fragment FIFO and the 73-window derandomizer
-  absorb stalls of ``frg_ready``. The 32-cycle limit on the accept
-  interval, 320 ns at 100 MHz, is far above what the link needs.
+  24 cycles, 240 ns. The link needs 237 ns for the longest fragment
+  (19 words at 80.16 MHz), or 249.5 ns when a status record follows it, so
+  with a read pending at every boundary the sustained interval is set by
+  the link, at 25 cycles. That is within the 32-cycle limit (320 ns).
 
-Hold at the fast corner, +0.021 ns in the trial, is thin. The flow keeps
-its 0.1 ns hold repair margin, and sign-off judges the result.
+The configuration write pointer had a 5.0 ns bound, which at 85 MHz left
+5.5 ns before the third pclk edge after the request. At 100 MHz that
+margin falls to 0.2 to 0.5 ns, and a layout with sclk insertion near its
+target could apply a configuration write at the eighth pclk edge rather
+than the sixth or seventh that the interface gives. The grade bounds the
+pointer at 2.0 ns, which leaves 2.3 ns even at the sclk insertion target.
+
+Hold at the fast corner is thin (+0.021 ns in the trial). The flow keeps
+its 0.1 ns hold repair margin, and sign-off judges each layout.
 
 Floorplan
 ---------
