@@ -15,12 +15,17 @@ proc microns {value} {
   return [expr {$value / double($dbu)}]
 }
 
-# Reads the flow's settings as make would see the plain assignments of its config.
+# Reads the flow's settings as make would see the plain assignments of its config, and of the
+# configs that it includes from beside itself.
 proc read_config {path} {
   set settings {}
   set file [open $path]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)/*(.*?)\s*$} $line -> included]} {
+      set settings [dict merge $settings [read_config [file join [file dirname $path] $included]]]
+    } elseif {[regexp {^\s*include\s} $line]} {
+      error "$path: an include the check cannot follow: $line"
+    } elseif {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
     }
   }
@@ -31,7 +36,7 @@ proc read_config {path} {
 proc setting {name} {
   global config
   if {![dict exists $config $name]} {
-    error "flow/config.mk does not set $name"
+    error "the flow settings do not set $name"
   }
   return [dict get $config $name]
 }
