@@ -469,9 +469,10 @@ RTL:
   write pointer bound at 2.0 ns like the accept pointer (the design
   review, DR-33). Synthesis reads them, so the netlist is built for 10 ns.
 * Sink clusters of up to 400 um in the tree builder. After the tree, the
-  ungated branch has 27 leaves and 7 levels, 1.65 ns below its gate by the
-  same estimate. The grade's clock report decides the result, and every
-  rebuild is judged on its own report.
+  ungated branch of the grade has 25 leaves and 7 levels, 1.71 ns below
+  its gate by the same estimate. The grade's clock report decides the
+  result (pclk insertion 3.318 ns, skew 0.392 ns, the window branch the
+  latest), and every rebuild is judged on its own report.
 * More of each layer kept back in global routing (FEX_ROUTING_RESERVES),
   which the grade's layout record derives.
 * The timing repair after the tree holds every signal port's buffer, so

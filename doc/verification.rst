@@ -581,9 +581,41 @@ its own stitch (694, 65, 1,150 on chains 2 to 6 and 1,146 on chain 7,
 equivalence proof of its routed netlist against the patched RTL. Its
 bench is the locked release 1.1 bench, unchanged.
 
+The 100 MHz grade has the release 1.1 RTL, so it has no change of its own
+to test and no mutants of its own. Its checks:
+
+* The locked bench runs pclk at 11.764 ns from a localparam.
+  ``make fast-bench-periods`` runs its twelve runs on the release 1.1 RTL
+  twice, once as locked and once from a copy that ``scripts/bench_copy.sh``
+  writes under ``build/fast/`` with that line alone set to 10.000 ns. Every
+  run passes at both periods, with the same figures: window latency 11
+  pclk edges (``workload``, ``spacing`` and ``latency``) and accept
+  interval 24 cycles (``workload``). The copy script stops unless exactly
+  that line differs, and refused a bench that had been changed already.
+* The scan flush, the four-state run and the equivalence proof run on the
+  grade's routed layout (``make fast-own-checks``), against the release
+  1.1 RTL and bench.
+* ``make eco-power-report`` and ``make fast-power-report`` give the power
+  of release 1.1 at 85 MHz and of the grade at 100 MHz from the same
+  workload run, each at its own pclk (sign-off's power check needs the
+  workload at the mode's period, which the locked bench cannot give the
+  grade). The netlist written from the layout runs the workload in the
+  simulator with a second top that dumps the design's nets, and the timer
+  reads that activity with the typical corner and a nominal extraction.
+  On release 1.1 every group lies within 0.5% of sign-off's own figures
+  once sign-off's 5 mW per SRAM is added, as sign-off adds it. Given a
+  scope that does not exist, a scope that annotates no pin, or a missing
+  DEF, it failed.
+* ``make fast-units`` gives setup by path group and by unit, the worst
+  distinct paths with their logic, wire and SRAM delays, the clock-gating
+  setup of each regional gate and the settling slack of the pclk
+  synchronizers, after placement and on the routed layout. It stops when a
+  section finds nothing, as it did while its first query for the
+  synchronizers' second stages found none.
+
 ``make setup-groups`` gives the worst setup slack of each path group in
 each mode from a sign-off run's own extraction, with the binding path,
-for all three configurations. It runs in the sign-off command's timer on
+for all four configurations. It runs in the sign-off command's timer on
 the routed DEF. Run in the router's timer, it had read the output ports
 96 to 251 ps below the sign-off items, because that timer takes an output
 delay's reference pin at its early arrival and credits the clock path
