@@ -281,6 +281,52 @@ clocks, modes, port budgets, constraints, reset behaviour, the IR share of
 1.5% each for the block and the top level, and the set of hand-off views
 with the checks made on them.
 
+100 MHz grade
+-------------
+
+``conon_fex-fast`` is release 1.1 with pclk at 100 MHz, for a top level
+whose PLL can give the faster clock (the specification, Clocks and
+regional gating, 100 MHz grade). It has its own views under
+``build/fast/handoff/`` (``make fast-handoff``) and takes the place of a
+``conon_fex`` in the same spot of the top level's floorplan.
+
+What changes for the top level:
+
+* The PLL setting: pclk at 10.000 ns, with 0.300 ns of setup uncertainty
+  in the functional mode. The shift mode keeps every clock at 40 ns.
+* The timing views. The netlist, SPEF files, Liberty views and hand-off
+  SDC come from the grade's own layout, which was synthesized and laid
+  out anew, so its port timing differs from release 1.1's by the new
+  clock arrivals, wires and port buffers. Clock arrivals at the slow
+  corner, SRAM clock pins included:
+
+  =====  =============  ===========  =========
+  Clock  Earliest (ns)  Latest (ns)  Skew (ns)
+  =====  =============  ===========  =========
+  sclk   2.096          2.256        0.160
+  pclk   2.927          3.318        0.392
+  lclk   0.940          0.961        0.021
+  =====  =============  ===========  =========
+
+  sclk and lclk arrive 0.26 and 0.20 ns earlier than in release 1.1, and
+  pclk up to 0.22 ns later.
+* The power: the grade's own report gives 131.2 mW at the typical corner
+  from the workload, against 120.1 mW for release 1.1, both with sign-off's
+  5 mW for each SRAM (the README gives the groups). The static drop scales
+  with it and stays far inside the block's 1.5% share. The grade's limits
+  sign off the drop at 3%, so the top level must check the sum of the two
+  levels, as for every release.
+* The window stamp counts 10 ns cycles, and the figures of the interface
+  note that count pclk cycles shorten in time (the interface note, 100 MHz
+  grade).
+
+What stays: the outline (3,916.8 x 1,958.4 um), the pins with their
+edges, layers, positions and order, the met5 straps on the 27.2 um grid,
+the clocks' entry at the north middle, the eight scan chains (694, 65,
+1,150 on chains 2 to 6 and 1,146 on chain 7, 7,655 flops), the function of
+release 1.1, the port budgets and the reset behaviour. The abstract equals
+release 1.0's, which ``make fast-handoff`` checks.
+
 Hand-off
 --------
 

@@ -483,18 +483,19 @@ measured, 14 allowed), the engines' 8 cycles a channel, the accept
 interval (24 cycles measured, 32 allowed), the flops, the gated share
 (96.0%) and the eight scan chains (694, 65, 1,150 x 5 and 1,146 flops)
 stay as they are. The bench measures the same latency and interval with
-pclk at 10.000 ns as at 11.764 ns. The synthesized standard cells grow by
-2,034 (6,257 um2, 1.6% of the cell area), which leaves the starting
+pclk at 10.000 ns as at 11.764 ns. Synthesis for 10 ns adds 2,034
+standard cells in the trial and 2,080 in the grade (34,584 cells of
+387,985 um2, 6,627 um2 or 1.7% more), which leaves the starting
 utilization at 43.6%.
 
 The faster clock shortens four margins:
 
 * Each enable loses the ungated branch's delay below the trunk, about
-  2.7 ns, and keeps at least 5.76 ns of clock-gating setup slack in the
+  2.7 ns, and keeps at least 5.90 ns of clock-gating setup slack in the
   routed grade (7.75 ns at 85 MHz).
 * The SRAM read data leave after the falling edge and are captured at the
   next rising edge, so the read path has half a period, 0.88 ns less than
-  at 85 MHz. Its worst slack falls from 2.37 to about 1.8 ns. This path
+  at 85 MHz. Its worst slack falls from 2.37 to 1.73 ns. This path
   rests on the typical-only view, so the grade tolerates an SRAM clock to
   output of about 2.2 ns at the slow corner (2.8 ns at 85 MHz). No RTL
   change recovers it within the 14-edge latency, since reading every

@@ -283,6 +283,51 @@ extraction, reads them 0.08 to 0.11 ns earlier, and the packer branch
 2.847 ns and the gates at 0.493 ns, so an enable's setup path loses about
 2.3 ns, as in release 1.0.
 
+100 MHz grade
+-------------
+
+``conon_fex-fast`` keeps release 1.0's trunk: the same pclk pin, one
+``clkbuf_16`` at (1,956.84, 1,933.92) driving 949 um of met4 with the
+``clock_trunk`` rule to the seven gates at the branch point, which it
+reaches at 0.524 ns. Every gate is at level 2, and the enable registers
+sit 8 to 19 um from their gates on the ungated branch. The SRAM clock
+pins hang on the same branches as in release 1.0. The tree builder
+clusters sinks over up to 400 um in the grade, which gives the ungated
+branch 25 leaves and 7 levels below its gate (the specification, 100 MHz
+grade). The figures come from the grade's layout, ``make fast-trunk-plan``
+and ``make fast-clock-report``:
+
+=========  =====  =====  =====  ========  ========  =========  =============================  ==============
+Region     Depth  Flops  SRAMs  Min (ns)  Max (ns)  Skew (ns)  Centre of the sinks            Farthest (um)
+=========  =====  =====  =====  ========  ========  =========  =============================  ==============
+config     7      929    0      3.185     3.218     0.033      1,875.42, 1,491.78             905.05
+engine_0   6      920    0      3.203     3.228     0.024      2,121.37, 1,706.05             1,318.08
+engine_1   8      920    0      3.243     3.275     0.033      2,111.94, 1,005.28             1,868.69
+engine_2   7      835    0      3.189     3.225     0.036      2,063.01, 688.31               1,881.30
+free       9      279    4      3.067     3.205     0.138      1,938.91, 1,309.54             3,226.03
+packer     7      1423   0      3.142     3.187     0.046      2,649.18, 1,679.32             1,503.95
+window     8      1590   10     2.927     3.318     0.392      1,654.78, 845.76               2,624.34
+=========  =====  =====  =====  ========  ========  =========  =============================  ==============
+
+======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
+Clock   Flops  SRAMs  Depth  Min (ns)  Max (ns)  Target  Skew (ns)  Skew target  Result
+======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
+sclk    694    6      8      2.096     2.256     3.500   0.160      0.600        met
+pclk    6896   14     11     2.927     3.318     3.500   0.392      0.600        met
+lclk    65     0      3      0.940     0.961     3.500   0.021      0.600        met
+======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
+
+Both reports pass. pclk insertion is 3.318 ns, 0.22 ns later than release
+1.1's, and the window branch is the latest, with 0.39 ns of skew inside
+it between its pipeline SRAM read clocks and its flops. 6,617 of the
+6,896 pclk flops (96.0%) are behind a gate other than ``free``. The
+enable registers are reached at up to 3.205 ns and the gates at
+0.524 ns, so an enable's setup path loses about 2.7 ns of the 10 ns
+period and keeps 5.90 ns of clock-gating setup slack. Insertion moved
+between 3.07 and 3.79 ns over the grade's runs with the same tree options
+(the grade's layout record), so the clock report of every rebuild
+decides.
+
 Making the tables again
 -----------------------
 
