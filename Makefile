@@ -267,14 +267,14 @@ own-checks: final clock-report check-floorplan four-state
 # and the 100 MHz grade. Each lane's output goes to its log, which is printed when both are done.
 signoff-lane-1: own-checks
 	signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
-	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory eco-own-checks eco-power-report
 	signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
 
 signoff-lane-2:
 	$(MAKE) --no-print-directory compact-own-checks compact-trunk-plan compact-unit-regions
 	signoff run signoff/conon_fex-compact.toml -j $(NUM_CORES) --out build/signoff/conon_fex-compact
 	$(MAKE) --no-print-directory fast-own-checks fast-trunk-plan fast-unit-regions fast-units fast-bench-periods \
-	  fast-bench-copy
+	  fast-power-report
 	signoff run signoff/conon_fex-fast.toml -j $(NUM_CORES) --out build/signoff/conon_fex-fast
 
 SIGNOFF_LANES := build/signoff/lanes
@@ -465,12 +465,14 @@ fast-bench-copy: $(FAST_BENCH)
 $(FAST_BENCH): $(ECO_SRC)/patched scripts/bench_copy.sh
 	scripts/bench_copy.sh $(ECO_SRC)/tb/conon_fex_tb.sv $@ 10.000
 
-# The grade's views, and an abstract that must equal release 1.0's, since the outline, pins and
-# straps are the same.
+# The grade's views, and an abstract that must equal release 1.0's but for the pins' antenna
+# figures, which describe the grade's own wiring behind each pin.
 fast-handoff: build/handoff/conon_fex.lef eco-src
 	$(MAKE) --no-print-directory VARIANT=fast handoff
-	diff build/handoff/conon_fex.lef build/fast/handoff/conon_fex.lef
-	@echo "fast-handoff: the abstract equals release 1.0's"
+	grep -v '^ *ANTENNA' build/handoff/conon_fex.lef > build/fast/handoff/work/release_abstract.lef
+	grep -v '^ *ANTENNA' build/fast/handoff/conon_fex.lef > build/fast/handoff/work/fast_abstract.lef
+	diff build/fast/handoff/work/release_abstract.lef build/fast/handoff/work/fast_abstract.lef
+	@echo "fast-handoff: the abstract equals release 1.0's but for the pins' antenna figures"
 
 # POWER AT THE WORKLOAD
 # Release 1.1 and the 100 MHz grade from the same workload run, each at its own pclk: the locked
