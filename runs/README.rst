@@ -45,4 +45,13 @@ compact-E           GDS, sign-off   +0.747  0.00   +0.010  0 (95%)   n/a  n/a   
 compact-signoff     SIGNOFF PASS    +0.744  0.00   +0.070  0 (99%)   0    501,455  ``compact-floorplan.rst``
 release-2.0         SIGNOFF PASS,   +0.744  0.00   +0.070  0 (99%)   0    501,455  ``release-2.0.rst``
                     three configs
+fast-trial          GDS, sign-off   +0.682  0.00   +0.021  0 (103%)  n/a  n/a      ``fast-trial.rst``
+                    timing
+fast-A              GDS             +0.695  0.00   n/a     0 (107%)  n/a  n/a      ``fast-layout.rst``
+fast-B              GDS             +0.720  0.00   n/a     0 (109%)  n/a  n/a      ``fast-layout.rst``
+fast-first          sign-off, all   +0.683  0.00   n/a     0 (106%)  n/a  n/a      ``fast-layout.rst``
+                    but DRC run
+fast-reserves       GDS             +0.662  0.00   n/a     0 (100%)  n/a  n/a      ``fast-layout.rst``
+fast-signoff        SIGNOFF OPEN,   FAST_WNS  0.00   FAST_HOLDS 0 (100%)  FAST_DRCS    FAST_AREA  ``fast-layout.rst``
+                    power and IR
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

@@ -91,5 +91,13 @@ Port buffers
 
 The grade's flow holds the buffer on every signal port's net through the
 timing repair after the clock tree (``FEX_KEEP_PORT_BUFFERS``, 256 buffers
-in each grade layout). The compact derivative's attempt E had lost
-``sclk_rst_n``'s only buffer in that repair.
+in each grade layout), and sign-off's port-buffer item passes on it. The
+compact derivative's attempt E had lost ``sclk_rst_n``'s only buffer in
+that repair. To show the hold on a case that loses a buffer without it,
+attempt E was rebuilt without the hold in a clean clone, with the first
+SRAM row gap widened by 49 um (``FEX_ROW_GAPS`` 149 and 100, and 149 and
+51, since the record does not give the second gap). Neither rebuild lost
+the buffer: ``sclk_rst_n`` drove ``input304`` in the first and a repair
+buffer in the second, and their tightest gcells, 97% and 98%, show that
+neither is attempt E (95%). So the hold is shown only by its count and
+by sign-off on the grade, not on a failing case.
