@@ -368,13 +368,13 @@ Other requests and events:
 Its pclk runs at 100 MHz, so the figures that count pclk cycles change
 their meaning in time:
 
-============================================  ==========  ==========
-Figure                                        85 MHz      100 MHz
-============================================  ==========  ==========
-pclk period (window stamp unit)               11.764 ns   10.000 ns
-Windows held after the run enable goes off    about 21 us about 17.5 us
-Sustained accepts at one per 32 cycles        2.66 MHz    3.125 MHz
-============================================  ==========  ==========
+============================================  ============  =============
+Figure                                        85 MHz        100 MHz
+============================================  ============  =============
+pclk period (window stamp unit)               11.764 ns     10.000 ns
+Windows held after the run enable goes off    about 21 us   about 17.5 us
+Sustained accepts at one per 32 cycles        2.66 MHz      3.125 MHz
+============================================  ============  =============
 
 Every rule above that counts pclk edges or cycles holds unchanged,
 configuration writes at the sixth or seventh pclk edge included.

@@ -729,16 +729,15 @@ registers. Each branch reaches its sinks over these distances from the
 gates (Manhattan, farthest sink, release 1.0 against the compact layout
 of the floorplan run record's attempt B):
 
-==================  ============  ============  ===============================================
-Branch              1.0 (um)      Compact (um)  Farthest sinks in the compact block
-==================  ============  ============  ===============================================
-window              1,708         1,404         pipeline read clocks of the lower west SRAM
-engine 0, 1, 2      885 to       1,318 to      the engines' north-east corners
-                    1,370         1,716
-configuration       847           1,075         configuration registers, north band
-packer              1,889         1,959         fragment FIFO write side, east end of the band
-ungated             2,244         2,427         read clocks of the derandomizer's bottom row
-==================  ============  ============  ===============================================
+==================  ==============  ==============  ===============================================
+Branch              1.0 (um)        Compact (um)    Farthest sinks in the compact block
+==================  ==============  ==============  ===============================================
+window              1,708           1,404           pipeline read clocks of the lower west SRAM
+engine 0, 1, 2      885 to 1,370    1,318 to 1,716  the engines' north-east corners
+configuration       847             1,075           configuration registers, north band
+packer              1,889           1,959           fragment FIFO write side, east end of the band
+ungated             2,244           2,427           read clocks of the derandomizer's bottom row
+==================  ==============  ==============  ===============================================
 
 The pclk tree has 14 SRAM clock pins: ten on the window branch (the six
 pipeline read clocks and the four derandomizer write clocks) and the

@@ -52,6 +52,6 @@ fast-B              GDS             +0.720  0.00   n/a     0 (109%)  n/a  n/a   
 fast-first          sign-off, all   +0.683  0.00   n/a     0 (106%)  n/a  n/a      ``fast-layout.rst``
                     but DRC run
 fast-reserves       GDS             +0.662  0.00   n/a     0 (100%)  n/a  n/a      ``fast-layout.rst``
-fast-signoff        SIGNOFF OPEN,   FAST_WNS  0.00   FAST_HOLDS 0 (100%)  FAST_DRCS    FAST_AREA  ``fast-layout.rst``
+fast-signoff        SIGNOFF OPEN,   +0.669  0.00   +0.034  0 (100%)  0    513,596  ``fast-layout.rst``
                     power and IR
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

@@ -61,20 +61,32 @@ SRAM pins                   +5.015   520
 ==========================  =======  =========
 
 The twenty worst distinct paths (by start and end point) all lie in the
-engines. Each is a register-to-register path inside one engine with 17 to
-31 cells, 7.1 to 7.9 ns of logic and under 0.06 ns of wire (placement
-estimates fold most wire delay into the cells), and no SRAM. The first
-five::
+engines. Each is a register-to-register path inside one engine, with no
+SRAM; placement estimates fold most wire delay into the cells. Launch is
+the arrival at the register's output (clock to output, ideal clock), and
+cells counts the cells after it::
 
-  slack  launch  logic  wire  cells  path
-  0.471  0.772   7.876  0.058  21   u_engine_1.phase[5] -> u_engine_1.y[9]
-  0.616  0.719   7.869  0.008  23   u_engine_1.step[3] -> u_engine_1.slice[40]
-  0.650  0.719   7.847  0.008  23   u_engine_1.step[3] -> u_engine_1.slice[35]
-  0.660  0.719   7.826  0.008  23   u_engine_1.step[3] -> u_engine_1.slice[38]
-  0.680  0.937   7.592  0.010  26   u_engine_1.post_energy[1] -> u_engine_1.slice[34]
-
-The rest are the step-to-slice, divider and shape paths of all three
-engines, from +0.693 to +0.784 ns.
+  slack  launch logic  wire   cells  path
+  0.471  0.772  7.876  0.058     21  u_engine_1.phase[5] -> u_engine_1.y[9]
+  0.616  0.719  7.869  0.008     23  u_engine_1.step[3] -> u_engine_1.slice[40]
+  0.650  0.719  7.847  0.008     23  u_engine_1.step[3] -> u_engine_1.slice[35]
+  0.660  0.719  7.826  0.008     23  u_engine_1.step[3] -> u_engine_1.slice[38]
+  0.680  0.937  7.592  0.010     26  u_engine_1.post_energy[1] -> u_engine_1.slice[34]
+  0.693  0.932  7.576  0.006     17  u_engine_1.divisor[1] -> u_engine_1.remainder[26]
+  0.694  1.001  7.057  0.005     23  g_engine_2.u_engine_2.quotient[11] -> g_engine_2.u_engine_2.remainder[8]
+  0.697  0.725  7.783  0.017     30  u_engine_0.step[0] -> u_engine_0.slice[39]
+  0.707  0.937  7.570  0.011     28  u_engine_1.post_energy[1] -> u_engine_1.slice[39]
+  0.709  0.671  7.823  0.013     29  u_engine_0.step[0] -> u_engine_0.slice[40]
+  0.718  0.671  7.819  0.013     29  u_engine_0.step[0] -> u_engine_0.slice[36]
+  0.722  0.725  7.754  0.020     27  u_engine_0.step[0] -> u_engine_0.slice[38]
+  0.725  0.697  7.784  0.015     31  g_engine_2.u_engine_2.step[0] -> g_engine_2.u_engine_2.slice[34]
+  0.725  0.697  7.790  0.012     29  g_engine_2.u_engine_2.step[0] -> g_engine_2.u_engine_2.slice[32]
+  0.758  0.676  7.765  0.025     22  u_engine_1.y[7] -> u_engine_1.shape_high[20]
+  0.758  0.725  7.712  0.016     29  u_engine_0.step[0] -> u_engine_0.slice[32]
+  0.780  0.937  7.494  0.010     26  u_engine_1.post_energy[1] -> u_engine_1.slice[36]
+  0.780  0.725  7.697  0.020     26  u_engine_0.step[0] -> u_engine_0.slice[37]
+  0.783  0.719  7.713  0.008     22  u_engine_1.step[3] -> u_engine_1.slice[37]
+  0.784  0.734  7.213  0.029     25  u_engine_1.products_first -> u_engine_1.energy_sum[30]
 
 The routed trial
 ----------------

@@ -44,3 +44,17 @@ conon_fex-eco1,setup_slack_ns,0.753686
 conon_fex-eco1,synth_cells,32504
 conon_fex-eco1,timed_endpoints,42952
 conon_fex-eco1,wire_length_um,2.95538e+06
+conon_fex-fast,bench_accept_interval_cycles,24
+conon_fex-fast,bench_window_latency_cycles,11
+conon_fex-fast,cell_area_um2,513596
+conon_fex-fast,core_area_um2,7.42288e+06
+conon_fex-fast,die_area_um2,7.67066e+06
+conon_fex-fast,excepted_endpoints,624
+conon_fex-fast,exceptions,34
+conon_fex-fast,hold_slack_ns,0.034473
+conon_fex-fast,max_delays_ns,41.239
+conon_fex-fast,period_ns,24.95
+conon_fex-fast,setup_slack_ns,0.669322
+conon_fex-fast,synth_cells,34584
+conon_fex-fast,timed_endpoints,42952
+conon_fex-fast,wire_length_um,2.98322e+06

@@ -10,17 +10,31 @@ seven-tap optimal filters in three fit engines. Zero-suppressed fragments
 leave through an asynchronous FIFO to the link framer. The block is one
 flat sky130hd level, `conon_fex`, at 85 MHz (ss, 1.60 V, 100 C), with ten
 512 x 32 SRAMs and a regionally gated pclk trunk. A compact derivative,
-`conon_fex-compact`, builds the same function in an outline 21% smaller.
+`conon_fex-compact`, builds the same function in an outline 21% smaller,
+and a 100 MHz grade, `conon_fex-fast`, runs pclk at 10 ns in release
+1.0's outline, pins and straps.
 
 ![Routed layout](doc/figures/layout.png)
 
 The picture is the routed layout of release 1.0 (run I, `runs/closure-clock.rst`,
 built from commit 4f1b93d). Release 1.1 adds 48 cells to it and moves none
 (`runs/figures/eco-1-cells.png`). The compact derivative's layout is
-`doc/figures/compact/layout.png` (attempt B, `runs/compact-floorplan.rst`).
+`doc/figures/compact/layout.png` (attempt B, `runs/compact-floorplan.rst`),
+and the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
+0.20 and 0.15, `runs/fast-layout.rst`).
 
 ## Releases
 
+* Release 3.0 (tag v3.0): the 100 MHz grade
+  `conon_fex-fast`, release 1.1's sources synthesized for pclk at
+  10.000 ns (0.300 ns of setup uncertainty) and laid out in release 1.0's
+  outline with its pins, straps and SRAM arrangement. The RTL is
+  unchanged: the trial at 10 ns met every path, and what bound was the
+  clock tree and the global route (the specification, Clocks and regional
+  gating, 100 MHz grade; `runs/fast-trial.rst`, `runs/fast-layout.rst`).
+  The grade has its own generated constraints, a wider sink-cluster span
+  in the tree builder, larger routing reserves, and holds every port's
+  buffer through the repair after the tree.
 * Release 2.0, commit 7b05a04 (tag v2.0): the compact derivative
   `conon_fex-compact`, release 1.1's
   sources (the 1.0 RTL with `eco/eco1.patch`) synthesized afresh and laid
@@ -43,32 +57,35 @@ built from commit 4f1b93d). Release 1.1 adds 48 cells to it and moves none
 ## Targets and results
 
 The figures come from the release runs, `make signoff` from a clean
-checkout (`runs/release-1.0.rst`, `runs/release-1.1.rst` and, for all
-three configurations, `runs/release-2.0.rst` of commit 7b05a04), each
-ending in SIGNOFF PASS, with the project's own clock report and setup
-report per path group. The release 2.0 run rebuilt the 1.0 and 1.1
-layouts byte for byte and gave the same figures. Setup and hold are the sign-off command's items.
+checkout (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
+`runs/release-2.0.rst` of commit 7b05a04 and, for all four
+configurations, `runs/release-3.0.rst`), with the
+project's own clock report and setup report per path group. Each
+configuration ended in SIGNOFF PASS but the 100 MHz grade, which ended
+OPEN on power and IR (see below). The release 3.0 run rebuilt the 1.0, 1.1
+and compact layouts byte for byte and gave the same figures. Setup and
+hold are the sign-off command's items.
 SRAM timing and power rest on the kit's typical-only SRAM view (derated
 10%), so every timing, clock, power and IR figure here is an estimate.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | Status |
-|---|---|---|---|---|---|
-| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns in both modes, the accept FIFO's crossing bound | +0.754 ns, the same path | +0.744 ns, the same bound | met |
-| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner, a scan path) | +0.059 ns, the same scan path | +0.070 ns (fast corner, `smp_data[158]` to its port register) | met |
-| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | pclk 3.097, sclk 2.520, lclk 1.163 ns | pclk 2.847, sclk 2.332, lclk 1.477 ns | met |
-| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | met |
-| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | met |
-| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | met |
-| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | met |
-| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | met |
-| Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | met |
-| Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | met |
-| Cells | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | 32,504 | met |
-| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | incremental, on the ECO's nets only | 0 tracks over, the same reserves, tightest 99% | met |
-| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | met |
-| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | 0 markers, LVS matched (584,772 instances) | 0 markers, LVS matched (374,516 instances) | met |
-| ECO: cells added, removed, moved; nets rerouted | goals from the estimate: 210, 150, 0, 300 | | 48, 0, 0, 103 | | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | 100 MHz grade (3.0) | Status |
+|---|---|---|---|---|---|---|
+| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns in both modes, the accept FIFO's crossing bound | +0.754 ns, the same path | +0.744 ns, the same bound | +0.669 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.888 ns) | met |
+| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner, a scan path) | +0.059 ns, the same scan path | +0.070 ns (fast corner, `smp_data[158]` to its port register) | +0.034 ns (fast corner, `scan_in[4]` to a staging flop's scan input) | met |
+| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | pclk 3.097, sclk 2.520, lclk 1.163 ns | pclk 2.847, sclk 2.332, lclk 1.477 ns | pclk 3.318, sclk 2.256, lclk 0.961 ns | met |
+| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | pclk 0.392, sclk 0.160, lclk 0.021 ns | met |
+| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | met |
+| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | open in sign-off (the locked bench); about 0.043% by scaling 1.1 with the own power report | met; the grade open in sign-off, see below |
+| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run (pclk 11.764 ns) and 24 in `make fast-bench-periods` (10.000 ns) | met |
+| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run (11.764 ns) and 11 in `make fast-bench-periods` (10.000 ns) | met |
+| Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | 7,670,661 um2, release 1.0's outline | met |
+| Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | 43.6% (3,233,369 um2 over the same core) | met |
+| Cells (standard cells, the ten SRAMs not counted) | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | 32,504 | 34,584 | met |
+| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | incremental, on the ECO's nets only | 0 tracks over, the same reserves, tightest 99% | 0 tracks over, reserves 0.20/0.20/0.20/0.15, tightest 100% | met |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
+| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | 0 markers, LVS matched (584,772 instances) | 0 markers, LVS matched (374,516 instances) | 0 markers of 236 rules, LVS matched (586,491 instances) | met |
+| ECO: cells added, removed, moved; nets rerouted | goals from the estimate: 210, 150, 0, 300 | | 48, 0, 0, 103 | |  | met |
 
 Setup per path group at the slow corner with OCV, from each sign-off
 run's own extraction, by `make setup-groups`. The report runs in the
@@ -104,6 +121,31 @@ The compact derivative, with the binding paths of both modes:
 | crossing bounds | +0.744 | +0.744 | `u_accept_fifo.write_gray[0]` to `write_gray_stage1[0]` (2.0 ns bound) | the same |
 | recovery | +3.738 | +9.327 | `u_pclk_reset_sync.stage2` to `u_config.time_bank[182]` | `lclk_rst_n` to `u_lclk_reset_sync.stage1` (10 ns bound) |
 | removal | +0.919 | none | `u_pclk_reset_sync.stage2` to `u_config.time_bank[126]` | |
+
+The 100 MHz grade, with the binding paths of both modes (sign-off's own
+extraction of the grade's layout):
+
+| Group, slow corner | func | shift | Binding path in func | Binding path in shift |
+|---|---|---|---|---|
+| pclk registers | +0.888 | +15.738 | engine 0, `remainder[3]` to `remainder[26]` | `u_pipe_ram_2` `dout1[8]` to `u_gain_select.flags[3]` |
+| sclk registers | +14.054 | +28.653 | `u_decoder.accept_seen` to `u_accept_fifo.storage[1][22]` | the same |
+| lclk registers | +5.021 | +31.721 | `u_fragment_fifo.read_binary[0]` to `u_link_out.output_data[8]` | the same |
+| input ports | +2.172 | +20.078 | `scan_in[3]` to `u_engine_0.time_sum[8]` (scan input) | `cmd_accept` to `u_decoder.drop_count[3]` |
+| output ports | +1.667 | +24.556 | `u_engine_0.slice[40]` to `scan_out[5]` | `u_decoder.busy_register` to `busy` |
+| crossing bounds | +0.669 | +0.669 | `u_accept_fifo.write_gray[1]` to `write_gray_stage1[1]` (2.0 ns bound) | the same |
+| recovery | +3.687 | +9.550 | `u_pclk_reset_sync.stage2` to engine 2 `products_first` | `lclk_rst_n` to `u_lclk_reset_sync.stage2` (10 ns bound) |
+| removal | +0.847 | none | `u_pclk_reset_sync.stage2` to `u_config.time_bank[189]` | |
+
+In the grade the pclk scan ports keep their 5 ns budgets in a 10 ns
+period, so the func input and output ports lose 1.06 and 1.58 ns against
+release 1.0, about the 1.76 ns that the period loses. Recovery on pclk
+loses 0.50 ns for the same reason. The lclk registers lose 0.77 ns, and
+the crossing bound 0.085 ns, to the new placement. The clock-gating setup
+of the six gated regional gates is +5.90 (engine 2), +5.94 (configuration),
++5.94 (engine 0), +5.91 (engine 1), +5.95 (packer) and +5.91 ns (window),
+from the final extraction (`make fast-units`); the ungated gate's enable
+is tied high. The worst hold, +0.034 ns at the fast corner, is
+`scan_in[4]` into a staging flop's scan input, in both modes.
 
 Margins thinner than release 1.0's, with their causes:
 
@@ -141,6 +183,21 @@ releases 1.0 and 1.1 are bound by an SRAM read into gain select, the
 input ports by `cmd_accept` and the output ports by `busy`, as in the
 compact derivative.
 
+Power at the typical corner from the bench's workload run, by `make
+eco-power-report` and `make fast-power-report` (the grade's run is the
+locked bench's copy with pclk at 10.000 ns; sign-off's own power check
+cannot run it, see below). Release 1.1's groups equal sign-off's own
+figures within 0.5%. Both include sign-off's 5 mW for each SRAM in the
+SRAM group, and rest on the typical-only SRAM view:
+
+| Group (mW) | Release 1.1, 85 MHz | 100 MHz grade | Change |
+|---|---|---|---|
+| Clock | 10.90 | 11.94 | +9.5% |
+| Sequential | 20.98 | 24.39 | +16.3% |
+| Combinational | 14.27 | 17.07 | +19.6% |
+| SRAM, with 50.00 mW of allowance | 73.98 | 77.84 | +5.2% |
+| Total | 120.12 | 131.24 | +9.3% |
+
 ## What is closed and open
 
 Closed: the specification, interface note and design review table, with
@@ -163,6 +220,18 @@ includes both locked limits files; its own checks (clock report, trunk
 plan, unit regions, floorplan check, scan flush, four-state run,
 equivalence of the routed netlist with the 1.1 RTL); its hand-off views,
 written and read back (`make compact-handoff`); and its landing checks.
+The 100 MHz grade: its trial with the unchanged sources at 10 ns, recorded
+by unit and path group with the twenty worst paths; its plan, reviewed
+once with eight findings fixed or listed (design review, DR-33 to DR-40),
+which needs no RTL change; its generated constraints; its layout runs,
+of which the one that kept every gcell at or below 100% with no overflow
+and every clock target is the layout; its sign-off configuration, which
+includes its own locked limits and not release 1.0's; its own checks
+(clock report, trunk plan, unit regions, floorplan check, scan flush,
+four-state run, equivalence of the routed netlist with the 1.1 RTL, the
+locked bench at both pclk periods, the power report); its hand-off views,
+written and read back, with an abstract equal to release 1.0's but for
+the pins' antenna figures (`make fast-handoff`); and its landing checks.
 
 Signed off: `make signoff NUM_CORES=8` from a clean checkout of commit
 7b05a04 (release 2.0) rebuilt release 1.0 to GDS, ECO 1 on it and the
@@ -181,6 +250,31 @@ their own release runs (`runs/release-1.1.rst`). Nothing stands in
 
 Open, with their reasons in the records:
 
+* The 100 MHz grade's sign-off stands OPEN on two items, power and IR
+  (`tb/pending`). The power check runs the workload at the mode's pclk
+  period, and the locked release 1.1 bench sets pclk to 11.764 ns from a
+  localparam that no plusarg reaches. `make fast-power-report` stands in:
+  131.2 mW at 100 MHz against 120.1 mW for release 1.1, from the same
+  workload run with the bench's pclk line alone set to 10.000 ns, and the
+  static drop is estimated by scaling release 1.1's 0.040% by that power
+  (0.043%). The bench check itself passes, since the design description
+  gives pclk as the bench applies it (11.764 ns) and its target as 10 ns.
+* The grade's SRAM read paths keep 1.73 ns of slack on the typical-only
+  view, which tolerates an SRAM clock to output of about 2.2 ns at the slow
+  corner (2.8 ns at 85 MHz). No slow-corner view of the macro exists, and
+  the only 100 C view, of a smaller sibling, reads far slower (design
+  review, DR-34).
+* The grade's pclk insertion is 3.318 ns, but it moved between 3.07 and
+  3.79 ns over the grade's runs with the same options, and its tightest
+  gcell is at 100%, with no routing margin (`runs/fast-layout.rst`). Every
+  rebuild of the grade is judged on its own clock report and global route.
+* No case in this session loses a port buffer without the grade's hold on
+  them: the compact derivative's attempt E, rebuilt with the first gap
+  widened by 49 um and with the second gap 100 or 51 um, kept a buffer on
+  `sclk_rst_n` (`runs/fast-layout.rst`). The grade holds 256 port buffers
+  and passes sign-off's port-buffer item; releases 1.0 to 2.0 keep their
+  flow unchanged.
+
 * pclk insertion is 3.097 ns on release 1.1 (3.094 ns on 1.0), but
   tree-builder option changes moved release 1.0 up to 3.331 ns, so the
   3.2 ns aim holds for three of five variants (`runs/closure-clock.rst`).
@@ -195,10 +289,11 @@ Open, with their reasons in the records:
   pipeline channel, so it has no routing margin; the wider channel that
   would give one was laid out and lost a port buffer in timing repair
   (`runs/compact-floorplan.rst`, attempt E).
-* Nothing in the flow keeps an input port's buffer through the timing
-  repair after the clock tree: in attempt E the repair removed the only
-  buffer of `sclk_rst_n`, and only sign-off's electrical check saw it.
-  The released layouts keep every port buffer.
+* The flows of releases 1.0 to 2.0 do not keep an input port's buffer
+  through the timing repair after the clock tree: in the compact
+  attempt E the repair removed the only buffer of `sclk_rst_n`, and only
+  sign-off's electrical check saw it. Their layouts keep every port
+  buffer, and the grade's flow holds them (`FEX_KEEP_PORT_BUFFERS`).
 * The compact derivative's insertion aim of 3.0 ns was met (2.847 ns),
   but it rests on the tree builder's result, not on a derivation that
   holds before the tree (design review, DR-30).
@@ -213,7 +308,7 @@ Open, with their reasons in the records:
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run, the ECO's patched sources through the sign-off front end, and the compact derivative's front end, flow to placement, equivalence, early sign-off and floorplan check |
+| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run, the ECO's patched sources through the sign-off front end with the release 1.1 bench, and for the compact derivative and the 100 MHz grade their lock and design checks, flow to placement, equivalence, early sign-off and floorplan check; the grade's generated constraints and the bench at both pclk periods |
 | `make place` | synthesis through detailed placement, a DEF per stage under `build/flow/results/` |
 | `make final` | clock tree, routing, fill, the final DEF and the GDS of release 1.0 |
 | `make own-checks` | clock report, floorplan check, four-state run, scan flush and equivalence on the routed block |
@@ -223,9 +318,15 @@ Open, with their reasons in the records:
 | `make trunk-plan`, `make unit-regions` | the reports behind the trunk plan and the floorplan table |
 | `make handoff`, `make eco-handoff` | GDS, LEF abstract, netlist, SPEF per corner, Liberty per mode and corner, SDC, pin order, clock report and trunk plan report of release 1.0 under `build/handoff/`, or of release 1.1 under `build/eco1/handoff/`, read back and checked; the ECO's abstract must equal the released one. `make compact-handoff` writes the compact derivative's under `build/compact/handoff/` |
 | `make compact-NAME` | any target above for the compact derivative, under `build/compact/` (`compact-place`, `compact-final`, `compact-own-checks`, `compact-handoff`, ...) |
-| `make signoff` | all of the above but the hand-off, from a clean checkout, then the sign-off command on the three configurations and the setup report per path group |
-| `make setup-groups` | setup slack per path group and mode from the three sign-off runs |
-| `signoff run signoff/conon_fex.toml`, `signoff run signoff/conon_fex-eco1.toml`, `signoff run signoff/conon_fex-compact.toml` | the project's sign-off of release 1.0, release 1.1 and the compact derivative |
+| `make fast-NAME` | any target above for the 100 MHz grade, under `build/fast/` (`fast-place`, `fast-final`, `fast-own-checks`, `fast-trunk-plan`, ...); `make fast-trial-NAME` builds the trial under `build/fast-trial/` |
+| `make fast-units`, `make fast-trial-units` | setup by path group and unit, the worst distinct paths with their stages, each gate's enable and the synchronizers' settling, after placement and routing |
+| `make fast-bench-periods` | the locked bench's twelve runs at pclk 11.764 ns and, from a generated copy, at 10.000 ns |
+| `make fast-power-report`, `make eco-power-report` | power of the grade at 100 MHz and of release 1.1 at 85 MHz from the same workload, by group |
+| `make fast-handoff` | the grade's views under `build/fast/handoff/`, read back, with an abstract that must equal release 1.0's |
+| `make fast-sdc-check` | the grade's committed constraints against their generator, `scripts/fast_sdc.sh` |
+| `make signoff` | all of the above but the hand-off, from a clean checkout, in two lanes side by side (release 1.0 and 1.1; the compact derivative and the grade), then the setup report per path group |
+| `make setup-groups` | setup slack per path group and mode from the four sign-off runs |
+| `signoff run signoff/NAME.toml` | the project's sign-off of `conon_fex` (release 1.0), `conon_fex-eco1` (1.1), `conon_fex-compact` (2.0) and `conon_fex-fast` (3.0) |
 
 The project needs the installed `signoff` command (its sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -240,11 +341,11 @@ is the build folder; it can be a link to a cache folder.
 | `rtl/` | the Verilog of release 1.0, one module per file |
 | `model/`, `tb/` | the reference model and the testbench of release 1.0 |
 | `eco/` | ECO 1: the patch to the RTL, model and testbench, the script on the routed database, the design description of the patched copy, the mutants of the change |
-| `tests/` | the scan flush and four-state benches |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing hooks; `flow/compact/` holds the compact derivative's settings, floorplan and design description |
+| `tests/` | the scan flush and four-state benches, and the activity dump of the power report |
+| `constraints/` | SDC for the `func` and `shift` modes; `constraints/fast/func.sdc`, generated, for the grade |
+| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing hooks; `flow/compact/` holds the compact derivative's settings, floorplan and design description, `flow/fast/` the grade's and its trial's settings and design description |
 | `tools/` | everything that names the team's tools: make includes, synthesis script, versions |
 | `scripts/` | the project's own checks and the landing check |
-| `signoff/` | the three sign-off configurations, locked limits, pending items |
+| `signoff/` | the four sign-off configurations and locked limits; `tb/pending` holds the open items |
 | `doc/` | specification, interface note, design review, verification, integration notes |
 | `runs/` | run table and run records |
