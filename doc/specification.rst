@@ -432,7 +432,7 @@ Figure (slow corner)                       1.1 at 85 MHz   trial, 100 MHz
 =========================================  ==============  ==============
 Standard cells after synthesis             32,504          34,538
 pclk setup at placement, ideal clocks      not recorded    +0.471
-pclk setup, routed, sign-off               +0.754          +0.690
+Worst setup, routed, sign-off              +0.754          +0.690
 Worst engine path, logic and wire          9.3 to 9.5      7.7 to 7.9
 Engine 2 ``y[0]`` to ``energy_low[22]``    +0.765          +1.102
 Worst SRAM read path                       +2.373          +1.423
@@ -520,8 +520,9 @@ target could apply a configuration write at the eighth pclk edge rather
 than the sixth or seventh that the interface gives. The grade bounds the
 pointer at 2.0 ns, which leaves 2.3 ns even at the sclk insertion target.
 
-Hold at the fast corner is thin (+0.021 ns in the trial). The flow keeps
-its 0.1 ns hold repair margin, and sign-off judges each layout.
+Hold at the fast corner is thin: +0.021 ns in the trial and +0.034 ns in
+the grade's layout, on a scan input port's path. The flow keeps its 0.1 ns
+hold repair margin, and sign-off judges each layout.
 
 Floorplan
 ---------

@@ -25,7 +25,7 @@ and the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
 
 ## Releases
 
-* Release 3.0 (tag v3.0): the 100 MHz grade
+* Release 3.0, commit db2db6e (tag v3.0): the 100 MHz grade
   `conon_fex-fast`, release 1.1's sources synthesized for pclk at
   10.000 ns (0.300 ns of setup uncertainty) and laid out in release 1.0's
   outline with its pins, straps and SRAM arrangement. The RTL is
@@ -59,7 +59,7 @@ and the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
 The figures come from the release runs, `make signoff` from a clean
 checkout (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 `runs/release-2.0.rst` of commit 7b05a04 and, for all four
-configurations, `runs/release-3.0.rst`), with the
+configurations, `runs/release-3.0.rst` of commit db2db6e), with the
 project's own clock report and setup report per path group. Each
 configuration ended in SIGNOFF PASS but the 100 MHz grade, which ended
 OPEN on power and IR (see below). The release 3.0 run rebuilt the 1.0, 1.1
@@ -234,19 +234,21 @@ written and read back, with an abstract equal to release 1.0's but for
 the pins' antenna figures (`make fast-handoff`); and its landing checks.
 
 Signed off: `make signoff NUM_CORES=8` from a clean checkout of commit
-7b05a04 (release 2.0) rebuilt release 1.0 to GDS, ECO 1 on it and the
-compact derivative from the release 1.1 sources, passed the project's
-own checks on all three layouts, and printed in 112 minutes
-(`runs/release-2.0.rst`):
+db2db6e (release 3.0) rebuilt release 1.0 to GDS, ECO 1 on it, the compact
+derivative and the 100 MHz grade from the release 1.1 sources, passed the
+project's own checks on all four layouts, and printed in 89 minutes, in
+two lanes of 8 threads (`runs/release-3.0.rst`):
 
     SIGNOFF PASS conon_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS conon_fex-eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS conon_fex-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN conon_fex-fast (not signed off): 28 passed; open: power, ir; not applicable: frozen, rebuilt, levels, faults
 
-`make compact-handoff` then wrote and read back every view of the compact
-layout. The views of releases 1.0 and 1.1 were written and checked in
-their own release runs (`runs/release-1.1.rst`). Nothing stands in
-`signoff/pending`.
+The three earlier configurations are signed off; the grade is not, on the
+two items below. `make fast-handoff` then wrote and read back every view of
+the grade's layout. The views of releases 1.0, 1.1 and 2.0 were written and
+checked in their own release runs. `tb/pending` holds the grade's two
+rows and nothing else.
 
 Open, with their reasons in the records:
 
