@@ -122,31 +122,6 @@ The compact derivative, with the binding paths of both modes:
 | recovery | +3.738 | +9.327 | `u_pclk_reset_sync.stage2` to `u_config.time_bank[182]` | `lclk_rst_n` to `u_lclk_reset_sync.stage1` (10 ns bound) |
 | removal | +0.919 | none | `u_pclk_reset_sync.stage2` to `u_config.time_bank[126]` | |
 
-The 100 MHz grade, with the binding paths of both modes (sign-off's own
-extraction of the grade's layout):
-
-| Group, slow corner | func | shift | Binding path in func | Binding path in shift |
-|---|---|---|---|---|
-| pclk registers | +0.888 | +15.738 | engine 0, `remainder[3]` to `remainder[26]` | `u_pipe_ram_2` `dout1[8]` to `u_gain_select.flags[3]` |
-| sclk registers | +14.054 | +28.653 | `u_decoder.accept_seen` to `u_accept_fifo.storage[1][22]` | the same |
-| lclk registers | +5.021 | +31.721 | `u_fragment_fifo.read_binary[0]` to `u_link_out.output_data[8]` | the same |
-| input ports | +2.172 | +20.078 | `scan_in[3]` to `u_engine_0.time_sum[8]` (scan input) | `cmd_accept` to `u_decoder.drop_count[3]` |
-| output ports | +1.667 | +24.556 | `u_engine_0.slice[40]` to `scan_out[5]` | `u_decoder.busy_register` to `busy` |
-| crossing bounds | +0.669 | +0.669 | `u_accept_fifo.write_gray[1]` to `write_gray_stage1[1]` (2.0 ns bound) | the same |
-| recovery | +3.687 | +9.550 | `u_pclk_reset_sync.stage2` to engine 2 `products_first` | `lclk_rst_n` to `u_lclk_reset_sync.stage2` (10 ns bound) |
-| removal | +0.847 | none | `u_pclk_reset_sync.stage2` to `u_config.time_bank[189]` | |
-
-In the grade the pclk scan ports keep their 5 ns budgets in a 10 ns
-period, so the func input and output ports lose 1.06 and 1.58 ns against
-release 1.0, about the 1.76 ns that the period loses. Recovery on pclk
-loses 0.50 ns for the same reason. The lclk registers lose 0.77 ns, and
-the crossing bound 0.085 ns, to the new placement. The clock-gating setup
-of the six gated regional gates is +5.90 (engine 2), +5.94 (configuration),
-+5.94 (engine 0), +5.91 (engine 1), +5.95 (packer) and +5.91 ns (window),
-from the final extraction (`make fast-units`); the ungated gate's enable
-is tied high. The worst hold, +0.034 ns at the fast corner, is
-`scan_in[4]` into a staging flop's scan input, in both modes.
-
 Margins thinner than release 1.0's, with their causes:
 
 * lclk registers, 0.69 ns in both modes: the read-pointer decode of the
@@ -182,6 +157,31 @@ In shift mode, with every clock at 40 ns, the pclk register paths of
 releases 1.0 and 1.1 are bound by an SRAM read into gain select, the
 input ports by `cmd_accept` and the output ports by `busy`, as in the
 compact derivative.
+
+The 100 MHz grade, with the binding paths of both modes (sign-off's own
+extraction of the grade's layout):
+
+| Group, slow corner | func | shift | Binding path in func | Binding path in shift |
+|---|---|---|---|---|
+| pclk registers | +0.888 | +15.738 | engine 0, `remainder[3]` to `remainder[26]` | `u_pipe_ram_2` `dout1[8]` to `u_gain_select.flags[3]` |
+| sclk registers | +14.054 | +28.653 | `u_decoder.accept_seen` to `u_accept_fifo.storage[1][22]` | the same |
+| lclk registers | +5.021 | +31.721 | `u_fragment_fifo.read_binary[0]` to `u_link_out.output_data[8]` | the same |
+| input ports | +2.172 | +20.078 | `scan_in[3]` to `u_engine_0.time_sum[8]` (scan input) | `cmd_accept` to `u_decoder.drop_count[3]` |
+| output ports | +1.667 | +24.556 | `u_engine_0.slice[40]` to `scan_out[5]` | `u_decoder.busy_register` to `busy` |
+| crossing bounds | +0.669 | +0.669 | `u_accept_fifo.write_gray[1]` to `write_gray_stage1[1]` (2.0 ns bound) | the same |
+| recovery | +3.687 | +9.550 | `u_pclk_reset_sync.stage2` to engine 2 `products_first` | `lclk_rst_n` to `u_lclk_reset_sync.stage2` (10 ns bound) |
+| removal | +0.847 | none | `u_pclk_reset_sync.stage2` to `u_config.time_bank[189]` | |
+
+In the grade the pclk scan ports keep their 5 ns budgets in a 10 ns
+period, so the func input and output ports lose 1.06 and 1.58 ns against
+release 1.0, about the 1.76 ns that the period loses. Recovery on pclk
+loses 0.50 ns for the same reason. The lclk registers lose 0.77 ns, and
+the crossing bound 0.085 ns, to the new placement. The clock-gating setup
+of the six gated regional gates is +5.90 (engine 2), +5.94 (configuration),
++5.94 (engine 0), +5.91 (engine 1), +5.95 (packer) and +5.91 ns (window),
+from the final extraction (`make fast-units`); the ungated gate's enable
+is tied high. The worst hold, +0.034 ns at the fast corner, is
+`scan_in[4]` into a staging flop's scan input, in both modes.
 
 Power at the typical corner from the bench's workload run, by `make
 eco-power-report` and `make fast-power-report` (the grade's run is the
@@ -270,13 +270,12 @@ Open, with their reasons in the records:
   3.79 ns over the grade's runs with the same options, and its tightest
   gcell is at 100%, with no routing margin (`runs/fast-layout.rst`). Every
   rebuild of the grade is judged on its own clock report and global route.
-* No case in this session loses a port buffer without the grade's hold on
-  them: the compact derivative's attempt E, rebuilt with the first gap
+* The grade's hold on port buffers has not been shown on a failing case:
+  the compact derivative's attempt E, rebuilt with the first gap
   widened by 49 um and with the second gap 100 or 51 um, kept a buffer on
   `sclk_rst_n` (`runs/fast-layout.rst`). The grade holds 256 port buffers
   and passes sign-off's port-buffer item; releases 1.0 to 2.0 keep their
   flow unchanged.
-
 * pclk insertion is 3.097 ns on release 1.1 (3.094 ns on 1.0), but
   tree-builder option changes moved release 1.0 up to 3.331 ns, so the
   3.2 ns aim holds for three of five variants (`runs/closure-clock.rst`).
