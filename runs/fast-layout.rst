@@ -30,8 +30,10 @@ B: 600 um between tree cells             7 levels, 1.68 ns   3.253, 0.453       
 A gave the ungated branch 27 leaves in place of 38 and kept the skew
 lower than B, so the grade takes it. With the port buffers also held
 through the repair after the tree, the first grade layout had pclk
-insertion 3.288 ns and skew 0.271 ns, and sign-off passed every check but
-power and IR, which the locked bench cannot serve (below). Its tightest
+insertion 3.288 ns and skew 0.271 ns. Its sign-off run, stopped before
+its DRC check, passed every other check but three: bench, since the design
+description then gave pclk at 10 ns where the locked bench applies
+11.764 ns, and power and IR, which the locked bench cannot serve. Its tightest
 gcell read 106%, in the north band above the derandomizer array, among
 the packer's store registers.
 
