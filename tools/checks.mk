@@ -82,14 +82,13 @@ mutant-runs: $(MUTANT_SOURCES)/patched
 	SIMULATE='$(MUTANT_SIMULATE)' FIRST_RUN='$(MUTANT_FIRST_RUN)' \
 	  scripts/run_mutants.sh $(MUTANT_SOURCES) $(MUTANT_DESIGN) $(MUTANT_RUN) $(MUTANT_PATCHES)
 
-# BENCH AT TWO PERIODS
-# The locked bench's runs on the given sources, once as locked and once from a copy with pclk at
-# BENCH_PCLK_PERIOD.
-BENCH_PCLK_PERIOD ?= 10.000
+# BENCH AT SEVERAL PERIODS
+# The bench's runs on the given sources, once for each pclk period in BENCH_PCLK_PERIODS.
+BENCH_PCLK_PERIODS ?= 11.764 10.000
 .PHONY: bench-periods
 bench-periods: $(BENCH_SOURCES)/patched
 	SIMULATE='$(MUTANT_SIMULATE)' scripts/bench_periods.sh $(BENCH_SOURCES) $(BENCH_DESIGN) $(BENCH_RUN) \
-	  $(BENCH_PCLK_PERIOD)
+	  $(BENCH_PCLK_PERIODS)
 
 # POWER AT THE WORKLOAD
 # The bench's workload on the netlist written from the layout, with a second top that dumps the
@@ -105,6 +104,7 @@ POWER_DEF ?= $(DEFS)/6_final.def
 POWER_SDC ?= $(FUNC_SDC)
 POWER_BENCH_FILES ?= model/fex_model.sv tb/fex_tb_pkg.sv tb/conon_fex_tb.sv
 POWER_SCLK_PERIOD ?= 24.95
+POWER_PCLK_PERIOD ?= 11.764
 POWER_LIMITS ?= signoff/conon_fex.limits.toml
 POWER_RUN ?= $(BUILD)/power
 POWER_SRAM_MW = $(shell sed -n 's/^macro_mw\.sky130_sram_2kbyte_1rw1r_32x512_8 *= *\([0-9.]*\).*/\1/p' $(POWER_LIMITS))
@@ -117,11 +117,13 @@ power-report:
 	rm -rf $(POWER_RUN)
 	mkdir -p $(POWER_RUN)
 	$(call SIMULATION,900) --top conon_fex_tb --top activity_dump $(POWER_NETLIST) $(POWER_BENCH_FILES) \
-	  tests/power/activity_dump.v +test=workload +period_ns=$(POWER_SCLK_PERIOD) \
+	  tests/power/activity_dump.v +test=workload +period_ns=$(POWER_SCLK_PERIOD) +pclk_period_ns=$(POWER_PCLK_PERIOD) \
 	  +activity_file=$(POWER_RUN)/workload.vcd > $(POWER_RUN)/simulation.log 2>&1; status=$$?; \
 	  grep -h "^SUMMARY test\|^ERROR\|^BENCH" $(POWER_RUN)/simulation.log; \
 	  if [ $$status -ne 0 ]; then echo "power-report: FAIL, simulation exit $$status, see $(POWER_RUN)/simulation.log"; exit 1; fi
 	grep -q "^BENCH PASS" $(POWER_RUN)/simulation.log
+	grep -q "pclk period $(POWER_PCLK_PERIOD) ns" $(POWER_RUN)/simulation.log \
+	  || { echo "power-report: FAIL, the workload did not run pclk at $(POWER_PCLK_PERIOD) ns"; exit 1; }
 	DEF_FILE=$(POWER_DEF) SDC=$(POWER_SDC) ACTIVITY_FILE=$(POWER_RUN)/workload.vcd ACTIVITY_SCOPE=conon_fex_tb/dut \
 	SPEF_FILE=$(POWER_RUN)/typical.spef RCX_RULES=$(RCX_NOMINAL) REPORT=$(POWER_RUN)/power.txt \
 	SRAM_ALLOWANCE_MW=$(POWER_SRAM_MW) SRAM_LEF=$(VIEWS) SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
