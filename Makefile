@@ -453,17 +453,11 @@ fast-sdc-check:
 	diff constraints/fast/func.sdc build/fast/func.sdc
 	@echo "fast-sdc-check: constraints/fast/func.sdc is up to date"
 
-# The locked bench's twelve runs with pclk at 11.764 ns and at 10.000 ns, on the release 1.1 RTL.
-.PHONY: fast-bench-periods fast-bench-copy fast-handoff
+# The release 1.1 bench's twelve runs on the release 1.1 RTL, with pclk at 11.764 ns and at 10.000 ns.
+.PHONY: fast-bench-periods fast-handoff
 fast-bench-periods: eco-src
 	$(MAKE) --no-print-directory bench-periods BENCH_SOURCES=$(ECO_SRC) BENCH_DESIGN=flow/fast/design.json \
-	  BENCH_RUN=build/fast/bench_periods
-
-# The locked bench with pclk at 10.000 ns, which the grade's sign-off configuration lists.
-FAST_BENCH := build/fast/bench/conon_fex_tb.sv
-fast-bench-copy: $(FAST_BENCH)
-$(FAST_BENCH): $(ECO_SRC)/patched scripts/bench_copy.sh
-	scripts/bench_copy.sh $(ECO_SRC)/tb/conon_fex_tb.sv $@ 10.000
+	  BENCH_RUN=build/fast/bench_periods BENCH_PCLK_PERIODS="11.764 10.000"
 
 # The grade's views, and an abstract that must equal release 1.0's but for the pins' antenna
 # figures, which describe the grade's own wiring behind each pin.
@@ -475,17 +469,17 @@ fast-handoff: build/handoff/conon_fex.lef eco-src
 	@echo "fast-handoff: the abstract equals release 1.0's but for the pins' antenna figures"
 
 # POWER AT THE WORKLOAD
-# Release 1.1 and the 100 MHz grade from the same workload run, each at its own pclk: the locked
-# bench for release 1.1, and its copy at 10.000 ns for the grade.
-ECO_BENCH_FILES := $(ECO_SRC)/model/fex_model.sv $(ECO_SRC)/tb/fex_tb_pkg.sv
+# Release 1.1 and the 100 MHz grade from the same workload run of the release 1.1 bench, each at
+# its own pclk period.
+ECO_BENCH_FILES := $(ECO_SRC)/model/fex_model.sv $(ECO_SRC)/tb/fex_tb_pkg.sv $(ECO_SRC)/tb/conon_fex_tb.sv
 .PHONY: eco-power-report fast-power-report
 eco-power-report: eco-src
 	$(MAKE) --no-print-directory power-report POWER_NETLIST=$(ECO_CHECKS)/netlist/full/6_final.v \
 	  POWER_DEF=$(ECO_DEFS)/6_final.def POWER_SDC=constraints/func.sdc \
-	  POWER_BENCH_FILES="$(ECO_BENCH_FILES) $(ECO_SRC)/tb/conon_fex_tb.sv" \
+	  POWER_BENCH_FILES="$(ECO_BENCH_FILES)" \
 	  POWER_LIMITS=signoff/conon_fex.limits.toml POWER_RUN=$(ECO_BUILD)/power
 
-fast-power-report: eco-src $(FAST_BENCH)
+fast-power-report: eco-src
 	$(MAKE) --no-print-directory VARIANT=fast power-report POWER_SDC=constraints/fast/func.sdc \
-	  POWER_BENCH_FILES="$(ECO_BENCH_FILES) $(FAST_BENCH)" \
+	  POWER_BENCH_FILES="$(ECO_BENCH_FILES)" POWER_PCLK_PERIOD=10.000 \
 	  POWER_LIMITS=signoff/conon_fex-fast.limits.toml POWER_RUN=build/fast/power

@@ -1,71 +1,69 @@
 #!/usr/bin/env bash
-# Usage: bench_periods.sh SOURCES DESIGN_JSON RUN_FOLDER PCLK_PERIOD
+# Usage: bench_periods.sh SOURCES DESIGN_JSON RUN_FOLDER PCLK_PERIOD...
 set -u
 sources=$1
 design=$2
 out=$3
-fast_period=$4
+shift 3
+periods=("$@")
 : "${SIMULATE:?SIMULATE is not set}"
 
 # RUNS AND FILES
-mapfile -t runs < <(python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
-mapfile -t files < <(python3 - "$design" "$sources" <<'PY'
-import json, sys
-design = json.load(open(sys.argv[1]))
-prefix = sys.argv[2].rstrip("/") + "/"
-for path in design["files"] + design["bench"]["files"]:
-    if not path.startswith(prefix):
-        sys.exit(f"{path} is not under {prefix}")
-    print(path[len(prefix):])
-PY
-)
-if [ ${#runs[@]} -eq 0 ] || [ ${#files[@]} -eq 0 ]; then
-    echo "bench_periods: no runs or no files in $design"
+# A pclk period that the description's runs give is dropped, since each column sets its own.
+mapfile -t runs < <(scripts/bench_runs.py runs "$design" | sed -E 's/ *\+pclk_period_ns=[^ ]*//g')
+mapfile -t files < <(scripts/bench_runs.py files "$design" "$sources")
+period=$(scripts/bench_runs.py period "$design")
+if [ ${#runs[@]} -eq 0 ] || [ ${#files[@]} -eq 0 ] || [ -z "$period" ] || [ ${#periods[@]} -eq 0 ]; then
+    echo "bench-periods: no runs, files, sclk period or pclk period for $design"
     exit 1
 fi
-period=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
-
-# COPIES
-# The second copy runs pclk at the given period, the only line that differs.
-rm -rf "$out"
-mkdir -p "$out"
-cp -r "$sources" "$out/locked"
-cp -r "$sources" "$out/fast"
-scripts/bench_copy.sh "$sources/tb/conon_fex_tb.sv" "$out/fast/tb/conon_fex_tb.sv" "$fast_period" || exit 1
 
 # RUNS
-# Both copies run side by side, each run in turn.
-run_copy() {
-    local copy=$1
+# Each pclk period runs in a copy of its own, side by side.
+rm -rf "$out"
+mkdir -p "$out"
+run_period() {
+    local pclk=$1
     local index=0
+    local run
+    cp -r "$sources" "$out/$pclk"
     for run in "${runs[@]}"; do
         index=$((index + 1))
-        (cd "$out/$copy" && $SIMULATE "${files[@]}" --top conon_fex_tb $run +period_ns=$period) \
-            > "$out/$copy/run$index.log" 2>&1
+        (cd "$out/$pclk" && $SIMULATE "${files[@]}" --top conon_fex_tb $run +pclk_period_ns=$pclk \
+            +period_ns=$period) > "$out/$pclk/run$index.log" 2>&1
     done
 }
-run_copy locked &
-run_copy fast &
+for pclk in "${periods[@]}"; do
+    run_period "$pclk" &
+done
 wait
 
 # RESULTS
+# A run counts only if its opening note gives the period asked for.
 status=0
-printf "%-32s %-12s %-12s %-12s %-12s\n" run "11.764 ns" "" "$fast_period ns" ""
-printf "%-32s %-12s %-12s %-12s %-12s\n" "" latency interval latency interval
+header=$(printf "%-40s" run)
+columns=$(printf "%-40s" "")
+for pclk in "${periods[@]}"; do
+    header="$header $(printf "%-22s" "pclk $pclk ns")"
+    columns="$columns $(printf "%-10s %-11s" latency interval)"
+done
+echo "$header"
+echo "$columns"
 index=0
 for run in "${runs[@]}"; do
     index=$((index + 1))
-    line=$(printf "%-32s" "$run")
-    for copy in locked fast; do
-        log=$out/$copy/run$index.log
-        if ! grep -q "^BENCH PASS" "$log" || grep -q "^BENCH FAIL" "$log"; then
-            line="$line $(printf "%-25s" FAIL)"
+    line=$(printf "%-40s" "$run")
+    for pclk in "${periods[@]}"; do
+        log=$out/$pclk/run$index.log
+        applied=$(printf "pclk period %0.3f ns" "$pclk")
+        if ! grep -q "^BENCH PASS" "$log" || grep -q "^BENCH FAIL" "$log" || ! grep -qF "$applied" "$log"; then
+            line="$line $(printf "%-22s" FAIL)"
             status=1
             continue
         fi
         latency=$(sed -n 's/^FIGURE window_latency_cycles //p' "$log" | tail -n 1)
         interval=$(sed -n 's/^FIGURE accept_interval_cycles //p' "$log" | tail -n 1)
-        line="$line $(printf "%-12s %-12s" "${latency:--}" "${interval:--}")"
+        line="$line $(printf "%-10s %-11s" "${latency:--}" "${interval:--}")"
     done
     echo "$line"
 done
@@ -73,4 +71,4 @@ if [ $status -ne 0 ]; then
     echo "bench-periods: FAIL, see $out/*/run*.log"
     exit 1
 fi
-echo "bench-periods: pass, all ${#runs[@]} runs at both periods"
+echo "bench-periods: pass, all ${#runs[@]} runs at pclk ${periods[*]} ns"

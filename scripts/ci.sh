@@ -5,7 +5,7 @@
 # bench, and for the compact derivative and the 100 MHz grade their lock
 # and design checks, flow to placement, equivalence, early sign-off and
 # floorplan check. The grade also checks its generated constraints and runs
-# the bench at both pclk periods.
+# the bench with pclk at 10 ns.
 set -u
 cd "$(dirname "$0")/.."
 threads="${CI_THREADS:-8}"
@@ -66,8 +66,7 @@ step compact-floorplan-check make -s compact-check-floorplan
 
 # 100 MHZ GRADE: THE RELEASE 1.1 SOURCES WITH PCLK AT 10 NS IN THE RELEASE 1.0 OUTLINE
 step fast-constraints make -s fast-sdc-check
-step fast-signoff-front signoff_step signoff/conon_fex-fast.toml build/ci/fast-front --only lock,design
-step fast-bench-periods make -s fast-bench-periods
+step fast-signoff-front signoff_step signoff/conon_fex-fast.toml build/ci/fast-front --only lock,design,bench
 step fast-flow make -s NUM_CORES="$threads" fast-ci-place
 step fast-equivalence make -s fast-equivalence
 step fast-signoff-early signoff_step signoff/conon_fex-fast.toml build/ci/fast-early \

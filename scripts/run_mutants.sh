@@ -12,29 +12,13 @@ shift 3
 
 # RUNS AND FILES
 # Runs come in the order of the design description, the run named first_run (if given) first.
-mapfile -t runs < <(python3 - "$design" "${FIRST_RUN:-}" <<'PY'
-import json, sys
-runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
-first = sys.argv[2]
-print("\n".join(sorted(runs, key=lambda run: run != first)))
-PY
-)
-mapfile -t files < <(python3 - "$design" "$sources" <<'PY'
-import json, sys
-design = json.load(open(sys.argv[1]))
-prefix = sys.argv[2].rstrip("/") + "/"
-for path in design["files"] + design["bench"]["files"]:
-    if not path.startswith(prefix):
-        sys.exit(f"{path} is not under {prefix}")
-    print(path[len(prefix):])
-PY
-)
-if [ ${#runs[@]} -eq 0 ] || [ ${#files[@]} -eq 0 ]; then
-    echo "no runs or no files in $design"
+mapfile -t runs < <(scripts/bench_runs.py runs "$design" "${FIRST_RUN:-}")
+mapfile -t files < <(scripts/bench_runs.py files "$design" "$sources")
+period=$(scripts/bench_runs.py period "$design")
+if [ ${#runs[@]} -eq 0 ] || [ ${#files[@]} -eq 0 ] || [ -z "$period" ]; then
+    echo "no runs, files or period in $design"
     exit 1
 fi
-
-period=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
 
 # Prints the first run that fails, or nothing when every run passes.
 first_failure() {

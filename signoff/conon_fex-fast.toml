@@ -1,7 +1,6 @@
 # The 100 MHz grade. Its own limits file holds those of conon_fex with pclk at 10.000 ns in func
 # mode; conon_fex.limits.toml stays out, since its 85 MHz pclk entry would bind first.
-# The design description gives pclk's period as the locked release 1.1 bench applies it, 11.764 ns,
-# and its target as 10.000 ns.
+# The design description runs every bench run with pclk at 10.000 ns through +pclk_period_ns.
 include = ["signoff/conon_fex-fast.limits.toml", "signoff/conon_fex.common.toml"]
 name = "conon_fex-fast"
 design = "flow/fast/design.json"

@@ -27,7 +27,7 @@
     },
     {
       "port": "pclk",
-      "period_ns": 11.764,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
@@ -64,18 +64,18 @@
     "timescale": "1ns/1ps",
     "seconds": 2,
     "plusargs": [
-      "+test=workload",
-      "+test=spacing",
-      "+test=latency",
-      "+test=sclk_reset",
-      "+test=pclk_reset",
-      "+test=lclk_reset",
-      "+test=config",
-      "+test=full",
-      "+test=registers +then=commands",
-      "+test=fit",
-      "+test=drop_saturation",
-      "+test=coefficient_write"
+      "+test=workload +pclk_period_ns=10.000",
+      "+test=spacing +pclk_period_ns=10.000",
+      "+test=latency +pclk_period_ns=10.000",
+      "+test=sclk_reset +pclk_period_ns=10.000",
+      "+test=pclk_reset +pclk_period_ns=10.000",
+      "+test=lclk_reset +pclk_period_ns=10.000",
+      "+test=config +pclk_period_ns=10.000",
+      "+test=full +pclk_period_ns=10.000",
+      "+test=registers +then=commands +pclk_period_ns=10.000",
+      "+test=fit +pclk_period_ns=10.000",
+      "+test=drop_saturation +pclk_period_ns=10.000",
+      "+test=coefficient_write +pclk_period_ns=10.000"
     ]
   },
   "spec": "doc/specification.rst",
