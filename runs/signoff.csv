@@ -54,6 +54,7 @@ conon_fex-fast,exceptions,34
 conon_fex-fast,hold_slack_ns,0.034473
 conon_fex-fast,max_delays_ns,41.239
 conon_fex-fast,period_ns,24.95
+conon_fex-fast,power_mw,131.024
 conon_fex-fast,setup_slack_ns,0.669322
 conon_fex-fast,synth_cells,34584
 conon_fex-fast,timed_endpoints,42952
