@@ -265,19 +265,22 @@ own-checks: final clock-report check-floorplan four-state
 
 # Two lanes run side by side, each in turn: release 1.0 and its ECO, then the compact derivative
 # and the 100 MHz grade. Each lane's output goes to its log, which is printed when both are done.
+# A sign-off run that fails does not stop its lane, so every configuration gets its verdict; the
+# verdicts are judged at the end, after the setup report.
 signoff-lane-1: own-checks
-	signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
+	-signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
 	$(MAKE) --no-print-directory eco-own-checks eco-power-report
-	signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
+	-signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
 
 signoff-lane-2:
 	$(MAKE) --no-print-directory compact-own-checks compact-trunk-plan compact-unit-regions
-	signoff run signoff/conon_fex-compact.toml -j $(NUM_CORES) --out build/signoff/conon_fex-compact
+	-signoff run signoff/conon_fex-compact.toml -j $(NUM_CORES) --out build/signoff/conon_fex-compact
 	$(MAKE) --no-print-directory fast-own-checks fast-trunk-plan fast-unit-regions fast-units fast-bench-periods \
 	  fast-power-report
-	signoff run signoff/conon_fex-fast.toml -j $(NUM_CORES) --out build/signoff/conon_fex-fast
+	-signoff run signoff/conon_fex-fast.toml -j $(NUM_CORES) --out build/signoff/conon_fex-fast
 
 SIGNOFF_LANES := build/signoff/lanes
+SIGNOFF_CONFIGS := conon_fex conon_fex-eco1 conon_fex-compact conon_fex-fast
 signoff: $(VIEWS) eco-src
 	mkdir -p $(SIGNOFF_LANES)
 	$(MAKE) --no-print-directory signoff-lane-1 > $(SIGNOFF_LANES)/1.log 2>&1 & first=$$!; \
@@ -288,6 +291,10 @@ signoff: $(VIEWS) eco-src
 	grep -h "^SIGNOFF" $(SIGNOFF_LANES)/1.log $(SIGNOFF_LANES)/2.log; \
 	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
 	$(MAKE) --no-print-directory setup-groups
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  grep -qE "^SIGNOFF (PASS|OPEN) $$config[ :]" $(SIGNOFF_LANES)/1.log $(SIGNOFF_LANES)/2.log \
+	    || { echo "signoff: $$config has no PASS or OPEN verdict"; status=1; }; \
+	done; exit $$status
 
 include tools/handoff.mk
 
