@@ -54,4 +54,10 @@ fast-first          sign-off, all   +0.683  0.00   n/a     0 (106%)  n/a  n/a   
 fast-reserves       GDS             +0.662  0.00   n/a     0 (100%)  n/a  n/a      ``fast-layout.rst``
 fast-signoff        SIGNOFF OPEN,   +0.669  0.00   +0.034  0 (100%)  0    513,596  ``fast-layout.rst``
                     power and IR
+release-3.0         three PASS,     +0.669  0.00   +0.034  0 (100%)  0    513,596  ``release-3.0.rst``
+                    grade OPEN
+fast-power-ir       power, IR pass  n/a     n/a    n/a     n/a       n/a  n/a      ``bench-periods.rst``
+                    at 10 ns
+bench-periods       FAIL, lock      +0.669  0.00   +0.034  0 (100%)  0    513,596  ``bench-periods.rst``
+                    alone, all four
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================
