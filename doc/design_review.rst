@@ -499,4 +499,5 @@ for an RTL register. Eight faults were shown:
      - low
      - The integration notes say that the top level checks the sum, as for
        every release. The grade's own drop is far inside 1.5%.
-     - sign-off's ir item
+     - sign-off's ir item (0.043% on VDD and VSS at the workload's
+       power, pclk at 10 ns)

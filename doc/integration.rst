@@ -310,12 +310,12 @@ What changes for the top level:
 
   sclk and lclk arrive 0.26 and 0.20 ns earlier than in release 1.1, and
   pclk up to 0.22 ns later.
-* The power: the grade's own report gives 131.2 mW at the typical corner
-  from the workload, against 120.1 mW for release 1.1, both with sign-off's
-  5 mW for each SRAM (the README gives the groups). The static drop scales
-  with it and stays far inside the block's 1.5% share. The grade's limits
-  sign off the drop at 3%, so the top level must check the sum of the two
-  levels, as for every release.
+* The power: sign-off gives 131.0 mW at the typical corner from the
+  workload with pclk at 10 ns, against 120.1 mW for release 1.1, both with
+  5 mW for each SRAM (the README gives the groups). The static drop is
+  0.043% on each rail, against 0.040% for release 1.1, far inside the
+  block's 1.5% share. The grade's limits sign off the drop at 3%, so the
+  top level must check the sum of the two levels, as for every release.
 * The window stamp counts 10 ns cycles, and the figures of the interface
   note that count pclk cycles shorten in time (the interface note, 100 MHz
   grade).

@@ -25,15 +25,46 @@ Clocks and resets
      - 24.950 ns, or ``+period_ns``
      - 7.001 ns
    * - ``pclk``
-     - 11.764 ns
+     - 11.764 ns, or ``+pclk_period_ns``
      - 3.000 ns
    * - ``lclk``
-     - 12.475 ns
+     - 12.475 ns, or ``+lclk_period_ns``
      - 5.003 ns
+
+The bench reads the three periods at time 0, before the first edge, and
+prints them in the opening note of every run. A period of zero or below
+ends the run at time 0 with ``BENCH FAIL``. Every delay that the bench
+writes in pclk or lclk periods (half periods, reset placement, waits in
+cycles, the pclk reset exemption) follows the period given. The sign-off
+command adds ``+period_ns`` from the design description's first clock.
+Releases 1.0, 1.1 and 2.0 give no other period, so their runs use the
+defaults. The 100 MHz grade's design description adds
+``+pclk_period_ns=10.000`` to every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - sclk, pclk, lclk (ns)
+     - Runs at these periods
+   * - ``conon_fex`` (release 1.0)
+     - 24.950, 11.764, 12.475
+     - sign-off's bench, gatesim, coverage, mutants and power workload
+   * - ``conon_fex-eco1`` (release 1.1)
+     - 24.950, 11.764, 12.475
+     - the same, with ``make eco-mutants`` and ``make eco-power-report``
+   * - ``conon_fex-compact`` (release 2.0)
+     - 24.950, 11.764, 12.475
+     - sign-off's bench, gatesim, coverage, mutants and power workload
+   * - ``conon_fex-fast`` (100 MHz grade)
+     - 24.950, 10.000, 12.475
+     - the same, with ``make fast-power-report``; ``make
+       fast-bench-periods`` runs the twelve runs at both pclk periods
 
 Both the sclk and pclk periods are even numbers of picoseconds and their
 first edges are an odd number of picoseconds apart, so an sclk edge never
-coincides with a pclk edge. This keeps the latency count unambiguous.
+coincides with a pclk edge. This keeps the latency count unambiguous. At
+10.000 ns the pclk period is also even, and the first edges stay apart.
 
 Every reset is asserted and released 0.3 of its own clock period after a
 rising edge. We take the third rising edge after a release as the first edge
@@ -584,22 +615,23 @@ bench is the locked release 1.1 bench, unchanged.
 The 100 MHz grade has the release 1.1 RTL, so it has no change of its own
 to test and no mutants of its own. Its checks:
 
-* The locked bench runs pclk at 11.764 ns from a localparam.
-  ``make fast-bench-periods`` runs its twelve runs on the release 1.1 RTL
-  twice, once as locked and once from a copy that ``scripts/bench_copy.sh``
-  writes under ``build/fast/`` with that line alone set to 10.000 ns. Every
-  run passes at both periods, with the same figures: window latency 11
-  pclk edges (``workload``, ``spacing`` and ``latency``) and accept
-  interval 24 cycles (``workload``). The copy script stops unless exactly
-  that line differs, and refused a bench that had been changed already.
+* Sign-off runs the release 1.1 bench on the grade with pclk at
+  10.000 ns in every run (bench, gatesim, coverage, mutants and the power
+  workload). ``make fast-bench-periods`` runs its twelve runs on the
+  release 1.1 RTL at 11.764 and at 10.000 ns through the plusarg, side by
+  side, and counts a run only when its opening note gives the period
+  asked for. Every run passes at both periods, with the same figures:
+  window latency 11 pclk edges (``workload``, ``spacing`` and
+  ``latency``) and accept interval 24 cycles (``workload``). Given a
+  period of 0, every run of that column failed.
 * The scan flush, the four-state run and the equivalence proof run on the
   grade's routed layout (``make fast-own-checks``), against the release
   1.1 RTL and bench.
 * ``make eco-power-report`` and ``make fast-power-report`` give the power
   of release 1.1 at 85 MHz and of the grade at 100 MHz from the same
-  workload run, each at its own pclk (sign-off's power check needs the
-  workload at the mode's period, which the locked bench cannot give the
-  grade). The netlist written from the layout runs the workload in the
+  workload run, each at its own pclk, beside sign-off's own power check.
+  The report fails unless the run's opening note gives the pclk period
+  asked for. The netlist written from the layout runs the workload in the
   simulator with a second top that dumps the design's nets, and the timer
   reads that activity with the typical corner and a nominal extraction.
   On release 1.1 every group lies within 0.5% of sign-off's own figures
