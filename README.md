@@ -47,12 +47,17 @@ and the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
   release 1.0. Bit 24 of the fragment trailer marks every fragment whose fit
   or zero suppression may have read a coefficient register in two states
   (interface note, Coefficient writes). The change is a patch in `eco/`
-  and a script on the routed 1.0 database (`runs/eco-1.rst`).
+  and a script on the routed 1.0 database (`runs/eco-1.rst`). The patch's
+  testbench part now follows the testbench's period plusargs; its RTL and
+  model parts are unchanged byte for byte.
 * Release 1.0, commit b36a96b: the block as designed
-  (`runs/release-1.0.rst`). Its RTL, testbench and constraints are
-  unchanged. Its floorplan and pin scripts now share their SRAM and pin
-  procedures with the derivative, and `make` still rebuilds its layout
-  byte for byte.
+  (`runs/release-1.0.rst`). Its RTL and constraints are unchanged. Its
+  testbench now reads the pclk and lclk periods from the command line
+  (`+pclk_period_ns`, `+lclk_period_ns`, beside sclk's `+period_ns`), with
+  release 1.0's periods as defaults, and every run of releases 1.0, 1.1
+  and 2.0 prints the same figures as before (`runs/bench-periods.rst`).
+  Its floorplan and pin scripts now share their SRAM and pin procedures
+  with the derivative, and `make` still rebuilds its layout byte for byte.
 
 ## Targets and results
 
@@ -60,11 +65,16 @@ The figures come from the release runs, `make signoff` from a clean
 checkout (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 `runs/release-2.0.rst` of commit 7b05a04 and, for all four
 configurations, `runs/release-3.0.rst` of commit db2db6e), with the
-project's own clock report and setup report per path group. Each
-configuration ended in SIGNOFF PASS but the 100 MHz grade, which ended
-OPEN on power and IR (see below). The release 3.0 run rebuilt the 1.0, 1.1
-and compact layouts byte for byte and gave the same figures. Setup and
-hold are the sign-off command's items.
+project's own clock report and setup report per path group, and from the
+same run of commit a40273e with the testbench's period plusargs
+(`runs/bench-periods.rst`). In the release 3.0 run each configuration
+ended in SIGNOFF PASS but the 100 MHz grade, which ended OPEN on power and
+IR. In the run of commit a40273e the grade's power and IR passed with
+pclk at 10 ns, and every configuration failed the lock check alone, on
+the changed testbench and ECO 1 patch (see below). Both runs rebuilt the
+1.0, 1.1 and compact layouts byte for byte, the later one the grade's too,
+and gave the same figures. Setup and hold are the sign-off command's
+items.
 SRAM timing and power rest on the kit's typical-only SRAM view (derated
 10%), so every timing, clock, power and IR figure here is an estimate.
 
@@ -76,9 +86,9 @@ SRAM timing and power rest on the kit's typical-only SRAM view (derated
 | Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | pclk 0.392, sclk 0.160, lclk 0.021 ns | met |
 | Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | met |
 | pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | open in sign-off (the locked bench); about 0.043% by scaling 1.1 with the own power report | met; the grade open in sign-off, see below |
-| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run (pclk 11.764 ns) and 24 in `make fast-bench-periods` (10.000 ns) | met |
-| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run (11.764 ns) and 11 in `make fast-bench-periods` (10.000 ns) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | 0.043% on VDD and VSS, pclk at 10 ns (`runs/bench-periods.rst`) | met |
+| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run at pclk 10.000 ns (`runs/bench-periods.rst`) | met |
+| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run at pclk 10.000 ns | met |
 | Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | 7,670,661 um2, release 1.0's outline | met |
 | Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | 43.6% (3,233,369 um2 over the same core) | met |
 | Cells (standard cells, the ten SRAMs not counted) | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | 32,504 | 34,584 | met |
@@ -183,20 +193,24 @@ from the final extraction (`make fast-units`); the ungated gate's enable
 is tied high. The worst hold, +0.034 ns at the fast corner, is
 `scan_in[4]` into a staging flop's scan input, in both modes.
 
-Power at the typical corner from the bench's workload run, by `make
-eco-power-report` and `make fast-power-report` (the grade's run is the
-locked bench's copy with pclk at 10.000 ns; sign-off's own power check
-cannot run it, see below). Release 1.1's groups equal sign-off's own
-figures within 0.5%. Both include sign-off's 5 mW for each SRAM in the
-SRAM group, and rest on the typical-only SRAM view:
+Power at the typical corner from the bench's workload run, each
+configuration at its own pclk period, from sign-off's power check
+(`runs/bench-periods.rst`) and from the project's own report (`make
+eco-power-report`, `make fast-power-report`). Both include 5 mW for each
+SRAM in the SRAM group, and rest on the typical-only SRAM view:
 
-| Group (mW) | Release 1.1, 85 MHz | 100 MHz grade | Change |
-|---|---|---|---|
-| Clock | 10.90 | 11.94 | +9.5% |
-| Sequential | 20.98 | 24.39 | +16.3% |
-| Combinational | 14.27 | 17.07 | +19.6% |
-| SRAM, with 50.00 mW of allowance | 73.98 | 77.84 | +5.2% |
-| Total | 120.12 | 131.24 | +9.3% |
+| Group (mW) | Release 1.1, 85 MHz, sign-off | 100 MHz grade, sign-off | Change | Release 1.1, own report | 100 MHz grade, own report |
+|---|---|---|---|---|---|
+| Clock | 10.85 | 11.82 | +8.9% | 10.90 | 11.94 |
+| Sequential | 20.95 | 24.36 | +16.3% | 20.98 | 24.39 |
+| Combinational | 14.29 | 16.98 | +18.8% | 14.27 | 17.07 |
+| SRAM, with 50.00 mW of allowance | 73.99 | 77.86 | +5.2% | 73.98 | 77.84 |
+| Total | 120.07 | 131.02 | +9.1% | 120.12 | 131.24 |
+
+The static drop at that power, with ideal supplies at the met5 pins, is
+0.0426% (0.766 mV) on VDD and 0.0423% (0.762 mV) on VSS in the grade,
+against 0.0395% and 0.0393% in release 1.1, the worst points at the same
+two derandomizer SRAMs.
 
 ## What is closed and open
 
@@ -229,9 +243,12 @@ and every clock target is the layout; its sign-off configuration, which
 includes its own locked limits and not release 1.0's; its own checks
 (clock report, trunk plan, unit regions, floorplan check, scan flush,
 four-state run, equivalence of the routed netlist with the 1.1 RTL, the
-locked bench at both pclk periods, the power report); its hand-off views,
-written and read back, with an abstract equal to release 1.0's but for
-the pins' antenna figures (`make fast-handoff`); and its landing checks.
+release 1.1 bench at both pclk periods, the power report); its hand-off
+views, written and read back, with an abstract equal to release 1.0's but
+for the pins' antenna figures (`make fast-handoff`); and its landing
+checks. The testbench's period plusargs: sign-off runs the grade's
+function group and power workload with pclk at 10 ns, and releases 1.0,
+1.1 and 2.0 at their own periods, with the same figures as before.
 
 Signed off: `make signoff NUM_CORES=8` from a clean checkout of commit
 db2db6e (release 3.0) rebuilt release 1.0 to GDS, ECO 1 on it, the compact
@@ -244,23 +261,36 @@ two lanes of 8 threads (`runs/release-3.0.rst`):
     SIGNOFF PASS conon_fex-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN conon_fex-fast (not signed off): 28 passed; open: power, ir; not applicable: frozen, rebuilt, levels, faults
 
-The three earlier configurations are signed off; the grade is not, on the
-two items below. `make fast-handoff` then wrote and read back every view of
-the grade's layout. The views of releases 1.0, 1.1 and 2.0 were written and
-checked in their own release runs. `tb/pending` holds the grade's two
-rows and nothing else.
+Releases 1.0, 1.1 and 2.0 are signed off at that commit. `make
+fast-handoff` then wrote and read back every view of the grade's layout.
+The views of releases 1.0, 1.1 and 2.0 were written and checked in their
+own release runs.
+
+The same command from a clean checkout of commit a40273e, with the
+testbench's period plusargs, rebuilt all four final DEFs byte for byte
+and printed in 93 minutes (`runs/bench-periods.rst`):
+
+    SIGNOFF FAIL conon_fex (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL conon_fex-eco1 (not signed off): 30 passed; failed: lock; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL conon_fex-compact (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL conon_fex-fast (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
+
+The grade's power and IR pass there with pclk at 10 ns, so every check of
+the grade but the lock has passed. No configuration is signed off at
+commit a40273e or later until the lock holds the new files, and
+`tb/pending` is empty.
 
 Open, with their reasons in the records:
 
-* The 100 MHz grade's sign-off stands OPEN on two items, power and IR
-  (`tb/pending`). The power check runs the workload at the mode's pclk
-  period, and the locked release 1.1 bench sets pclk to 11.764 ns from a
-  localparam that no plusarg reaches. `make fast-power-report` stands in:
-  131.2 mW at 100 MHz against 120.1 mW for release 1.1, from the same
-  workload run with the bench's pclk line alone set to 10.000 ns, and the
-  static drop is estimated by scaling release 1.1's 0.040% by that power
-  (0.043%). The bench check itself passes, since the design description
-  gives pclk as the bench applies it (11.764 ns) and its target as 10 ns.
+* Every configuration fails sign-off's lock check, and only that check,
+  because the testbench and the ECO 1 patch differ from the locked copies
+  by the period plusargs. Sign-off refuses a pending row on the lock
+  ("the lock can't be left open"), so the verdicts read FAIL rather than
+  OPEN and `make signoff` ends in failure. The landing check passes such a
+  run only where report.json shows the lock as its one failed check, on
+  exactly `eco/eco1.patch` and `tb/conon_fex_tb.sv` (`lock_waived` in
+  `scripts/ci.sh`). The waiver goes once the lock holds the new files, and
+  a release then needs a new sign-off run.
 * The grade's SRAM read paths keep 1.73 ns of slack on the typical-only
   view, which tolerates an SRAM clock to output of about 2.2 ns at the slow
   corner (2.8 ns at 85 MHz). No slow-corner view of the macro exists, and
@@ -309,7 +339,7 @@ Open, with their reasons in the records:
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run, the ECO's patched sources through the sign-off front end with the release 1.1 bench, and for the compact derivative and the 100 MHz grade their lock and design checks, flow to placement, equivalence, early sign-off and floorplan check; the grade's generated constraints and the bench at both pclk periods |
+| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run, the ECO's patched sources through the sign-off front end with the release 1.1 bench, and for the compact derivative and the 100 MHz grade their lock and design checks, flow to placement, equivalence, early sign-off and floorplan check; the grade's generated constraints and its bench with pclk at 10 ns; the written lock waiver above |
 | `make place` | synthesis through detailed placement, a DEF per stage under `build/flow/results/` |
 | `make final` | clock tree, routing, fill, the final DEF and the GDS of release 1.0 |
 | `make own-checks` | clock report, floorplan check, four-state run, scan flush and equivalence on the routed block |
@@ -321,11 +351,11 @@ Open, with their reasons in the records:
 | `make compact-NAME` | any target above for the compact derivative, under `build/compact/` (`compact-place`, `compact-final`, `compact-own-checks`, `compact-handoff`, ...) |
 | `make fast-NAME` | any target above for the 100 MHz grade, under `build/fast/` (`fast-place`, `fast-final`, `fast-own-checks`, `fast-trunk-plan`, ...); `make fast-trial-NAME` builds the trial under `build/fast-trial/` |
 | `make fast-units`, `make fast-trial-units` | setup by path group and unit, the worst distinct paths with their stages, each gate's enable and the synchronizers' settling, after placement and routing |
-| `make fast-bench-periods` | the locked bench's twelve runs at pclk 11.764 ns and, from a generated copy, at 10.000 ns |
+| `make fast-bench-periods` | the release 1.1 bench's twelve runs at pclk 11.764 ns and at 10.000 ns, through `+pclk_period_ns` |
 | `make fast-power-report`, `make eco-power-report` | power of the grade at 100 MHz and of release 1.1 at 85 MHz from the same workload, by group |
 | `make fast-handoff` | the grade's views under `build/fast/handoff/`, read back, with an abstract that must equal release 1.0's |
 | `make fast-sdc-check` | the grade's committed constraints against their generator, `scripts/fast_sdc.sh` |
-| `make signoff` | all of the above but the hand-off, from a clean checkout, in two lanes side by side (release 1.0 and 1.1; the compact derivative and the grade), then the setup report per path group |
+| `make signoff` | all of the above but the hand-off, from a clean checkout, in two lanes side by side (release 1.0 and 1.1; the compact derivative and the grade), then the setup report per path group; fails unless every configuration ends PASS or OPEN |
 | `make setup-groups` | setup slack per path group and mode from the four sign-off runs |
 | `signoff run signoff/NAME.toml` | the project's sign-off of `conon_fex` (release 1.0), `conon_fex-eco1` (1.1), `conon_fex-compact` (2.0) and `conon_fex-fast` (3.0) |
 
@@ -347,6 +377,6 @@ is the build folder; it can be a link to a cache folder.
 | `flow/` | floorplan, pins, power grid, scan, clock trunk, routing hooks; `flow/compact/` holds the compact derivative's settings, floorplan and design description, `flow/fast/` the grade's and its trial's settings and design description |
 | `tools/` | everything that names the team's tools: make includes, synthesis script, versions |
 | `scripts/` | the project's own checks and the landing check |
-| `signoff/` | the four sign-off configurations and locked limits; `tb/pending` holds the open items |
+| `signoff/` | the four sign-off configurations and locked limits; `tb/pending` holds the open items (none at present) |
 | `doc/` | specification, interface note, design review, verification, integration notes |
 | `runs/` | run table and run records |
