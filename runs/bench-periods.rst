@@ -124,6 +124,15 @@ path group are the same files. The own checks passed on all four: the
 floorplan checks, four-state runs, scan flushes (1277, 1279, 1278 and 1278
 cycles), equivalence, the ECO's 12 mutants and the bench at both periods.
 
+The landing check (``.ci/run`` in a fresh clone of commit fc79859 beside
+the locked files, with an empty HOME) passed all 20 steps in 823 s. Each
+of its eight sign-off steps failed the lock alone and printed::
+
+  lock waived: only eco/eco1.patch, tb/conon_fex_tb.sv differ from the lock
+
+The grade's front end ran its bench at pclk 10 ns (17 of 17 items) in place
+of the two-period run of the former copy.
+
 Not done: the lock check cannot pass until the lock holds the new
 testbench and patch, so no configuration is signed off at this commit.
 The landing check waives that one failure (``scripts/ci.sh``) on exactly
