@@ -35,29 +35,7 @@ signoff_step() {
     signoff run "$config" "$@" -j "$threads" --out "$out" > "$out.log" 2>&1
     local status=$?
     grep -vE "^\s+pass" "$out.log" | tail -40
-    if [ $status -eq 0 ] && tail -1 "$out.log" | grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)"; then
-        return 0
-    fi
-    lock_waived "$out"
-}
-
-# LOCK WAIVER
-# The lock holds the bench and the ECO 1 patch from before the period plusargs, and sign-off
-# refuses a pending row on the lock. Until the lock takes the new files, a FAIL passes here only
-# when the lock is its one failed check and the lock's files item names exactly these files.
-lock_changed="eco/eco1.patch, tb/conon_fex_tb.sv"
-lock_waived() {
-    python3 - "$1/report.json" "$lock_changed" <<'PY'
-import json, sys
-report = json.load(open(sys.argv[1]))
-failed = sorted(name for name, check in report["checks"].items() if check["status"] != "pass"
-                and check["status"] != "n/a")
-items = [item for item in report["checks"].get("lock", {}).get("items", []) if item["status"] != "pass"]
-if report["verdict"] != "FAIL" or failed != ["lock"] or len(items) != 1 or items[0]["name"] != "files" \
-        or not items[0]["text"].endswith(" changed: " + sys.argv[2]):
-    sys.exit(1)
-print(f"lock waived: only {sys.argv[2]} differ from the lock")
-PY
+    [ $status -eq 0 ] && tail -1 "$out.log" | grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
 mkdir -p build/ci

@@ -282,15 +282,6 @@ commit a40273e or later until the lock holds the new files, and
 
 Open, with their reasons in the records:
 
-* Every configuration fails sign-off's lock check, and only that check,
-  because the testbench and the ECO 1 patch differ from the locked copies
-  by the period plusargs. Sign-off refuses a pending row on the lock
-  ("the lock can't be left open"), so the verdicts read FAIL rather than
-  OPEN and `make signoff` ends in failure. The landing check passes such a
-  run only where report.json shows the lock as its one failed check, on
-  exactly `eco/eco1.patch` and `tb/conon_fex_tb.sv` (`lock_waived` in
-  `scripts/ci.sh`). The waiver goes once the lock holds the new files, and
-  a release then needs a new sign-off run.
 * The grade's SRAM read paths keep 1.73 ns of slack on the typical-only
   view, which tolerates an SRAM clock to output of about 2.2 ns at the slow
   corner (2.8 ns at 85 MHz). No slow-corner view of the macro exists, and
