@@ -38,6 +38,18 @@ TESTS := build/eco1/src/tests
 CHECKS := build/fast-trial/checks
 FIGURES := build/fast-trial/figures
 FUNC_SDC := constraints/fast/func.sdc
+else ifeq ($(VARIANT),spare)
+BUILD := build/spare
+CONFIG := flow/spare/config.mk
+CONFIG_FILES := flow/config.mk flow/spare/config.mk
+FLOORPLAN_TCL := flow/floorplan.tcl
+RTL := $(BASE_RTL)
+RTL_SOURCE :=
+TESTS := tests
+CHECKS := build/spare/checks
+FIGURES := doc/figures/spare
+HANDOFF := build/spare/handoff
+SPARE_SCRIPTS := flow/spare_cells.tcl flow/spare/clusters.tcl flow/spare/contents.tcl
 else ifeq ($(VARIANT),release)
 BUILD := build/flow
 CONFIG := flow/config.mk
@@ -48,7 +60,7 @@ TESTS := tests
 CHECKS := build/checks
 FIGURES := doc/figures
 else
-$(error VARIANT is $(VARIANT), not release, compact, fast or fast-trial)
+$(error VARIANT is $(VARIANT), not release, compact, fast, fast-trial or spare)
 endif
 FUNC_SDC ?= constraints/func.sdc
 CONFIG_FILES ?= $(CONFIG)
@@ -71,7 +83,7 @@ VIEWS := $(VIEWS_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_LIB := $(VIEWS_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 NETLIST := $(BUILD)/synth/conon_fex.v
 FLOORPLAN_SCRIPTS := $(CONFIG_FILES) $(FLOORPLAN_TCL) flow/pins.tcl flow/pdn.tcl flow/taps.tcl \
-  flow/clock_gates.tcl flow/scan_swap.tcl flow/sram_grid.tcl
+  flow/clock_gates.tcl flow/scan_swap.tcl flow/sram_grid.tcl $(SPARE_SCRIPTS)
 
 .PHONY: all synth floorplan place ci-place picture check-floorplan cts grt route final clock-report \
   trunk-plan unit-regions layout-pictures clean FORCE
@@ -451,6 +463,35 @@ fast-trial-%: eco-src
 # The grade itself, under build/fast (make fast-place, fast-own-checks, fast-units).
 fast-%: eco-src
 	$(MAKE) --no-print-directory VARIANT=fast $*
+
+# REVISION B WITH SPARE CELLS
+# Release 1.0's RTL and flow with the spare-cell clusters, under build/spare (make spare-place,
+# spare-own-checks and so on).
+ALLOW_USED ?= 0
+spare-%:
+	$(MAKE) --no-print-directory VARIANT=spare $*
+
+# Every spare in its cluster, fixed, with its inputs on the tie cells and its outputs open.
+.PHONY: check-spares
+check-spares: $(DEFS)/6_final.def scripts/check_spares.tcl
+	mkdir -p $(REPORTS)
+	DEF_FILE=$(DEFS)/6_final.def SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FEX_HOME=$(CURDIR) \
+	REPORT=$(REPORTS)/spares.txt ALLOW_USED=$(ALLOW_USED) \
+	$(PNR) -exit scripts/check_spares.tcl > $(BUILD)/check_spares.log 2>&1 || (tail -5 $(REPORTS)/spares.txt; exit 1)
+	tail -2 $(REPORTS)/spares.txt
+
+# The cluster sites are committed, and must equal what their generator writes from release 1.0's
+# routed placement and congestion map.
+.PHONY: spare-plan
+spare-plan: $(VIEWS) $(DEFS)/5_1_grt.def
+	mkdir -p build/spare/plan
+	DEF_FILE=$(DEFS)/5_1_grt.def MAP_FILE=$(CURDIR)/build/spare/plan/congestion.csv FEX_HOME=$(CURDIR) \
+	SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit scripts/spare_congestion.tcl > build/spare/plan/congestion.log 2>&1 \
+	  || (tail -5 build/spare/plan/congestion.log; exit 1)
+	scripts/spare_plan.py $(DEFS)/5_1_grt.def build/spare/plan/congestion.csv build/spare/plan/clusters.tcl
+	diff flow/spare/clusters.tcl build/spare/plan/clusters.tcl
+	@echo "spare-plan: flow/spare/clusters.tcl is up to date"
 
 # The grade's functional constraints are committed, and must equal what their generator writes.
 .PHONY: fast-sdc-check

@@ -25,8 +25,9 @@ proc clock_port {net} {
 }
 
 set flops {sclk {} pclk {} lclk {}}
+# Spare flops stay out of the chains until a fix puts them to use.
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   set clock [$inst findITerm CLK]
   set port [expr {$clock eq "NULL" || [$clock getNet] eq "NULL" ? "" : [clock_port [$clock getNet]]}]
   if {![dict exists $flops $port]} {

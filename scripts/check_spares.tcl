@@ -1,0 +1,131 @@
+foreach name {DEF_FILE SRAM_LEF PLATFORM_DIR FEX_HOME REPORT} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set."
+  }
+}
+read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+read_lef $::env(SRAM_LEF)
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(FEX_HOME)/flow/spare/clusters.tcl
+source $::env(FEX_HOME)/flow/spare/contents.tcl
+
+# A fix may use spares only where ALLOW_USED is 1.
+set allow_used [expr {[info exists ::env(ALLOW_USED)] && $::env(ALLOW_USED)}]
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+}
+
+# A spare is free while every input is on one of its cluster's tie nets and no output is wired.
+proc tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match spare_*_tie_* [[$driver getInst] getName]]
+    && [[$driver getMTerm] getName] eq "LO"}]
+}
+
+proc spare_state {inst} {
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        set free 0
+      }
+    } elseif {![tie_net $net]} {
+      set free 0
+    }
+  }
+  return [expr {$free ? "free" : "used"}]
+}
+
+# CLUSTERS
+set rows {}
+set total_free 0
+set total_used 0
+set expected 0
+foreach cluster $spare_clusters {
+  lassign $cluster name centre_x centre_y
+  set x [expr {round($centre_x * $dbu)}]
+  set y [expr {round($centre_y * $dbu)}]
+  set row_text [format "%-14s" $name]
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    set tie [$block findInst spare_${name}_tie_$row]
+    if {$tie eq "NULL" || [[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      fail "spare_${name}_tie_$row is missing"
+    }
+  }
+  foreach {kind count} $spare_contents {
+    set free 0
+    set used 0
+    for {set index 0} {$index < $count} {incr index} {
+      incr expected
+      set cell spare_${name}_${kind}_$index
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} {
+        fail "$cell is missing"
+        continue
+      }
+      if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__$kind"} {
+        fail "$cell is [[$inst getMaster] getName]"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "$cell is [$inst getPlacementStatus], not fixed"
+      }
+      lassign [$inst getLocation] cell_x cell_y
+      if {abs($cell_x - $x) > 60 * $dbu || abs($cell_y - $y) > 12 * $dbu} {
+        fail [format "%s stands at %.2f %.2f, outside its cluster" $cell \
+          [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}]]
+      }
+      if {[spare_state $inst] eq "free"} {
+        incr free
+      } else {
+        incr used
+        if {!$allow_used} {
+          fail "$cell is wired"
+        }
+      }
+    }
+    incr total_free $free
+    incr total_used $used
+    append row_text [format " %3d/%-3d" $free $count]
+  }
+  lappend rows $row_text
+}
+
+set out [open $::env(REPORT) w]
+puts $out "Spare cells in $::env(DEF_FILE)"
+puts $out "free of placed per kind and cluster"
+set header [format "%-14s" cluster]
+foreach {kind count} $spare_contents {
+  append header [format " %-7s" [string range $kind 0 6]]
+}
+puts $out $header
+foreach row_text $rows {
+  puts $out $row_text
+}
+puts $out "$total_free free and $total_used used of $expected spare cells in [llength $spare_clusters] clusters"
+if {[llength $failures]} {
+  puts $out "FAILED:"
+  foreach text [lrange $failures 0 19] {
+    puts $out "  $text"
+  }
+  if {[llength $failures] > 20} {
+    puts $out "  and [expr {[llength $failures] - 20}] more"
+  }
+} else {
+  puts $out "PASSED"
+}
+close $out
+if {[llength $failures]} {
+  error "check_spares: [llength $failures] faults, the first: [lindex $failures 0]"
+}
+if {$expected == 0} {
+  error "check_spares: no spare cells expected"
+}
