@@ -501,3 +501,87 @@ for an RTL register. Eight faults were shown:
        every release. The grade's own drop is far inside 1.5%.
      - sign-off's ir item (0.043% on VDD and VSS at the workload's
        power, pclk at 10 ns)
+
+Revision B: spare cells
+-----------------------
+
+The spare-cell plan (the specification, Spare cells) was reviewed once by
+a reader with only the requirements, the plan, the scripts that carry it
+and ECO 1's gate list and record. The reader recomputed the cluster
+contents, area and share, found them as stated, checked the spares'
+inert state in the first revision B build (all spares kept, tie fan-out
+28 to 32 pins) and proved the mapped coefficient decode equal to ECO 1's
+gates over all 1,024 input cases. Eight faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-41
+     - ECO 1's slot flags read ``u_derandomizer.window_start``, whose
+       nearest pin lies about 1,016 um from packer_0, and no spare buffer
+       lay within 200 um of it. Unbuffered, the register's output would
+       carry about 0.17 pF and a 2.2 ns slew.
+     - serious
+     - A cluster for the derandomizer's control (19 clusters), and the
+       plan's list of long new nets includes this one.
+     - the metal-only ECO's record; sign-off's electrical item
+   * - DR-42
+     - The last-result terms (476 um from NOR2 outputs) and
+       ``emit_written`` (388 um from a MUX2) break the slew limit, so four
+       slew buffers copied from ECO 1's record are too few.
+     - minor
+     - The ECO script drives every new net over 200 um through the spare
+       buffer nearest its driver, and the plan counts those buffers.
+     - the ECO's record; sign-off's electrical item
+   * - DR-43
+     - With the gates in clusters, every start net that ECO 1 reads gains
+       a new load 40 to 1,016 um away, so ECO 1's rule of a tap beside the
+       nearest pin cannot hold.
+     - minor
+     - A start net gets a tap only where a spare buffer lies within 80 um
+       of its nearest pin; the ECO's record lists the rest with their
+       added wire.
+     - the ECO's record
+   * - DR-44
+     - The mapping table gave 55 spare gates where its rows give 51, about
+       60 spares where ECO 1 with its buffers and diode takes about 72,
+       and 6 um for ``close_low`` where ``result_slot`` lies 203 um from
+       packer_0. The distances were taken on release 1.0's placement.
+     - minor
+     - The counts are corrected, and the ECO's record gives the distances
+       on revision B.
+     - the ECO's record
+   * - DR-45
+     - Four mapped rows produce the complement of the gate they replace
+       without saying so, and the threshold row builds its AND4B only
+       together with the next row's AOI21.
+     - minor
+     - The table marks the complemented outputs and the shared term.
+     - the equivalence check of the ECO layout against the 1.1 RTL
+   * - DR-46
+     - The derandomizer's read side had no cluster; its 13 read-address
+       registers lay 411 to 928 um from the nearest.
+     - minor
+     - The derandomizer's registers are a region of their own (DR-41).
+     - the sites table
+   * - DR-47
+     - The margin "twice what ECO 1 takes" held for cell totals, not per
+       kind: after ECO 1 the packer kept 4 flops against 4 taken, and
+       flops cannot be built from other kinds.
+     - minor
+     - Six flops a cluster, and the margin is stated per kind.
+     - the ECO's spare report
+   * - DR-48
+     - The free sites beside each tie cell were kept only in the script's
+       own list, so a legalizer could put a cell there that breaks npc.2.
+     - minor
+     - Every legalization pads conb_1 by a site on each side, as for the
+       flow's own ties, and the spares' own check fails on a logic cell
+       beside a spare tie.
+     - ``make spare-check-spares``; sign-off's drc item

@@ -812,41 +812,43 @@ cluster therefore holds the kinds below. NAND2, NOR2 and inverters build
 any function, the complex gates and the XOR save cells in decodes and
 compares, and the multiplexer builds a selected flag or a held register.
 
-===================  =========  ======  ==============================================
-Kind                 Cell       Count   Use
-===================  =========  ======  ==============================================
-scan flop, reset     sdfrtp_1   4       the block's own flop, so a used spare joins a
-                                        chain and a reset
-NAND2                nand2_1    12      any logic, the kind a mapping uses most
-NOR2                 nor2_1     8       any logic
-inverter             inv_1      8       polarity, small fan-out
-AOI21                a21oi_1    4       and-or terms in one cell
-OAI21                o21ai_1    4       or-and terms in one cell
-MUX2                 mux2_1     2       selects, held values
-XOR2                 xor2_1     4       compares, parity, address decodes
-buffer               buf_2      4       taps on existing nets, short new nets
-buffer               buf_8      2       new nets of several hundred um
-hold delay           dlygate4sd3_1  4   hold repair of new paths
-antenna diode        diode_2    4       antenna repair of rerouted nets
-tie                  conb_1     4       one per cluster row, holds the spares' inputs
-===================  =========  ======  ==============================================
+==================  =============  =====  ==============================================
+Kind                Cell           Count  Use
+==================  =============  =====  ==============================================
+scan flop, reset    sdfrtp_1       6      the block's own flop, so a used spare joins a
+                                          chain and a reset
+NAND2               nand2_1        12     any logic, the kind a mapping uses most
+NOR2                nor2_1         8      any logic
+inverter            inv_1          8      polarity, small fan-out
+AOI21               a21oi_1        4      and-or terms in one cell
+OAI21               o21ai_1        4      or-and terms in one cell
+MUX2                mux2_1         2      selects, held values
+XOR2                xor2_1         4      compares, parity, address decodes
+buffer              buf_2          4      taps on existing nets, short new nets
+buffer              buf_8          2      new nets of several hundred um
+hold delay          dlygate4sd3_1  4      hold repair of new paths
+antenna diode       diode_2        4      antenna repair of rerouted nets
+tie                 conb_1         4      one per cluster row, holds the spares' inputs
+==================  =============  =====  ==============================================
 
-A cluster is 64 cells of 442.9 um2 in four rows. Eighteen clusters give
-1,152 cells of 7,973 um2, 2.1% of the 386,646 um2 of standard cells that
-synthesis of release 1.0 gives. The usual range for spare cells is 1% to
-5%. We take the low end because the clusters sit in the centre column,
-where the cells are densest and the routing tightest, and because ECO 1,
-the only fix the block has needed, takes about 60 spare cells when mapped
-onto these kinds (below). Every region then keeps at least twice what
-ECO 1 takes from it.
+A cluster is 66 cells of 505.5 um2 in four rows. Nineteen clusters give
+1,254 cells (1,178 spares and 76 ties) of 9,604 um2, 2.5% of the
+386,646 um2 of standard cells that synthesis of release 1.0 gives. The
+usual range for spare cells is 1% to 5%. We stay in the lower half
+because the clusters sit in the centre column, where the cells are
+densest and the routing tightest. ECO 1, the only fix the block has
+needed, takes 55 spare gates and flops and about 20 spare buffers and
+diodes when mapped onto these kinds (below). Flops cannot be built from
+other kinds, so each cluster carries six: after ECO 1 the packer's two
+clusters keep 8 of their 12.
 
 Sites
 ~~~~~
 
 Each unit region gets clusters in proportion to its registers: the window
 reader three, each engine, the configuration band, the packer, the
-staging and derandomizer write path, and the west side (north and south)
-two, and the link side one. ``scripts/spare_plan.py`` cuts each region's
+staging and gain select, and the west side (north and south) two, and the
+derandomizer's control and the link side one. ``scripts/spare_plan.py`` cuts each region's
 registers in release 1.0's routed placement into that many parts along
 the longer side of their box, and puts each cluster at the point nearest
 the median of its part where no gcell under the cluster or beside it is
@@ -860,24 +862,25 @@ die origin:
 ==============  ========  ========  ===========  ==========================
 Cluster         x         y         worst gcell  Region
 ==============  ========  ========  ===========  ==========================
-west_south      53.4      486.9     63%          sample and command ports
-west_north      52.9      1,256.6   73%          sample and command ports
-window_0        1,756.7   462.4     87%          window reader, staging
-window_1        1,720.9   674.6     90%          window reader, staging
-window_2        1,630.7   1,049.9   87%          window reader, staging
-write_path_0    1,859.8   745.1     90%          gain select, accept FIFO
-write_path_1    2,021.2   794.2     80%          derandomizer write side
-engine_0_0      2,101.7   843.2     87%          engine 0
-engine_0_1      1,703.8   1,759.8   87%          engine 0
-engine_1_0      2,186.8   742.6     90%          engine 1
-engine_1_1      1,936.6   1,158.7   70%          engine 1
-engine_2_0      2,241.6   1,591.2   78%          engine 2
-engine_2_1      2,237.0   1,803.4   80%          engine 2
-config_0        1,802.7   1,436.2   87%          configuration registers
-config_1        2,110.0   1,449.8   87%          configuration registers
-packer_0        2,674.4   1,547.7   83%          packer
-packer_1        2,616.0   1,762.6   87%          packer
-link            3,024.0   1,585.8   87%          fragment FIFO, lclk side
+west_south          53.4     486.9  63%          sample and command ports
+west_north          52.9   1,256.6  73%          sample and command ports
+window_0         1,756.7     462.4  87%          window reader, staging
+window_1         1,720.9     674.6  90%          window reader, staging
+window_2         1,630.7   1,049.9  87%          window reader, staging
+write_path_0     1,941.2     674.6  83%          gain select, accept FIFO
+write_path_1     1,922.3     843.2  80%          gain select, accept FIFO
+derandomizer     2,247.6     925.0  86%          derandomizer control
+engine_0_0       2,101.7     843.2  87%          engine 0
+engine_0_1       1,703.8   1,759.8  87%          engine 0
+engine_1_0       2,186.8     742.6  90%          engine 1
+engine_1_1       1,936.6   1,158.7  70%          engine 1
+engine_2_0       2,241.6   1,591.2  78%          engine 2
+engine_2_1       2,237.0   1,803.4  80%          engine 2
+config_0         1,802.7   1,436.2  87%          configuration registers
+config_1         2,110.0   1,449.8  87%          configuration registers
+packer_0         2,674.4   1,547.7  83%          packer
+packer_1         2,616.0   1,762.6  87%          packer
+link             3,024.0   1,585.8  87%          fragment FIFO, lclk side
 ==============  ========  ========  ===========  ==========================
 
 Inert spares
@@ -893,7 +896,9 @@ them. The gates, the tie cells and the tie nets are also dont_touch, so
 no repair resizes, removes or buffers them. The flops are left free of
 dont_touch, which would stop the tree builder, and nothing sizes a flop
 that has no timing arc. Each tie cell keeps a free site on both sides,
-since conb_1 beside some cells breaks npc.2. Scan stitching skips every
+since conb_1 beside some cells breaks npc.2. Every legalization pads
+conb_1 by one site on each side, as it does for the flow's own ties, and
+``make spare-check-spares`` fails on a logic cell beside a spare tie. Scan stitching skips every
 ``spare_*`` flop, so no chain passes through one, and no spare is on a
 clock net. The clock report counts the pclk flops below the gates, so
 the spare flops count in neither the pclk total nor the gated share until
@@ -911,24 +916,29 @@ the spare diodes, and then routed. No cell is added, removed, moved or
 resized, and the fill stays as it is.
 
 ECO 1 is the test of the plan. Mapped onto the spare kinds, its 27 gates
-become 55 spare gates and its 4 flops 4 spare flops. The distances below
-run from the cluster centre to the mean position of the registers that
-the gate reads or drives, in release 1.0's routed placement.
+become 51 spare gates and its 4 flops 4 spare flops. A mark (n) in the
+table is a spare whose output is the complement of the gate it replaces,
+which the next row takes as it is. The distances were written before
+revision B existed and run from the cluster centre to the mean position
+of the registers that the gate reads or drives, in release 1.0's routed
+placement. The metal-only ECO's record gives them on revision B.
 
 ===============================  =====================  =============  ========
 ECO 1 gate (cell)                Spares                 Cluster        Distance
 ===============================  =====================  =============  ========
 high_zero (nor2)                 NOR2                   config_0       119 um
 group_step (xor2)                XOR2                   config_0       119 um
-table_address (and2)             NAND2 (inverted)       config_0       119 um
+table_address (and2)             NAND2 (n)              config_0       119 um
 group_middle (xor2)              XOR2, inverter         config_0       119 um
 group_same (xnor2)               none, group_step       config_0
                                  taken inverted
-entry_used (nand3)               NAND2, inverter, NOR2  config_0       119 um
-weight_address (and4b)           NOR2, NOR2, NAND2      config_0       119 um
-low_zero (nor4)                  NOR2, NOR2, NAND2      config_0       119 um
-threshold_address (and4b)        NAND2, NOR2            config_0       119 um
-coefficient_address (or3)        NAND2, AOI21           config_0       119 um
+entry_used (nand3)               NAND2, inverter,       config_0       119 um
+                                 NOR2 (n)
+weight_address (and4b)           NOR2, NOR2, NAND2 (n)  config_0       119 um
+low_zero (nor4)                  NOR2, NOR2, NAND2 (n)  config_0       119 um
+threshold_address (and4b)        NAND2, NOR2, with the  config_0       119 um
+                                 next row's AOI21
+coefficient_address (or3)        NAND2, AOI21 (n)       config_0       119 um
 coefficient_write (and3)         NAND2, NOR2            config_0       119 um
 last_result_0 (and4)             NAND2, NAND2, NOR2     engine_2_0     188 um
 last_result_1 (and4)             NAND2, NAND2, NOR2     engine_2_0     122 um
@@ -936,8 +946,8 @@ last_result_2 (and4)             NAND2, NAND2, NOR2     engine_2_0     249 um
 last_result (or3)                NOR2, inverter, NAND2  packer_0       171 um
 start_low_0 (or2b)               inverter, NAND2        packer_0       171 um
 start_low_1 (nand2)              NAND2                  packer_0       171 um
-close_low_0 (or2b)               inverter, NAND2        packer_0       6 um
-close_low_1 (nand2)              NAND2                  packer_0       6 um
+close_low_0 (or2b)               inverter, NAND2        packer_0       203 um
+close_low_1 (nand2)              NAND2                  packer_0       203 um
 staying_0, staying_1 (nand2)     NAND2 each             packer_0       6 um
 counting_0, counting_1 (nand2)   NAND2 each             packer_0       6 um
 written_next_0 (a22o)            three NAND2            packer_0       6 um
@@ -945,22 +955,26 @@ written_next_1 (a22o)            three NAND2            packer_1       273 um
 emit_written (mux2)              MUX2                   packer_0       6 um
 trailer_bit (a21o or a21boi)     AOI21, inverter        link           160 um
 slot_open, slot_written (4)      sdfrtp_1               packer_0       6 um
-12 tap buffers, 4 slew buffers   buf_2 or buf_8         nearest        under 200
-                                                        cluster        um
-1 antenna buffer                 diode_2                nearest
+slew buffers, taps               buf_2 or buf_8         beside the
+                                                        driver
+antenna repair                   diode_2                nearest
                                                         cluster
 ===============================  =====================  =============  ========
 
 ECO 1 takes 20 spares from config_0 (all 8 of its NOR2), 9 from
-engine_2_0, 21 from packer_0 (12 NAND2 of 12, all 4 flops), 3 from
-packer_1 and 2 from link. The tightest kinds are the NAND2 and the flops
-of the packer's clusters and the NOR2 of config_0, each with a second
-cluster of the same region within 330 um. The longest new wires are the
-engines' last-result terms (122 to 249 um to engine_2_0) and the
-coefficient write from config_0 to packer_0, about 980 um, as in ECO 1 on
-release 1.0, where it took a buffer. The tap buffers are those of ECO 1's
-record, which buffered twelve start nets whose new loads lay more than
-30 um from them.
+engine_2_0, 21 from packer_0 (12 NAND2 of 12, 4 flops of 6), 3 from
+packer_1 and 2 from link. The tightest kinds are the NAND2 of the
+packer's clusters and the NOR2 of config_0, each with a second cluster of
+the same region within 330 um. The long new nets are the window start
+from the derandomizer's control to the packer (about 1,000 um), the
+coefficient write from config_0 to packer_0 (about 980 um), the three
+last-result terms (about 480 um) and the emitted slot's flag (about
+390 um). Each is driven through the spare buffer nearest its driver, so
+the fix takes at least six buffers. Gates in clusters lie 40 um and more
+from the start nets they read, so a start net gets a tap buffer only
+where one lies within 80 um of its nearest pin. A NAND2 can also be made
+from an AOI21 or OAI21 with one input tied, but a flop cannot be made
+from anything else.
 
 Risks
 -----

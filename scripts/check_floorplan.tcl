@@ -420,10 +420,18 @@ proc scan_loads {net} {
 proc check_chains {} {
   global block
   set scan_flops 0
+  set idle_spares 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
-      incr scan_flops
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    # A spare flop that no fix has used has its clock on a tie cell and stays out of the chains.
+    set clock [[$inst findITerm CLK] getNet]
+    set driver [expr {$clock eq "NULL" ? "NULL" : [$clock getFirstOutput]}]
+    if {[string match spare_* [$inst getName]] && $driver ne "NULL"
+        && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      incr idle_spares
+      continue
     }
+    incr scan_flops
   }
   set clocks {sclk lclk pclk pclk pclk pclk pclk pclk}
   set seen {}
@@ -461,7 +469,7 @@ proc check_chains {} {
   if {$linked != $scan_flops} {
     fail "$linked of $scan_flops scan flops are in a chain"
   } else {
-    pass "8 scan chains hold all $scan_flops scan flops, one clock each"
+    pass "8 scan chains hold all $scan_flops scan flops, one clock each[expr {$idle_spares ? ", and $idle_spares idle spare flops stay out" : ""}]"
   }
 }
 

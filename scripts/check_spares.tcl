@@ -45,6 +45,23 @@ proc spare_state {inst} {
   return [expr {$free ? "free" : "used"}]
 }
 
+# A tie cell keeps one site on each side free of logic, since conb_1 beside some cells breaks
+# npc.2; fill and taps may stand there.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc tie_neighbour {tie} {
+  set box [$tie getBBox]
+  set left [expr {[$box xMin] - $::site_width}]
+  set right [expr {[$box xMax] + $::site_width}]
+  foreach inst [$::block getInsts] {
+    if {$inst eq $tie || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set other [$inst getBBox]
+    if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] && [$other xMin] < $right && [$other xMax] > $left} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
 # CLUSTERS
 set rows {}
 set total_free 0
@@ -59,6 +76,11 @@ foreach cluster $spare_clusters {
     set tie [$block findInst spare_${name}_tie_$row]
     if {$tie eq "NULL" || [[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
       fail "spare_${name}_tie_$row is missing"
+      continue
+    }
+    set neighbour [tie_neighbour $tie]
+    if {$neighbour ne ""} {
+      fail "[$tie getName] has $neighbour beside it, where its free site should be"
     }
   }
   foreach {kind count} $spare_contents {

@@ -12,10 +12,12 @@ lappend spare_clusters {window_0 1756.74 462.40}
 lappend spare_clusters {window_1 1720.86 674.56}
 # 495 registers around (1631, 1053); worst gcell 87%, 3 um away
 lappend spare_clusters {window_2 1630.70 1049.88}
-# 269 registers around (1860, 759); worst gcell 90%, 14 um away
-lappend spare_clusters {write_path_0 1859.78 745.08}
-# 269 registers around (2021, 794); worst gcell 80%, 0 um away
-lappend spare_clusters {write_path_1 2021.24 794.24}
+# 240 registers around (1941, 675); worst gcell 83%, 0 um away
+lappend spare_clusters {write_path_0 1941.20 674.56}
+# 240 registers around (1922, 843); worst gcell 80%, 0 um away
+lappend spare_clusters {write_path_1 1922.34 843.20}
+# 58 registers around (2248, 911); worst gcell 86%, 14 um away
+lappend spare_clusters {derandomizer 2247.56 925.00}
 # 460 registers around (2102, 843); worst gcell 87%, 0 um away
 lappend spare_clusters {engine_0_0 2101.74 843.20}
 # 460 registers around (1704, 1760); worst gcell 87%, 0 um away

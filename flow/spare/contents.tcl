@@ -2,7 +2,7 @@
 # Kind and count of each cluster. Every input is tied low at the cluster's tie cells and every
 # output is left open, so a spare draws only leakage and its flops sit in reset with no clock.
 set spare_contents {
-  sdfrtp_1 4
+  sdfrtp_1 6
   nand2_1 12
   nor2_1 8
   inv_1 8
