@@ -480,6 +480,68 @@ check-spares: $(DEFS)/6_final.def scripts/check_spares.tcl
 	$(PNR) -exit scripts/check_spares.tcl > $(BUILD)/check_spares.log 2>&1 || (tail -5 $(REPORTS)/spares.txt; exit 1)
 	tail -2 $(REPORTS)/spares.txt
 
+# METAL-ONLY ECO 1 ON REVISION B
+# The release 1.1 function made on the routed revision B with its spare cells alone. The targets
+# below run with VARIANT=spare, so the flow's paths are revision B's (make spare-eco1-layout,
+# spare-eco1-own-checks, spare-eco1-clock-report).
+METAL_ECO := build/spare-eco1
+METAL_ECO_RESULTS := $(CURDIR)/$(BUILD)/orfs/results/sky130hd/conon_fex/eco1
+METAL_ECO_DEFS := $(METAL_ECO)/results
+METAL_ECO_REPORTS := $(METAL_ECO)/reports
+METAL_ECO_CHECKS := $(METAL_ECO)/checks
+
+.PHONY: spare-eco1-layout spare-eco1-own-checks spare-eco1-clock-report metal-eco-layout metal-eco-own-checks
+spare-eco1-layout spare-eco1-own-checks spare-eco1-clock-report: eco-src
+	$(MAKE) --no-print-directory VARIANT=spare $(subst spare-eco1-,metal-eco-,$@)
+
+$(eval $(call stamp,metal_eco,$(DEFS)/6_final.def eco/spare_eco1.tcl flow/routing_layers.tcl constraints/func.sdc \
+  flow/gds_pins.py,$(DEFS)/6_final.def))
+
+metal-eco-layout: $(METAL_ECO_DEFS)/6_final.def
+$(METAL_ECO_DEFS)/6_final.def $(METAL_ECO_DEFS)/6_final.gds &: $(BUILD)/stamps/metal_eco.sha
+	rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
+	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS) $(METAL_ECO_DEFS)
+	cp $(RESULTS)/5_route.sdc $(METAL_ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
+	FEX_HOME=$(CURDIR) START_ODB=$(RESULTS)/6_final.odb OUT_ODB=$(METAL_ECO_RESULTS)/6_1_fill.odb SDC=constraints/func.sdc \
+	SLOW_LIB=$(CELL_LIB_SLOW) FAST_LIB=$(CELL_LIB_FAST) SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_MAX) \
+	STITCH_LOG=$(FLOW_LOGS)/3_3_place_gp.log ECO_STITCH_LOG=$(METAL_ECO)/eco_stitch.log REPORT_DIR=$(METAL_ECO_REPORTS) \
+	$(PNR) -threads $(NUM_CORES) -exit eco/spare_eco1.tcl > $(METAL_ECO)/eco1.log 2>&1 \
+	  || (tail -20 $(METAL_ECO)/eco1.log; exit 1)
+	$(FLOW) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
+	cp $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_DEFS)/6_final.def
+	$(PYTHON_EXE) flow/gds_pins.py $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_DEFS)/6_final.gds
+	cp $(REPORTS)/pin_order.txt $(METAL_ECO_REPORTS)/pin_order.txt
+
+$(METAL_ECO_CHECKS)/netlist/full/6_final.v $(METAL_ECO_CHECKS)/netlist/no_scan/6_final.v &: $(METAL_ECO_DEFS)/6_final.def \
+  scripts/write_netlist.tcl
+	mkdir -p $(METAL_ECO_CHECKS)/netlist/full $(METAL_ECO_CHECKS)/netlist/no_scan
+	ODB_FILE=$(METAL_ECO_RESULTS)/6_final.odb NETLIST=$(METAL_ECO_CHECKS)/netlist/full/6_final.v \
+	NETLIST_NO_SCAN=$(METAL_ECO_CHECKS)/netlist/no_scan/6_final.v \
+	$(PNR) -exit scripts/write_netlist.tcl > $(METAL_ECO_CHECKS)/netlist/6_final.log 2>&1 \
+	  || (tail -5 $(METAL_ECO_CHECKS)/netlist/6_final.log; exit 1)
+
+metal-eco-clock-report: $(METAL_ECO_DEFS)/6_final.def scripts/clock_report.tcl
+	DEF_FILE=$(METAL_ECO_DEFS)/6_final.def SPEF_FILE=$(METAL_ECO_RESULTS)/6_final.spef SDC=constraints/func.sdc \
+	REPORT=$(METAL_ECO_REPORTS)/clock_report.txt SRAM_LEF=$(VIEWS) SRAM_LIB=$(SRAM_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -exit scripts/clock_report.tcl > $(METAL_ECO)/clock_report.log 2>&1 \
+	  || (tail -5 $(METAL_ECO)/clock_report.log; exit 1)
+
+# The spares' own check allows the used ones, and the floorplan check reads revision B's settings.
+metal-eco-own-checks: metal-eco-layout metal-eco-clock-report $(ECO_NETLIST) $(METAL_ECO_CHECKS)/netlist/full/6_final.v
+	DEF_FILE=$(METAL_ECO_DEFS)/6_final.def CONFIG=$(CONFIG) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) -exit scripts/check_floorplan.tcl
+	DEF_FILE=$(METAL_ECO_DEFS)/6_final.def SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FEX_HOME=$(CURDIR) \
+	REPORT=$(METAL_ECO_REPORTS)/spares.txt ALLOW_USED=1 \
+	$(PNR) -exit scripts/check_spares.tcl > $(METAL_ECO)/check_spares.log 2>&1 || (tail -5 $(METAL_ECO_REPORTS)/spares.txt; exit 1)
+	tail -2 $(METAL_ECO_REPORTS)/spares.txt
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(METAL_ECO_CHECKS)/netlist/full/6_final.v \
+	  SCAN_STITCH_LOG=$(METAL_ECO)/eco_stitch.log SCAN_TB=$(ECO_SRC)/tests/scan_shift/scan_shift_tb.sv \
+	  SCAN_RUN=$(METAL_ECO_CHECKS)/scan_sim
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(METAL_ECO_CHECKS)/netlist/no_scan/6_final.v \
+	  EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_SYNTH=$(ECO_NETLIST) \
+	  EQUIVALENCE_RUN=$(shell realpath -m build)/spare-eco1/checks/equivalence
+
 # The cluster sites are committed, and must equal what their generator writes from release 1.0's
 # routed placement and congestion map.
 .PHONY: spare-plan

@@ -1,5 +1,5 @@
 # The flow sources this inside a procedure, so what the procedures below share is global.
-global block dbu site_width row_height taken
+global block db dbu site_width row_height taken spare_count spare_area
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,11 +8,10 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 source [file join [file dirname [info script]] spare clusters.tcl]
-
 source [file join [file dirname [info script]] spare contents.tcl]
 
 # FREE SITES
-# Taps, macros and the regional clock gates are placed already.
+# Well taps, macros and the regional clock gates are placed already.
 set taken {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
@@ -68,16 +67,15 @@ proc place_fixed {inst x y} {
   lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $::row_height}]]
 }
 
-# CLUSTERS
-# Cells are dealt out to the cluster's rows, widest first, each to the row with the least width so
+# GROUPS
+# A group's cells are dealt out to its rows, widest first, each to the row with the least width so
 # far, and each row starts with its tie cell. The tie cell keeps a free site on either side,
 # since conb_1 beside some cells breaks npc.2.
-set spare_count 0
-set spare_area 0
-foreach cluster $spare_clusters {
-  lassign $cluster name centre_x centre_y
+proc place_group {name centre_x centre_y contents rows} {
+  global block db dbu site_width row_height spare_count spare_area
+  set core [$block getCoreArea]
   set cells {}
-  foreach {kind count} $spare_contents {
+  foreach {kind count} $contents {
     set master [$db findMaster sky130_fd_sc_hd__$kind]
     if {$master eq "NULL"} {
       utl::error FLW 942 "No cell sky130_fd_sc_hd__$kind."
@@ -90,13 +88,13 @@ foreach cluster $spare_clusters {
 
   set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
   set tie_width [expr {[$tie_master getWidth] + 2 * $site_width}]
-  for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set row 0} {$row < $rows} {incr row} {
     set row_cells($row) {}
     set row_width($row) $tie_width
   }
   foreach cell $cells {
     set best 0
-    for {set row 1} {$row < $spare_rows} {incr row} {
+    for {set row 1} {$row < $rows} {incr row} {
       if {$row_width($row) < $row_width($best)} {
         set best $row
       }
@@ -105,8 +103,8 @@ foreach cluster $spare_clusters {
     incr row_width($best) [lindex $cell 2]
   }
 
-  set first_row [expr {round(($centre_y * $dbu - [$core yMin]) / double($row_height)) - $spare_rows / 2}]
-  for {set row 0} {$row < $spare_rows} {incr row} {
+  set first_row [expr {round(($centre_y * $dbu - [$core yMin]) / double($row_height)) - $rows / 2}]
+  for {set row 0} {$row < $rows} {incr row} {
     set y [expr {[$core yMin] + ($first_row + $row) * $row_height}]
     set x [expr {round($centre_x * $dbu - $row_width($row) / 2.0)}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
@@ -116,7 +114,7 @@ foreach cluster $spare_clusters {
     [$tie findITerm LO] connect $low
     set x [free_x $x $y $tie_width]
     place_fixed $tie [expr {$x + $site_width}] $y
-    lappend taken [list $x $y [expr {$x + $tie_width}] [expr {$y + $row_height}]]
+    lappend ::taken [list $x $y [expr {$x + $tie_width}] [expr {$y + $row_height}]]
     set x [expr {$x + $tie_width}]
     $tie setDoNotTouch 1
     incr spare_area [expr {[$tie_master getWidth] * $row_height}]
@@ -125,7 +123,7 @@ foreach cluster $spare_clusters {
       lassign $cell cell_name master width
       set inst [odb::dbInst_create $block $master $cell_name]
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "DIODE"} {
+        if {[$iterm isInputSignal]} {
           $iterm connect $low
         }
       }
@@ -142,6 +140,15 @@ foreach cluster $spare_clusters {
     $low setDoNotTouch 1
   }
 }
+
+set spare_count 0
+set spare_area 0
+foreach cluster $spare_clusters {
+  place_group {*}$cluster $spare_contents $spare_rows
+}
+foreach tap $spare_taps {
+  place_group {*}$tap $spare_tap_contents $spare_tap_rows
+}
 global_connect
-utl::info FLW 943 [format "%d spare cells in %d clusters, %.0f um2 with their tie cells." $spare_count \
-  [llength $spare_clusters] [expr {$spare_area / double($dbu * $dbu)}]]
+utl::info FLW 943 [format "%d spare cells in %d clusters and %d tap points, %.0f um2 with their tie cells." \
+  $spare_count [llength $spare_clusters] [llength $spare_taps] [expr {$spare_area / double($dbu * $dbu)}]]

@@ -18,6 +18,7 @@ set failures {}
 proc fail {text} {
   lappend ::failures $text
 }
+set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 
 # A spare is free while every input is on one of its cluster's tie nets and no output is wired.
 proc tie_net {net} {
@@ -46,33 +47,41 @@ proc spare_state {inst} {
 }
 
 # A tie cell keeps one site on each side free of logic, since conb_1 beside some cells breaks
-# npc.2; fill and taps may stand there.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+# npc.2; fill and well taps may stand there. The cells are binned by row and by 10 um of x, so
+# each tie looks only at its neighbours.
+set bin [expr {10 * $dbu}]
+set cells_near [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set box [$inst getBBox]
+  for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+    dict lappend cells_near "[$box yMin] $column" $inst
+  }
+}
+
 proc tie_neighbour {tie} {
   set box [$tie getBBox]
   set left [expr {[$box xMin] - $::site_width}]
   set right [expr {[$box xMax] + $::site_width}]
-  foreach inst [$::block getInsts] {
-    if {$inst eq $tie || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
-    set other [$inst getBBox]
-    if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] && [$other xMin] < $right && [$other xMax] > $left} {
-      return [$inst getName]
+  for {set column [expr {$left / $::bin}]} {$column <= $right / $::bin} {incr column} {
+    if {![dict exists $::cells_near "[$box yMin] $column"]} continue
+    foreach inst [dict get $::cells_near "[$box yMin] $column"] {
+      if {$inst eq $tie} continue
+      set other [$inst getBBox]
+      if {[$other xMin] < $right && [$other xMax] > $left} {
+        return [$inst getName]
+      }
     }
   }
   return ""
 }
 
-# CLUSTERS
-set rows {}
-set total_free 0
-set total_used 0
-set expected 0
-foreach cluster $spare_clusters {
-  lassign $cluster name centre_x centre_y
+# GROUPS
+proc check_group {name centre_x centre_y contents rows} {
+  global block dbu allow_used total_free total_used expected
   set x [expr {round($centre_x * $dbu)}]
   set y [expr {round($centre_y * $dbu)}]
-  set row_text [format "%-14s" $name]
-  for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set row 0} {$row < $rows} {incr row} {
     set tie [$block findInst spare_${name}_tie_$row]
     if {$tie eq "NULL" || [[$tie getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
       fail "spare_${name}_tie_$row is missing"
@@ -83,7 +92,8 @@ foreach cluster $spare_clusters {
       fail "[$tie getName] has $neighbour beside it, where its free site should be"
     }
   }
-  foreach {kind count} $spare_contents {
+  set counts {}
+  foreach {kind count} $contents {
     set free 0
     set used 0
     for {set index 0} {$index < $count} {incr index} {
@@ -102,7 +112,7 @@ foreach cluster $spare_clusters {
       }
       lassign [$inst getLocation] cell_x cell_y
       if {abs($cell_x - $x) > 60 * $dbu || abs($cell_y - $y) > 12 * $dbu} {
-        fail [format "%s stands at %.2f %.2f, outside its cluster" $cell \
+        fail [format "%s stands at %.2f %.2f, outside its group" $cell \
           [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}]]
       }
       if {[spare_state $inst] eq "free"} {
@@ -116,9 +126,29 @@ foreach cluster $spare_clusters {
     }
     incr total_free $free
     incr total_used $used
+    lappend counts $free $count
+  }
+  return $counts
+}
+
+set rows {}
+set total_free 0
+set total_used 0
+set expected 0
+foreach cluster $spare_clusters {
+  set row_text [format "%-14s" [lindex $cluster 0]]
+  foreach {free count} [check_group {*}$cluster $spare_contents $spare_rows] {
     append row_text [format " %3d/%-3d" $free $count]
   }
   lappend rows $row_text
+}
+set tap_free [dict create]
+set tap_count [dict create]
+foreach tap $spare_taps {
+  foreach {kind count} $spare_tap_contents {free placed} [check_group {*}$tap $spare_tap_contents $spare_tap_rows] {
+    dict incr tap_free $kind $free
+    dict incr tap_count $kind $placed
+  }
 }
 
 set out [open $::env(REPORT) w]
@@ -132,7 +162,12 @@ puts $out $header
 foreach row_text $rows {
   puts $out $row_text
 }
-puts $out "$total_free free and $total_used used of $expected spare cells in [llength $spare_clusters] clusters"
+set tap_text "tap points ([llength $spare_taps]):"
+foreach {kind count} $spare_tap_contents {
+  append tap_text " $kind [dict get $tap_free $kind]/[dict get $tap_count $kind] free"
+}
+puts $out $tap_text
+puts $out "$total_free free and $total_used used of $expected spare cells in [llength $spare_clusters] clusters and [llength $spare_taps] tap points"
 if {[llength $failures]} {
   puts $out "FAILED:"
   foreach text [lrange $failures 0 19] {

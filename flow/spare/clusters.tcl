@@ -2,10 +2,10 @@
 # map (make spare-plan); do not edit by hand.
 # Each entry: name, centre x and y in um from the die origin.
 set spare_clusters {}
-# 122 registers around (34, 487); worst gcell 63%, 19 um away
-lappend spare_clusters {west_south 53.36 486.88}
-# 78 registers around (34, 1257); worst gcell 73%, 19 um away
-lappend spare_clusters {west_north 52.90 1256.64}
+# 122 registers around (34, 487); worst gcell 63%, 22 um away
+lappend spare_clusters {west_south 56.12 486.88}
+# 78 registers around (34, 1257); worst gcell 73%, 22 um away
+lappend spare_clusters {west_north 55.66 1256.64}
 # 495 registers around (1757, 462); worst gcell 87%, 0 um away
 lappend spare_clusters {window_0 1756.74 462.40}
 # 495 registers around (1721, 675); worst gcell 90%, 0 um away
@@ -16,7 +16,7 @@ lappend spare_clusters {window_2 1630.70 1049.88}
 lappend spare_clusters {write_path_0 1941.20 674.56}
 # 240 registers around (1922, 843); worst gcell 80%, 0 um away
 lappend spare_clusters {write_path_1 1922.34 843.20}
-# 58 registers around (2248, 911); worst gcell 86%, 14 um away
+# 58 registers around (2248, 911); worst gcell 87%, 14 um away
 lappend spare_clusters {derandomizer 2247.56 925.00}
 # 460 registers around (2102, 843); worst gcell 87%, 0 um away
 lappend spare_clusters {engine_0_0 2101.74 843.20}
@@ -24,8 +24,8 @@ lappend spare_clusters {engine_0_0 2101.74 843.20}
 lappend spare_clusters {engine_0_1 1703.84 1759.84}
 # 460 registers around (2187, 743); worst gcell 90%, 0 um away
 lappend spare_clusters {engine_1_0 2186.84 742.56}
-# 460 registers around (1945, 1159); worst gcell 70%, 8 um away
-lappend spare_clusters {engine_1_1 1936.60 1158.72}
+# 460 registers around (1945, 1159); worst gcell 70%, 11 um away
+lappend spare_clusters {engine_1_1 1933.84 1158.72}
 # 418 registers around (2242, 1591); worst gcell 78%, 0 um away
 lappend spare_clusters {engine_2_0 2241.58 1591.20}
 # 417 registers around (2237, 1803); worst gcell 80%, 0 um away
@@ -40,3 +40,101 @@ lappend spare_clusters {packer_0 2674.44 1547.68}
 lappend spare_clusters {packer_1 2616.02 1762.56}
 # 603 registers around (3024, 1586); worst gcell 87%, 0 um away
 lappend spare_clusters {link 3024.04 1585.76}
+# Tap points on a 150 um grid: name, centre x and y, registers in the square, worst gcell in %.
+set spare_taps {}
+lappend spare_taps {tap_0_0 75.00 75.00}  ;# 11 registers, 74%
+lappend spare_taps {tap_0_1 75.00 225.00}  ;# 23 registers, 78%
+lappend spare_taps {tap_0_2 75.00 375.00}  ;# 23 registers, 52%
+lappend spare_taps {tap_10_2 1586.04 375.00}  ;# 40 registers, 50%
+lappend spare_taps {tap_11_2 1725.00 375.00}  ;# 114 registers, 90%
+lappend spare_taps {tap_12_2 1875.00 375.00}  ;# 64 registers, 40%
+lappend spare_taps {tap_0_3 75.00 525.00}  ;# 9 registers, 40%
+lappend spare_taps {tap_10_3 1575.00 525.00}  ;# 72 registers, 80%
+lappend spare_taps {tap_11_3 1725.00 525.00}  ;# 174 registers, 90%
+lappend spare_taps {tap_12_3 1875.00 525.00}  ;# 139 registers, 80%
+lappend spare_taps {tap_13_3 2025.00 525.00}  ;# 29 registers, 48%
+lappend spare_taps {tap_14_3 2175.00 525.00}  ;# 103 registers, 73%
+lappend spare_taps {tap_15_3 2289.12 525.00}  ;# 33 registers, 80%
+lappend spare_taps {tap_0_4 75.00 675.00}  ;# 22 registers, 45%
+lappend spare_taps {tap_10_4 1586.04 675.00}  ;# 57 registers, 59%
+lappend spare_taps {tap_11_4 1725.00 688.80}  ;# 158 registers, 81%
+lappend spare_taps {tap_12_4 1875.00 675.00}  ;# 158 registers, 74%
+lappend spare_taps {tap_13_4 2025.00 675.00}  ;# 166 registers, 77%
+lappend spare_taps {tap_14_4 2175.00 675.00}  ;# 163 registers, 84%
+lappend spare_taps {tap_15_4 2289.12 675.00}  ;# 42 registers, 83%
+lappend spare_taps {tap_0_5 75.00 825.00}  ;# 20 registers, 40%
+lappend spare_taps {tap_10_5 1586.04 825.00}  ;# 69 registers, 59%
+lappend spare_taps {tap_11_5 1725.00 825.00}  ;# 88 registers, 55%
+lappend spare_taps {tap_12_5 1875.00 825.00}  ;# 114 registers, 77%
+lappend spare_taps {tap_13_5 2025.00 825.00}  ;# 144 registers, 74%
+lappend spare_taps {tap_14_5 2175.00 825.00}  ;# 149 registers, 81%
+lappend spare_taps {tap_15_5 2289.12 811.20}  ;# 21 registers, 86%
+lappend spare_taps {tap_0_6 75.00 975.00}  ;# 20 registers, 50%
+lappend spare_taps {tap_10_6 1586.04 975.00}  ;# 98 registers, 77%
+lappend spare_taps {tap_11_6 1725.00 975.00}  ;# 136 registers, 73%
+lappend spare_taps {tap_12_6 1875.00 975.00}  ;# 78 registers, 87%
+lappend spare_taps {tap_13_6 2025.00 975.00}  ;# 81 registers, 87%
+lappend spare_taps {tap_14_6 2175.00 975.00}  ;# 98 registers, 77%
+lappend spare_taps {tap_15_6 2325.00 975.00}  ;# 45 registers, 48%
+lappend spare_taps {tap_0_7 75.00 1125.00}  ;# 24 registers, 61%
+lappend spare_taps {tap_10_7 1586.04 1125.00}  ;# 92 registers, 82%
+lappend spare_taps {tap_11_7 1725.00 1125.00}  ;# 104 registers, 80%
+lappend spare_taps {tap_12_7 1875.00 1125.00}  ;# 82 registers, 73%
+lappend spare_taps {tap_13_7 2008.44 1125.00}  ;# 67 registers, 77%
+lappend spare_taps {tap_14_7 2175.00 1125.00}  ;# 128 registers, 74%
+lappend spare_taps {tap_15_7 2289.12 1125.00}  ;# 44 registers, 87%
+lappend spare_taps {tap_0_8 75.00 1275.00}  ;# 21 registers, 52%
+lappend spare_taps {tap_10_8 1621.92 1275.00}  ;# 101 registers, 77%
+lappend spare_taps {tap_11_8 1725.00 1275.00}  ;# 72 registers, 57%
+lappend spare_taps {tap_12_8 1875.00 1275.00}  ;# 110 registers, 81%
+lappend spare_taps {tap_13_8 2025.00 1275.00}  ;# 101 registers, 84%
+lappend spare_taps {tap_14_8 2175.00 1275.00}  ;# 132 registers, 78%
+lappend spare_taps {tap_0_9 75.00 1425.00}  ;# 20 registers, 48%
+lappend spare_taps {tap_10_9 1586.04 1425.00}  ;# 90 registers, 86%
+lappend spare_taps {tap_11_9 1725.00 1425.00}  ;# 168 registers, 63%
+lappend spare_taps {tap_12_9 1861.20 1444.32}  ;# 103 registers, 87%
+lappend spare_taps {tap_13_9 2025.00 1425.00}  ;# 119 registers, 83%
+lappend spare_taps {tap_14_9 2175.00 1425.00}  ;# 132 registers, 83%
+lappend spare_taps {tap_15_9 2325.00 1452.60}  ;# 33 registers, 84%
+lappend spare_taps {tap_16_9 2475.00 1452.60}  ;# 7 registers, 74%
+lappend spare_taps {tap_17_9 2625.00 1452.60}  ;# 40 registers, 68%
+lappend spare_taps {tap_18_9 2775.00 1452.60}  ;# 48 registers, 61%
+lappend spare_taps {tap_19_9 2925.00 1452.60}  ;# 35 registers, 63%
+lappend spare_taps {tap_20_9 3075.00 1452.60}  ;# 22 registers, 63%
+lappend spare_taps {tap_21_9 3225.00 1452.60}  ;# 20 registers, 73%
+lappend spare_taps {tap_0_10 75.00 1575.00}  ;# 7 registers, 42%
+lappend spare_taps {tap_9_10 1425.00 1575.00}  ;# 24 registers, 55%
+lappend spare_taps {tap_10_10 1572.24 1588.80}  ;# 62 registers, 84%
+lappend spare_taps {tap_11_10 1725.00 1575.00}  ;# 72 registers, 83%
+lappend spare_taps {tap_12_10 1875.00 1563.96}  ;# 155 registers, 87%
+lappend spare_taps {tap_13_10 2036.04 1569.48}  ;# 130 registers, 90%
+lappend spare_taps {tap_14_10 2175.00 1575.00}  ;# 129 registers, 81%
+lappend spare_taps {tap_15_10 2325.00 1575.00}  ;# 53 registers, 78%
+lappend spare_taps {tap_16_10 2475.00 1575.00}  ;# 82 registers, 87%
+lappend spare_taps {tap_17_10 2625.00 1569.48}  ;# 117 registers, 90%
+lappend spare_taps {tap_18_10 2775.00 1575.00}  ;# 144 registers, 82%
+lappend spare_taps {tap_19_10 2925.00 1575.00}  ;# 157 registers, 77%
+lappend spare_taps {tap_20_10 3075.00 1575.00}  ;# 181 registers, 74%
+lappend spare_taps {tap_21_10 3225.00 1575.00}  ;# 47 registers, 42%
+lappend spare_taps {tap_9_11 1425.00 1725.00}  ;# 41 registers, 84%
+lappend spare_taps {tap_10_11 1575.00 1725.00}  ;# 92 registers, 77%
+lappend spare_taps {tap_11_11 1725.00 1725.00}  ;# 88 registers, 67%
+lappend spare_taps {tap_12_11 1875.00 1725.00}  ;# 108 registers, 78%
+lappend spare_taps {tap_13_11 2025.00 1725.00}  ;# 64 registers, 78%
+lappend spare_taps {tap_14_11 2175.00 1725.00}  ;# 94 registers, 77%
+lappend spare_taps {tap_15_11 2325.00 1725.00}  ;# 105 registers, 87%
+lappend spare_taps {tap_16_11 2475.00 1725.00}  ;# 124 registers, 84%
+lappend spare_taps {tap_17_11 2625.00 1725.00}  ;# 120 registers, 86%
+lappend spare_taps {tap_18_11 2775.00 1725.00}  ;# 95 registers, 82%
+lappend spare_taps {tap_19_11 2925.00 1725.00}  ;# 69 registers, 65%
+lappend spare_taps {tap_20_11 3075.00 1725.00}  ;# 72 registers, 71%
+lappend spare_taps {tap_9_12 1425.00 1875.00}  ;# 5 registers, 39%
+lappend spare_taps {tap_10_12 1575.00 1875.00}  ;# 34 registers, 41%
+lappend spare_taps {tap_11_12 1725.00 1875.00}  ;# 95 registers, 81%
+lappend spare_taps {tap_12_12 1875.00 1875.00}  ;# 27 registers, 90%
+lappend spare_taps {tap_13_12 2025.00 1875.00}  ;# 47 registers, 73%
+lappend spare_taps {tap_14_12 2175.00 1875.00}  ;# 79 registers, 77%
+lappend spare_taps {tap_15_12 2325.00 1875.00}  ;# 76 registers, 70%
+lappend spare_taps {tap_16_12 2475.00 1875.00}  ;# 54 registers, 42%
+lappend spare_taps {tap_17_12 2625.00 1880.52}  ;# 79 registers, 90%
+lappend spare_taps {tap_18_12 2775.00 1875.00}  ;# 29 registers, 41%

@@ -16,3 +16,12 @@ set spare_contents {
   diode_2 4
 }
 set spare_rows 4
+
+# TAP POINTS
+# Buffers on a grid over the registers, so that a fix can tap any register's output within
+# about 75 um and leave the register only a short stub.
+set spare_tap_contents {
+  buf_2 4
+  buf_8 1
+}
+set spare_tap_rows 1
