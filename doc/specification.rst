@@ -832,15 +832,27 @@ tie                 conb_1         4      one per cluster row, holds the spares'
 ==================  =============  =====  ==============================================
 
 A cluster is 66 cells of 505.5 um2 in four rows. Nineteen clusters give
-1,254 cells (1,178 spares and 76 ties) of 9,604 um2, 2.5% of the
-386,646 um2 of standard cells that synthesis of release 1.0 gives. The
-usual range for spare cells is 1% to 5%. We stay in the lower half
-because the clusters sit in the centre column, where the cells are
-densest and the routing tightest. ECO 1, the only fix the block has
-needed, takes 55 spare gates and flops and about 20 spare buffers and
-diodes when mapped onto these kinds (below). Flops cannot be built from
-other kinds, so each cluster carries six: after ECO 1 the packer's two
-clusters keep 8 of their 12.
+1,254 cells (1,178 spares and 76 ties) of 9,604 um2. Flops cannot be
+built from other kinds, so each cluster carries six: after ECO 1 the
+packer's two clusters keep 8 of their 12.
+
+The block's registers are mostly the smallest scan flops, whose outputs
+take about 0.0125 ns of slew for each fF. A new load 200 um from such a
+register adds about 44 fF and took one from 0.34 to 0.89 ns against the
+0.75 ns limit in the first trial of the metal-only ECO. A fix must
+therefore tap a register's output with a buffer close by, which clusters
+a few hundred um apart cannot give. Tap points fill that gap: a tie cell,
+four buf_2 and one buf_8 (39 um2 in one row) in every 150 um square of
+the core that holds five or more of release 1.0's registers, 96 in all.
+A register then has a tap point within about 110 um.
+
+With the tap points the spares are 1,658 cells and 172 ties of
+13,328 um2, 3.4% of the 386,646 um2 of standard cells that synthesis of
+release 1.0 gives. The usual range for spare cells is 1% to 5%. We stay
+in the lower half because most spares sit in the centre column, where
+the cells are densest and the routing tightest. ECO 1, the only fix the
+block has needed, takes 55 spare gates and flops and about 45 spare
+buffers and diodes (below).
 
 Sites
 ~~~~~
@@ -848,16 +860,19 @@ Sites
 Each unit region gets clusters in proportion to its registers: the window
 reader three, each engine, the configuration band, the packer, the
 staging and gain select, and the west side (north and south) two, and the
-derandomizer's control and the link side one. ``scripts/spare_plan.py`` cuts each region's
-registers in release 1.0's routed placement into that many parts along
+derandomizer's control and the link side one. ``scripts/spare_plan.py``
+cuts each region's registers in release 1.0's routed placement into that
+many parts along
 the longer side of their box, and puts each cluster at the point nearest
 the median of its part where no gcell under the cluster or beside it is
 above 90% in the congestion map of release 1.0 (the global route repeated
 on its routed placement with the flow's layer reserves, usage over
 capacity on all signal layers). A cluster keeps 12 um from every SRAM.
-``make spare-plan`` writes the sites again and compares them with
-``flow/spare/clusters.tcl``, which the flow reads. Centres in um from the
-die origin:
+A tap point goes to the point nearest the centre of its square that
+meets the same congestion rule and keeps clear of the clusters.
+``make spare-plan`` writes the sites and tap points again and compares
+them with ``flow/spare/clusters.tcl``, which the flow reads. Cluster
+centres in um from the die origin:
 
 ==============  ========  ========  ===========  ==========================
 Cluster         x         y         worst gcell  Region
@@ -886,8 +901,8 @@ link             3,024.0   1,585.8  87%          fragment FIFO, lclk side
 Inert spares
 ~~~~~~~~~~~~
 
-Every input of a spare is tied low at the conb_1 of its cluster row, and
-every output is left open. A spare gate then holds one value and draws
+Every input of a spare is tied low at the conb_1 of its cluster row or
+tap point, and every output is left open. A spare gate then holds one value and draws
 only leakage. A spare flop has its clock, reset, scan enable, scan input
 and data low, so it sits in reset with no clock. The spares are placed
 after the power grid and before global placement (``flow/spare_cells.tcl``),
@@ -970,9 +985,10 @@ from the derandomizer's control to the packer (about 1,000 um), the
 coefficient write from config_0 to packer_0 (about 980 um), the three
 last-result terms (about 480 um) and the emitted slot's flag (about
 390 um). Each is driven through the spare buffer nearest its driver, so
-the fix takes at least six buffers. Gates in clusters lie 40 um and more
-from the start nets they read, so a start net gets a tap buffer only
-where one lies within 80 um of its nearest pin. A NAND2 can also be made
+the fix takes at least six buffers. A net that a new gate reads more
+than 100 um from its pins is tapped by the free spare buffer nearest to
+it (to the register, where a register drives it) wherever that cuts the
+new stub by a quarter or more. A NAND2 can also be made
 from an AOI21 or OAI21 with one input tied, but a flop cannot be made
 from anything else.
 
