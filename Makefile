@@ -283,6 +283,8 @@ signoff-lane-1: own-checks
 	-signoff run signoff/conon_fex.toml -j $(NUM_CORES) --out build/signoff/conon_fex
 	$(MAKE) --no-print-directory eco-own-checks eco-power-report
 	-signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
+	$(MAKE) --no-print-directory spare-own-checks spare-check-spares spare-trunk-plan
+	-signoff run signoff/conon_fex-spare.toml -j $(NUM_CORES) --out build/signoff/conon_fex-spare
 
 signoff-lane-2:
 	$(MAKE) --no-print-directory compact-own-checks compact-trunk-plan compact-unit-regions
@@ -290,10 +292,15 @@ signoff-lane-2:
 	$(MAKE) --no-print-directory fast-own-checks fast-trunk-plan fast-unit-regions fast-units fast-bench-periods \
 	  fast-power-report
 	-signoff run signoff/conon_fex-fast.toml -j $(NUM_CORES) --out build/signoff/conon_fex-fast
+	$(MAKE) --no-print-directory spare-eco1-own-checks
+	-signoff run signoff/conon_fex-spare-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-spare-eco1
 
+# Revision B's layout and the patched sources' netlist are built before the lanes, since both
+# lanes read them.
 SIGNOFF_LANES := build/signoff/lanes
-SIGNOFF_CONFIGS := conon_fex conon_fex-eco1 conon_fex-compact conon_fex-fast
+SIGNOFF_CONFIGS := conon_fex conon_fex-eco1 conon_fex-compact conon_fex-fast conon_fex-spare conon_fex-spare-eco1
 signoff: $(VIEWS) eco-src
+	$(MAKE) --no-print-directory eco-synth spare-final
 	mkdir -p $(SIGNOFF_LANES)
 	$(MAKE) --no-print-directory signoff-lane-1 > $(SIGNOFF_LANES)/1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory signoff-lane-2 > $(SIGNOFF_LANES)/2.log 2>&1 & second=$$!; \
@@ -332,7 +339,7 @@ eco-layout: $(ECO_DEFS)/6_final.def $(ECO_DEFS)/6_final.gds
 eco-clock-report: $(ECO_REPORTS)/clock_report.txt
 
 $(eval $(call stamp,eco_src,$(ECO_SOURCES) eco/eco1.patch,,$(ECO_BUILD)))
-$(eval $(call stamp,eco_synth,$(ECO_RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(ECO_SRC)/patched $(VIEWS)))
+$(eval $(call stamp,eco_synth,$(ECO_RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(ECO_SRC)/patched $(VIEWS),$(ECO_BUILD)))
 $(eval $(call stamp,eco_layout,$(DEFS)/6_final.def eco/eco1.tcl flow/routing_layers.tcl constraints/func.sdc \
   flow/gds_pins.py,$(DEFS)/6_final.def))
 
@@ -346,7 +353,7 @@ $(ECO_SRC)/patched: $(ECO_BUILD)/stamps/eco_src.sha
 
 # SYNTHESIS OF THE PATCHED RTL
 # The netlist that the layout's function is compared with; the layout itself is not rebuilt from it.
-$(ECO_NETLIST): $(BUILD)/stamps/eco_synth.sha
+$(ECO_NETLIST): $(ECO_BUILD)/stamps/eco_synth.sha
 	mkdir -p $(ECO_BUILD)
 	SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)" SYNTH_SDC=constraints/func.sdc SRAM_LIB=$(SRAM_LIB) \
 	SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
@@ -434,7 +441,8 @@ eco-handoff: build/handoff/conon_fex.lef eco-layout eco-clock-report $(ECO_REPOR
 .PHONY: setup-groups
 setup-groups:
 	for run in conon_fex:$(DEFS): conon_fex-eco1:$(ECO_DEFS): conon_fex-compact:build/compact/results: \
-	  conon_fex-fast:build/fast/results:fast/; do \
+	  conon_fex-fast:build/fast/results:fast/ conon_fex-spare:build/spare/results: \
+	  conon_fex-spare-eco1:build/spare-eco1/results:; do \
 	  name=$${run%%:*}; rest=$${run#*:}; defs=$${rest%%:*}; folder=$${rest#*:}; \
 	  for mode in func shift; do \
 	    sdc=constraints/$$mode.sdc; [ $$mode = shift ] || sdc=constraints/$$folder$$mode.sdc; \
@@ -476,9 +484,20 @@ spare-%:
 check-spares: $(DEFS)/6_final.def scripts/check_spares.tcl
 	mkdir -p $(REPORTS)
 	DEF_FILE=$(DEFS)/6_final.def SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FEX_HOME=$(CURDIR) \
-	REPORT=$(REPORTS)/spares.txt ALLOW_USED=$(ALLOW_USED) \
+	REPORT=$(REPORTS)/spares.txt ALLOW_USED=$(ALLOW_USED) MAP=$(REPORTS)/spare_map.txt \
 	$(PNR) -exit scripts/check_spares.tcl > $(BUILD)/check_spares.log 2>&1 || (tail -5 $(REPORTS)/spares.txt; exit 1)
 	tail -2 $(REPORTS)/spares.txt
+
+# Revision B's views as release 1.0's, with the spare map, and an abstract that must equal
+# release 1.0's but for the pins' antenna figures.
+.PHONY: spare-handoff
+spare-handoff: build/handoff/conon_fex.lef
+	$(MAKE) --no-print-directory VARIANT=spare handoff check-spares
+	cp build/spare/reports/spare_map.txt build/spare/handoff/spare_map.txt
+	grep -v '^ *ANTENNA' build/handoff/conon_fex.lef > build/spare/handoff/work/release_abstract.lef
+	grep -v '^ *ANTENNA' build/spare/handoff/conon_fex.lef > build/spare/handoff/work/spare_abstract.lef
+	diff build/spare/handoff/work/release_abstract.lef build/spare/handoff/work/spare_abstract.lef
+	@echo "spare-handoff: the abstract equals release 1.0's but for the pins' antenna figures"
 
 # METAL-ONLY ECO 1 ON REVISION B
 # The release 1.1 function made on the routed revision B with its spare cells alone. The targets
@@ -541,6 +560,23 @@ metal-eco-own-checks: metal-eco-layout metal-eco-clock-report $(ECO_NETLIST) $(M
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(METAL_ECO_CHECKS)/netlist/no_scan/6_final.v \
 	  EQUIVALENCE_RTL="$(ECO_RTL)" EQUIVALENCE_SYNTH=$(ECO_NETLIST) \
 	  EQUIVALENCE_RUN=$(shell realpath -m build)/spare-eco1/checks/equivalence
+	$(PYTHON_EXE) scripts/compare_gds.py $(DEFS)/6_final.gds $(METAL_ECO_DEFS)/6_final.gds conon_fex \
+	  $(METAL_ECO_REPORTS)/gds_layers.txt > $(METAL_ECO)/gds_layers.log 2>&1 \
+	  || (cat $(METAL_ECO)/gds_layers.log; exit 1)
+	tail -2 $(METAL_ECO_REPORTS)/gds_layers.txt
+
+# The metal-only ECO's GDS and netlist for the top level.
+.PHONY: spare-eco1-handoff metal-eco-handoff
+spare-eco1-handoff: eco-src
+	$(MAKE) --no-print-directory VARIANT=spare metal-eco-handoff
+metal-eco-handoff: $(METAL_ECO_DEFS)/6_final.def $(METAL_ECO_CHECKS)/netlist/full/6_final.v
+	mkdir -p $(METAL_ECO)/handoff
+	cp $(METAL_ECO_DEFS)/6_final.gds $(METAL_ECO)/handoff/conon_fex.gds
+	cp $(METAL_ECO_CHECKS)/netlist/full/6_final.v $(METAL_ECO)/handoff/conon_fex.v
+	DEF_FILE=$(METAL_ECO_DEFS)/6_final.def SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FEX_HOME=$(CURDIR) \
+	REPORT=$(METAL_ECO)/handoff/spares.txt ALLOW_USED=1 MAP=$(METAL_ECO)/handoff/spare_map.txt \
+	$(PNR) -exit scripts/check_spares.tcl > $(METAL_ECO)/handoff_spares.log 2>&1
+	ls -l $(METAL_ECO)/handoff
 
 # The cluster sites are committed, and must equal what their generator writes from release 1.0's
 # routed placement and congestion map.

@@ -385,7 +385,7 @@ proc clock_port {net} {
 
 # Buffers and inverters that repair put into a chain's nets are looked through.
 proc is_buffer {inst} {
-  return [regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]
+  return [regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal)} [[$inst getMaster] getName]]
 }
 
 # The scan flop and the output ports that a net reaches through buffers: {flop ports}.

@@ -77,6 +77,7 @@ proc tie_neighbour {tie} {
 }
 
 # GROUPS
+set map_rows {}
 proc check_group {name centre_x centre_y contents rows} {
   global block dbu allow_used total_free total_used expected
   set x [expr {round($centre_x * $dbu)}]
@@ -115,7 +116,10 @@ proc check_group {name centre_x centre_y contents rows} {
         fail [format "%s stands at %.2f %.2f, outside its group" $cell \
           [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}]]
       }
-      if {[spare_state $inst] eq "free"} {
+      set state [spare_state $inst]
+      lappend ::map_rows [format "%-14s %-34s %-14s %10.2f %10.2f  %s" $name $cell $kind \
+        [expr {$cell_x / double($dbu)}] [expr {$cell_y / double($dbu)}] $state]
+      if {$state eq "free"} {
         incr free
       } else {
         incr used
@@ -180,6 +184,18 @@ if {[llength $failures]} {
   puts $out "PASSED"
 }
 close $out
+# SPARE MAP
+# Every spare with its place (lower-left corner, um from the die origin) for later fixes.
+if {[info exists ::env(MAP)]} {
+  set map [open $::env(MAP) w]
+  puts $map "Spare cells of conon_fex in $::env(DEF_FILE)"
+  puts $map "Inputs are tied low at the group's conb_1 (spare_GROUP_tie_ROW, output LO); outputs are open."
+  puts $map [format "%-14s %-34s %-14s %10s %10s  %s" group cell kind x y state]
+  foreach row $map_rows {
+    puts $map $row
+  }
+  close $map
+}
 if {[llength $failures]} {
   error "check_spares: [llength $failures] faults, the first: [lindex $failures 0]"
 }

@@ -22,10 +22,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # SCAN FLOPS IN THE NETLIST
-# Every scan flop must sit in one of the chains.
+# Every scan flop must sit in one of the chains, but for the spare flops that no fix has used,
+# whose clock is still on their tie net.
 set file [open $netlist]
-set flops [regexp -all -line {^\s*sky130_fd_sc_hd__se?df\S+\s} [read $file]]
+set text [read $file]
 close $file
+set flops [regexp -all -line {^\s*sky130_fd_sc_hd__se?df\S+\s} $text]
+foreach {match name pins} [regexp -all -inline {sky130_fd_sc_hd__se?df\S+\s+(spare_\S+)\s+\(([^;]*)\);} $text] {
+  if {[regexp {\.CLK\(spare_\S+_low_[0-9]+\)} $pins]} {
+    incr flops -1
+  }
+}
 if {$flops != $total} {
   puts stderr "$netlist has $flops scan flops, the chains hold $total"
   exit 1
