@@ -7,7 +7,8 @@ The top cell's placements of cells that hold more than wiring must be the same (
 orientation), and every cell drawn below the top too, so the transistors and their contacts are
 unchanged. The wiring layers (local interconnect, metal 1 to 5, the contacts and vias between
 them, their pins and labels) are compared flat, by the area of the XOR of their merged shapes,
-vias placed as cells included. The run fails if a placement or a cell below the top differs.
+vias placed as cells included; where they differ, the whole layer, cells' shapes included, is
+compared there too. The run fails if a placement or a cell below the top differs.
 """
 import sys
 
@@ -99,7 +100,7 @@ def main():
 
     # WIRING LAYERS
     lines.append("")
-    lines.append(f"{'layer':<12} {'XOR um2':>12}  changed")
+    lines.append(f"{'layer':<12} {'wiring XOR':>12} {'layer XOR':>12}  changed (um2)")
     keys = set()
     for layout, top in layouts:
         for layer_index in layout.layer_indexes():
@@ -121,10 +122,24 @@ def main():
             shapes.unselect_all_cells()
             shapes.select_cells([top.cell_index()] + sorted(wiring[layout is changed]))
             regions.append(db.Region(shapes))
-        difference = (regions[0] ^ regions[1]).area() * start.dbu * start.dbu
-        name = NAMES.get(key, f"{key[0]}/{key[1]}")
-        lines.append(f"{name:<12} {difference:>12.3f}  {'yes' if difference > 0 else 'no'}")
+        xor = regions[0] ^ regions[1]
+        difference = xor.area() * start.dbu * start.dbu
+        # Where the wiring changed, the same layer drawn inside the placed cells may already cover
+        # it (a contact's landing pad on a cell's pin), so the whole layer is compared there.
+        full = 0.0
         if difference > 0:
+            drawn = []
+            for layout, top in layouts:
+                index = layout.find_layer(key[0], key[1])
+                region = db.Region()
+                for polygon in xor.each_merged():
+                    box = polygon.bbox().enlarged(1000, 1000)
+                    region.insert(top.begin_shapes_rec_touching(index, db.Box(box)))
+                drawn.append(region)
+            full = ((drawn[0] ^ drawn[1]) & xor).area() * start.dbu * start.dbu
+        name = NAMES.get(key, f"{key[0]}/{key[1]}")
+        lines.append(f"{name:<12} {difference:>12.3f} {full:>12.3f}  {'yes' if full > 0 else 'no'}")
+        if full > 0:
             changed_layers.append(name)
 
     lines.append("")
