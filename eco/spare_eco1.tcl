@@ -758,9 +758,30 @@ puts $summary "nets added: [llength $eco_nets]"
 puts $summary "nets whose wires were redone: [llength [dict keys $touched_nets]]"
 puts $summary "scan chain $chain, after [$previous getName]"
 close $summary
+# Each used spare, what it stands for and the farthest pin it joins.
 set used_file [open $::env(REPORT_DIR)/eco_spares.txt w]
+set role [dict create]
+dict for {name inst} $gate_spare {
+  dict set role [$inst getName] $name
+}
 foreach inst $used_spares {
-  puts $used_file [$inst getName]
+  set farthest 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach other [$net getITerms] {
+      set farthest [expr {max($farthest, [distance [centre $inst] [centre [$other getInst]]])}]
+    }
+  }
+  set output_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isOutputSignal] || $output_net eq ""} {
+      set output_net [[$iterm getNet] getName]
+    }
+  }
+  set what [expr {[dict exists $role [$inst getName]] ? [dict get $role [$inst getName]] : $output_net}]
+  puts $used_file [format "%-34s %-24s %8.0f" [$inst getName] $what [expr {$farthest / double($dbu)}]]
 }
 close $used_file
 

@@ -121,7 +121,21 @@ set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set tie_drivers {}
 for {set index 0} {$index < 8} {incr index} {
   set chain [safe_end [lindex $chains $index]]
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set previous [$in_port getNet]
+
+  # Port buffering ran before the chains existed, when the scan inputs drove nothing, so where
+  # FEX_SCAN_IN_BUFFERS is set each one gets its buffer here, beside its pin.
+  if {[info exists ::env(FEX_SCAN_IN_BUFFERS)] && $::env(FEX_SCAN_IN_BUFFERS)} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    set buffered [odb::dbNet_create $block "scan_in_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $buffered
+    set pin [$in_port getBBox]
+    $buffer setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+    $buffer setPlacementStatus PLACED
+    set previous $buffered
+  }
   foreach flop $chain {
     set scan_input [$flop findITerm SCD]
     set tie_net [$scan_input getNet]

@@ -12,6 +12,11 @@ export ADDITIONAL_LIBS = $(FEX_HOME)/build/flow/views/$(SRAM)_TT_1p8V_25C.lib
 # FLOORPLAN
 export POST_PDN_TCL = $(FEX_HOME)/flow/spare_cells.tcl
 
+# PLACEMENT
+# Each scan input gets its port buffer when the chains are stitched. Release 1.0 had them only
+# where the repair after placement happened to buffer the chain's first wire.
+export FEX_SCAN_IN_BUFFERS = 1
+
 # CLOCK TREE
 # As in the 100 MHz grade, the timing repair after the tree keeps every signal port's buffer.
 export FEX_KEEP_PORT_BUFFERS = 1
