@@ -758,7 +758,8 @@ puts $summary "nets added: [llength $eco_nets]"
 puts $summary "nets whose wires were redone: [llength [dict keys $touched_nets]]"
 puts $summary "scan chain $chain, after [$previous getName]"
 close $summary
-# Each used spare, what it stands for and the farthest pin it joins.
+# Each used spare, what it stands for and the farthest pin it joins, clock, reset and scan
+# enable aside.
 set used_file [open $::env(REPORT_DIR)/eco_spares.txt w]
 set role [dict create]
 dict for {name inst} $gate_spare {
@@ -768,7 +769,7 @@ foreach inst $used_spares {
   set farthest 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK RESET_B SCE}} continue
     foreach other [$net getITerms] {
       set farthest [expr {max($farthest, [distance [centre $inst] [centre [$other getInst]]])}]
     }
