@@ -578,6 +578,18 @@ metal-eco-handoff: $(METAL_ECO_DEFS)/6_final.def $(METAL_ECO_CHECKS)/netlist/ful
 	$(PNR) -exit scripts/check_spares.tcl > $(METAL_ECO)/handoff_spares.log 2>&1
 	ls -l $(METAL_ECO)/handoff
 
+# PICTURES OF THE SPARES
+# Revision B with its clusters and tap points highlighted, and the spares that the metal-only ECO
+# wired (make spare-pictures).
+.PHONY: spare-pictures
+spare-pictures: runs/figures/spare-cells.png runs/figures/spare-eco1-used.png
+runs/figures/spare-cells.png: build/spare/results/6_final.def flow/spare_picture.tcl
+	DEF_FILE=$< SHOW=all IMAGE=$(CURDIR)/$@ SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit flow/spare_picture.tcl > build/spare/spare_picture.log 2>&1 || (tail -5 build/spare/spare_picture.log; exit 1)
+runs/figures/spare-eco1-used.png: build/spare-eco1/results/6_final.def flow/spare_picture.tcl
+	DEF_FILE=$< SHOW=used IMAGE=$(CURDIR)/$@ SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit flow/spare_picture.tcl > build/spare-eco1/spare_picture.log 2>&1 || (tail -5 build/spare-eco1/spare_picture.log; exit 1)
+
 # The cluster sites are committed, and must equal what their generator writes from release 1.0's
 # routed placement and congestion map.
 .PHONY: spare-plan
