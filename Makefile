@@ -480,10 +480,11 @@ spare-%:
 	$(MAKE) --no-print-directory VARIANT=spare $*
 
 # Every spare in its cluster, fixed, with its inputs on the tie cells and its outputs open.
+SPARES_DEF ?= $(DEFS)/6_final.def
 .PHONY: check-spares
-check-spares: $(DEFS)/6_final.def scripts/check_spares.tcl
+check-spares: $(SPARES_DEF) scripts/check_spares.tcl
 	mkdir -p $(REPORTS)
-	DEF_FILE=$(DEFS)/6_final.def SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FEX_HOME=$(CURDIR) \
+	DEF_FILE=$(SPARES_DEF) SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) FEX_HOME=$(CURDIR) \
 	REPORT=$(REPORTS)/spares.txt ALLOW_USED=$(ALLOW_USED) MAP=$(REPORTS)/spare_map.txt \
 	$(PNR) -exit scripts/check_spares.tcl > $(BUILD)/check_spares.log 2>&1 || (tail -5 $(REPORTS)/spares.txt; exit 1)
 	tail -2 $(REPORTS)/spares.txt

@@ -5,7 +5,7 @@
 # bench, and for the compact derivative and the 100 MHz grade their lock
 # and design checks, flow to placement, equivalence, early sign-off and
 # floorplan check. The grade also checks its generated constraints and runs
-# the bench with pclk at 10 ns.
+# the bench with pclk at 10 ns. Revision B gets the same, with its own check of the spare cells.
 set -u
 cd "$(dirname "$0")/.."
 threads="${CI_THREADS:-8}"
@@ -72,6 +72,18 @@ step fast-equivalence make -s fast-equivalence
 step fast-signoff-early signoff_step signoff/conon_fex-fast.toml build/ci/fast-early \
     --early build/fast/results/3_place.def
 step fast-floorplan-check make -s fast-check-floorplan
+
+# REVISION B: RELEASE 1.0 WITH SPARE CELLS, AND ECO 1 IN METAL ALONE ON IT
+# The metal-only ECO needs the routed revision B, so only its lock and design checks run here.
+step spare-signoff-front signoff_step signoff/conon_fex-spare.toml build/ci/spare-front --only lock,design
+step spare-flow make -s NUM_CORES="$threads" spare-ci-place
+step spare-equivalence make -s spare-equivalence
+step spare-signoff-early signoff_step signoff/conon_fex-spare.toml build/ci/spare-early \
+    --early build/spare/results/3_place.def
+step spare-floorplan-check make -s spare-check-floorplan
+step spare-cells make -s spare-check-spares SPARES_DEF=build/spare/results/3_place.def
+step spare-eco1-signoff-front signoff_step signoff/conon_fex-spare-eco1.toml build/ci/spare-eco1-front \
+    --only lock,design
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
