@@ -60,4 +60,5 @@ fast-power-ir       power, IR pass  n/a     n/a    n/a     n/a       n/a  n/a   
                     at 10 ns
 bench-periods       FAIL, lock      +0.669  0.00   +0.034  0 (100%)  0    513,596  ``bench-periods.rst``
                     alone, all four
+release-3.1         four PASS       +0.669  0.00   +0.034  0 (100%)  0    513,596  ``release-3.1.rst``
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

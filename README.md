@@ -25,6 +25,13 @@ and the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
 
 ## Releases
 
+* Release 3.1, commit 24790c9 (tag v3.1): the lock holds the testbench and
+  the ECO 1 patch with the period plusargs. The 100 MHz grade is signed
+  off, its function group and power workload run with pclk at 10 ns, and
+  releases 1.0, 1.1 and 2.0 are signed off again on the new testbench.
+  The layouts are unchanged: the four final DEFs equal release 3.0's byte
+  for byte, and the GDS files but for their date stamps
+  (`runs/release-3.1.rst`).
 * Release 3.0, commit db2db6e (tag v3.0): the 100 MHz grade
   `conon_fex-fast`, release 1.1's sources synthesized for pclk at
   10.000 ns (0.300 ns of setup uncertainty) and laid out in release 1.0's
@@ -63,22 +70,19 @@ and the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
 
 The figures come from the release runs, `make signoff` from a clean
 checkout (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
-`runs/release-2.0.rst` of commit 7b05a04 and, for all four
-configurations, `runs/release-3.0.rst` of commit db2db6e), with the
-project's own clock report and setup report per path group, and from the
-same run of commit a40273e with the testbench's period plusargs
-(`runs/bench-periods.rst`). In the release 3.0 run each configuration
-ended in SIGNOFF PASS but the 100 MHz grade, which ended OPEN on power and
-IR. In the run of commit a40273e the grade's power and IR passed with
-pclk at 10 ns, and every configuration failed the lock check alone, on
-the changed testbench and ECO 1 patch (see below). Both runs rebuilt the
-1.0, 1.1 and compact layouts byte for byte, the later one the grade's too,
-and gave the same figures. Setup and hold are the sign-off command's
-items.
+`runs/release-2.0.rst` of commit 7b05a04, `runs/release-3.0.rst` of
+commit db2db6e and, for all four configurations, `runs/release-3.1.rst`
+of commit 24790c9), with the project's own clock report and setup report
+per path group. In the release 3.1 run every configuration ended in
+SIGNOFF PASS, the grade with its power and IR at pclk 10 ns. The runs of
+releases 3.0 and 3.1 and the run of commit a40273e between them
+(`runs/bench-periods.rst`) rebuilt the 1.0, 1.1 and compact layouts byte
+for byte, the later two the grade's too, and gave the same figures.
+Setup and hold are the sign-off command's items.
 SRAM timing and power rest on the kit's typical-only SRAM view (derated
 10%), so every timing, clock, power and IR figure here is an estimate.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | 100 MHz grade (3.0) | Status |
+| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | 100 MHz grade (3.1) | Status |
 |---|---|---|---|---|---|---|
 | Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns in both modes, the accept FIFO's crossing bound | +0.754 ns, the same path | +0.744 ns, the same bound | +0.669 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.888 ns) | met |
 | Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner, a scan path) | +0.059 ns, the same scan path | +0.070 ns (fast corner, `smp_data[158]` to its port register) | +0.034 ns (fast corner, `scan_in[4]` to a staging flop's scan input) | met |
@@ -86,8 +90,8 @@ SRAM timing and power rest on the kit's typical-only SRAM view (derated
 | Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | pclk 0.392, sclk 0.160, lclk 0.021 ns | met |
 | Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | met |
 | pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | 0.043% on VDD and VSS, pclk at 10 ns (`runs/bench-periods.rst`) | met |
-| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run at pclk 10.000 ns (`runs/bench-periods.rst`) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | 0.043% on VDD and VSS, pclk at 10 ns (`runs/release-3.1.rst`) | met |
+| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run at pclk 10.000 ns (`runs/release-3.1.rst`) | met |
 | Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run at pclk 10.000 ns | met |
 | Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | 7,670,661 um2, release 1.0's outline | met |
 | Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | 43.6% (3,233,369 um2 over the same core) | met |
@@ -251,34 +255,25 @@ function group and power workload with pclk at 10 ns, and releases 1.0,
 1.1 and 2.0 at their own periods, with the same figures as before.
 
 Signed off: `make signoff NUM_CORES=8` from a clean checkout of commit
-db2db6e (release 3.0) rebuilt release 1.0 to GDS, ECO 1 on it, the compact
+24790c9 (release 3.1) rebuilt release 1.0 to GDS, ECO 1 on it, the compact
 derivative and the 100 MHz grade from the release 1.1 sources, passed the
-project's own checks on all four layouts, and printed in 89 minutes, in
-two lanes of 8 threads (`runs/release-3.0.rst`):
+project's own checks on all four layouts, and printed three verdicts in
+its two lanes of 8 threads (78 minutes). The sign-off run of the ECO was
+killed when the machine ran out of memory, with two other runs started
+beside the lanes, and the same command, run again alone on the same build,
+printed its verdict in 38 minutes (`runs/release-3.1.rst`):
 
     SIGNOFF PASS conon_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS conon_fex-eco1: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS conon_fex-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN conon_fex-fast (not signed off): 28 passed; open: power, ir; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS conon_fex-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Releases 1.0, 1.1 and 2.0 are signed off at that commit. `make
-fast-handoff` then wrote and read back every view of the grade's layout.
-The views of releases 1.0, 1.1 and 2.0 were written and checked in their
-own release runs.
-
-The same command from a clean checkout of commit a40273e, with the
-testbench's period plusargs, rebuilt all four final DEFs byte for byte
-and printed in 93 minutes (`runs/bench-periods.rst`):
-
-    SIGNOFF FAIL conon_fex (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL conon_fex-eco1 (not signed off): 30 passed; failed: lock; not applicable: rebuilt, levels, faults
-    SIGNOFF FAIL conon_fex-compact (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL conon_fex-fast (not signed off): 29 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults
-
-The grade's power and IR pass there with pclk at 10 ns, so every check of
-the grade but the lock has passed. No configuration is signed off at
-commit a40273e or later until the lock holds the new files, and
-`tb/pending` is empty.
+Releases 1.0, 1.1, 2.0 and 3.0 (the grade) are signed off at that commit,
+whose four final DEFs equal release 3.0's. The grade's hand-off views were
+written by `make fast-handoff` and read back at release 3.0 from that same
+layout (DEF sha256 638371a0), and were not written again. The views of
+releases 1.0, 1.1 and 2.0 were written and checked in their own release
+runs. `tb/pending` is empty.
 
 Open, with their reasons in the records:
 
