@@ -327,6 +327,52 @@ the clocks' entry at the north middle, the eight scan chains (694, 65,
 release 1.1, the port budgets and the reset behaviour. The abstract equals
 release 1.0's, which ``make fast-handoff`` checks.
 
+Revision B and its metal-only ECO
+---------------------------------
+
+``conon_fex-spare`` is release 1.0 with spare cells in its base layers
+(the specification, Spare cells), so that a later fix of the block costs
+only metal masks. It has its own views under ``build/spare/handoff/``
+(``make spare-handoff``) and takes the place of a ``conon_fex`` in the
+same spot of the top level's floorplan.
+
+* The function, ports, clocks, modes, port budgets, constraints and reset
+  behaviour are release 1.0's. The outline, the pins with their edges,
+  layers, positions and order, and the met5 straps are release 1.0's too,
+  and ``make spare-handoff`` fails unless the abstract equals release
+  1.0's but for the pins' antenna figures.
+* The spare map (``spare_map.txt`` in the hand-off folder) lists every
+  spare with its group, kind, place and state, for later fixes: 19
+  clusters and 96 tap points, 1,658 spares and 172 tie cells.
+* The timing views come from revision B's own layout, which was placed
+  and routed anew around the spares, so its port timing differs from
+  release 1.0's by the new clock arrivals and wires. Clock arrivals at the
+  slow corner, SRAM clock pins included:
+
+  =====  =============  ===========  =========
+  Clock  Earliest (ns)  Latest (ns)  Skew (ns)
+  =====  =============  ===========  =========
+  sclk   2.228          2.465        0.237
+  pclk   2.825          3.085        0.259
+  lclk   1.047          1.097        0.050
+  =====  =============  ===========  =========
+
+* The scan chains hold 694 (sclk), 65 (lclk), 1,149 on chains 2 to 6 and
+  1,147 on chain 7 (pclk), as in release 1.0. The idle spare flops are in
+  no chain.
+
+``conon_fex-spare-eco1`` is ECO 1, the release 1.1 function, made on the
+routed revision B from its spares alone. Its GDS differs from revision
+B's only in the contact, metal 1 to 4 and via 1 to 3 layers
+(``scripts/compare_gds.py``), so its base masks are revision B's. For the
+top level it is release 1.1 at the boundary: trailer bit 24 is the
+coefficient-write bit, and the pins, outline and straps do not change.
+Its GDS, netlist and spare map are under ``build/spare-eco1/handoff/``
+(``make spare-eco1-handoff``). Scan chain 7 holds the four spare flops of
+the slot flags (1,151 flops). Its wiring differs from revision B's, so a
+top level that times the block flat extracts the ECO's GDS, or reads the
+SPEF of its layout, not revision B's.
+
 Hand-off
 --------
 
