@@ -5,6 +5,8 @@ SYNTHESIS := gatesyn $(CURDIR)/tools/synth.tcl
 # The router takes OpenROAD's command line and Tcl, so the stock flow runs on it.
 PNR := $(shell command -v laypnr)
 PNR_FLOW_VARS := OPENROAD_EXE=$(PNR)
+# Detailed routing for a change in metal alone.
+ECO_ROUTE_TCL := $(CURDIR)/tools/eco_route.tcl
 
 # PICTURES
 OPENROAD := openroad
