@@ -514,8 +514,8 @@ METAL_ECO_CHECKS := $(METAL_ECO)/checks
 spare-eco1-layout spare-eco1-own-checks spare-eco1-clock-report: eco-src
 	$(MAKE) --no-print-directory VARIANT=spare $(subst spare-eco1-,metal-eco-,$@)
 
-$(eval $(call stamp,metal_eco,$(DEFS)/6_final.def eco/spare_eco1.tcl flow/routing_layers.tcl constraints/func.sdc \
-  flow/gds_pins.py,$(DEFS)/6_final.def))
+$(eval $(call stamp,metal_eco,$(DEFS)/6_final.def eco/spare_eco1.tcl $(ECO_ROUTE_TCL) flow/routing_layers.tcl \
+  constraints/func.sdc flow/gds_pins.py,$(DEFS)/6_final.def))
 
 metal-eco-layout: $(METAL_ECO_DEFS)/6_final.def
 $(METAL_ECO_DEFS)/6_final.def $(METAL_ECO_DEFS)/6_final.gds &: $(BUILD)/stamps/metal_eco.sha
@@ -526,7 +526,7 @@ $(METAL_ECO_DEFS)/6_final.def $(METAL_ECO_DEFS)/6_final.gds &: $(BUILD)/stamps/m
 	FEX_HOME=$(CURDIR) START_ODB=$(RESULTS)/6_final.odb OUT_ODB=$(METAL_ECO_RESULTS)/6_1_fill.odb SDC=constraints/func.sdc \
 	SLOW_LIB=$(CELL_LIB_SLOW) FAST_LIB=$(CELL_LIB_FAST) SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_MAX) \
 	STITCH_LOG=$(FLOW_LOGS)/3_3_place_gp.log ECO_STITCH_LOG=$(METAL_ECO)/eco_stitch.log REPORT_DIR=$(METAL_ECO_REPORTS) \
-	$(PNR) -threads $(NUM_CORES) -exit eco/spare_eco1.tcl > $(METAL_ECO)/eco1.log 2>&1 \
+	ECO_ROUTE_TCL=$(ECO_ROUTE_TCL) $(PNR) -threads $(NUM_CORES) -exit eco/spare_eco1.tcl > $(METAL_ECO)/eco1.log 2>&1 \
 	  || (tail -20 $(METAL_ECO)/eco1.log; exit 1)
 	$(FLOW) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
 	cp $(METAL_ECO_RESULTS)/6_final.def $(METAL_ECO_DEFS)/6_final.def

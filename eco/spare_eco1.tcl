@@ -1,4 +1,4 @@
-foreach name {FEX_HOME START_ODB OUT_ODB SDC SLOW_LIB FAST_LIB SRAM_LIB RCX_RULES STITCH_LOG ECO_STITCH_LOG REPORT_DIR} {
+foreach name {FEX_HOME START_ODB OUT_ODB SDC SLOW_LIB FAST_LIB SRAM_LIB RCX_RULES STITCH_LOG ECO_STITCH_LOG REPORT_DIR ECO_ROUTE_TCL} {
   if {![info exists ::env($name)]} {
     utl::error FLW 950 "$name is not set."
   }
@@ -707,8 +707,10 @@ foreach name [dict keys $touched_nets] {
 }
 global_route -end_incremental
 base_changes "global_route"
-# The router would cure antennas with cells of its own, so that is left to the spare diodes below.
-detailed_route -skip_antennas -droute_end_iter 64 -verbose 0 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
+# The router's own antenna cure adds cells, so its detailed routing comes from the tool include
+# without it, and the spare diodes below take its place.
+source $::env(ECO_ROUTE_TCL)
+eco_detailed_route -droute_end_iter 64 -verbose 0 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
 
 # ANTENNAS
 # A new or rerouted net that breaks the antenna rule takes the spare diode nearest its sink.
@@ -737,7 +739,7 @@ for {set round 0} {$round < 3} {incr round} {
     incr diodes
   }
   global_route -end_incremental
-  detailed_route -skip_antennas -droute_end_iter 64 -verbose 0 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
+  eco_detailed_route -droute_end_iter 64 -verbose 0 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
 }
 check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.log
 global_connect
