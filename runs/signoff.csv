@@ -59,3 +59,33 @@ conon_fex-fast,setup_slack_ns,0.669322
 conon_fex-fast,synth_cells,34584
 conon_fex-fast,timed_endpoints,42952
 conon_fex-fast,wire_length_um,2.98322e+06
+conon_fex-spare,bench_accept_interval_cycles,24
+conon_fex-spare,bench_window_latency_cycles,11
+conon_fex-spare,cell_area_um2,515541
+conon_fex-spare,core_area_um2,7.42288e+06
+conon_fex-spare,die_area_um2,7.67066e+06
+conon_fex-spare,excepted_endpoints,624
+conon_fex-spare,exceptions,34
+conon_fex-spare,hold_slack_ns,0.056903
+conon_fex-spare,max_delays_ns,41.239
+conon_fex-spare,period_ns,24.95
+conon_fex-spare,power_mw,119.3
+conon_fex-spare,setup_slack_ns,0.728741
+conon_fex-spare,synth_cells,32336
+conon_fex-spare,timed_endpoints,42932
+conon_fex-spare,wire_length_um,2.94131e+06
+conon_fex-spare-eco1,bench_accept_interval_cycles,24
+conon_fex-spare-eco1,bench_window_latency_cycles,11
+conon_fex-spare-eco1,cell_area_um2,515541
+conon_fex-spare-eco1,core_area_um2,7.42288e+06
+conon_fex-spare-eco1,die_area_um2,7.67066e+06
+conon_fex-spare-eco1,excepted_endpoints,624
+conon_fex-spare-eco1,exceptions,34
+conon_fex-spare-eco1,hold_slack_ns,0.057097
+conon_fex-spare-eco1,max_delays_ns,41.239
+conon_fex-spare-eco1,period_ns,24.95
+conon_fex-spare-eco1,power_mw,119.345
+conon_fex-spare-eco1,setup_slack_ns,0.728742
+conon_fex-spare-eco1,synth_cells,32504
+conon_fex-spare-eco1,timed_endpoints,42952
+conon_fex-spare-eco1,wire_length_um,2.9554e+06
