@@ -60,6 +60,13 @@ defaults. The 100 MHz grade's design description adds
      - 24.950, 10.000, 12.475
      - the same, with ``make fast-power-report``; ``make
        fast-bench-periods`` runs the twelve runs at both pclk periods
+   * - ``conon_fex-spare`` (revision B)
+     - 24.950, 11.764, 12.475
+     - sign-off's bench, gatesim, coverage, mutants and power workload,
+       with the release 1.0 bench
+   * - ``conon_fex-spare-eco1`` (metal-only ECO 1)
+     - 24.950, 11.764, 12.475
+     - the same, with the release 1.1 bench
 
 Both the sclk and pclk periods are even numbers of picoseconds and their
 first edges are an odd number of picoseconds apart, so an sclk edge never
@@ -645,9 +652,32 @@ to test and no mutants of its own. Its checks:
   section finds nothing, as it did while its first query for the
   synchronizers' second stages found none.
 
+Revision B has the release 1.0 RTL and bench, and the metal-only ECO the
+release 1.1 RTL and bench, so neither has a change of its own to test
+with new runs. Their checks:
+
+* ``make spare-own-checks`` runs the clock report, the floorplan check,
+  the four-state run, the scan flush and the equivalence proof of the
+  routed netlist against the 1.0 RTL on revision B. The floorplan check
+  and the scan flush leave the idle spare flops aside, whose clocks are
+  on tie cells. Given a netlist in which a spare flop's clock was on pclk,
+  the scan flush's count of scan flops failed.
+* ``make spare-check-spares`` finds every spare of the plan in its group,
+  of its kind, fixed, with every input on its group's tie net and every
+  output open, and nothing but fill or well taps beside a spare tie cell.
+  Given a layout with one spare renamed, one of another kind and one
+  moved 1.7 mm, it failed on all three.
+* ``make spare-eco1-own-checks`` runs the same on the metal-only ECO, with
+  the spares check allowing the used spares, the equivalence proof against
+  the 1.1 RTL, the scan flush with the lengths the ECO script writes
+  (chain 7 grows from 1,147 to 1,151), and ``scripts/compare_gds.py``,
+  which fails unless every placed cell and every cell below the top is
+  that of revision B, and lists the wiring layers that changed. Given
+  release 1.0's GDS in place of revision B's, it failed on the placements.
+
 ``make setup-groups`` gives the worst setup slack of each path group in
 each mode from a sign-off run's own extraction, with the binding path,
-for all four configurations. It runs in the sign-off command's timer on
+for all six configurations. It runs in the sign-off command's timer on
 the routed DEF. Run in the router's timer, it had read the output ports
 96 to 251 ps below the sign-off items, because that timer takes an output
 delay's reference pin at its early arrival and credits the clock path
