@@ -61,4 +61,13 @@ fast-power-ir       power, IR pass  n/a     n/a    n/a     n/a       n/a  n/a   
 bench-periods       FAIL, lock      +0.669  0.00   +0.034  0 (100%)  0    513,596  ``bench-periods.rst``
                     alone, all four
 release-3.1         four PASS       +0.669  0.00   +0.034  0 (100%)  0    513,596  ``release-3.1.rst``
+spare-A             GDS             n/a     n/a    n/a     0 (100%)  n/a  n/a      ``spare-revision-b.rst``
+spare-B             GDS             n/a     n/a    n/a     0 (102%)  n/a  n/a      ``spare-revision-b.rst``
+spare-C             GDS, sign-off   n/a     n/a    n/a     0 (100%)  n/a  n/a      ``spare-revision-b.rst``
+                    1 fail
+spare-D             sign-off, all   +0.729  0.00   +0.057  0 (100%)  0    515,541  ``spare-revision-b.rst``
+                    but record
+spare-eco1          sign-off in     +0.729  0.00   +0.057  n/a       0    515,541  ``spare-eco1.rst``
+                    parts, no DRC
+release-4.0         six PASS        +0.729  0.00   +0.057  0 (100%)  0    515,541  ``release-4.0.rst``
 ==================  ==============  ======  =====  ======  ========  ===  =======  ==========================

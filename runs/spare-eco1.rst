@@ -63,16 +63,49 @@ Sign-off runs
 The first sign-off run, on layout C of revision B, failed the electrical
 check on the port buffers of ``scan_in[3]`` and ``scan_in[4]``, which
 revision B itself lacked (``runs/spare-revision-b.rst``). Its frozen,
-slack, structure, equivalence and crossing checks had passed. Two more
-runs on the final layouts were stopped by the machine's memory (one by
-hand, one by the kernel, with four sign-off runs side by side); every
-check that had finished in them passed. The final layouts were then
-signed off in parts: RUNS_LINE
+slack, structure, equivalence and crossing checks had passed. On the final
+layouts, two more runs were stopped by the machine's memory, one by hand
+and one by the kernel, with four sign-off runs side by side. Every check
+that had finished in them passed, frozen among them (8 of 8 items). A run
+of the checks that give the recorded figures (``--record``) and a run of
+the rest but DRC then passed every check they held. The release run gave
+the whole verdict (``runs/release-4.0.rst``)::
+
+  SIGNOFF PASS conon_fex-spare-eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 Result
 ------
 
-RESULT_TABLE
+===========================================  ======================  ==========================
+Figure                                       ECO 1 on release 1.0    ECO 1 in metal alone on
+                                                                     revision B
+===========================================  ======================  ==========================
+cells added                                  48                      0
+cells removed, moved, resized                0 (78 fillers taken     0, 0, 0 (no filler
+                                             out, refilled), 0, 0    touched)
+logic from the change                        27 gates, 4 flops       51 spare gates, 4 spare
+                                                                     flops
+buffers and diodes                           12 taps, 4 slew         25 taps, 12 repeaters
+                                             buffers, 1 antenna      (21 buf_2, 16 buf_8 in
+                                             buffer                  all), 4 diodes
+spares used                                  none                    96 of 1,658
+nets rerouted (sign-off)                     103                     159 (estimate about
+                                                                     190, bound 300)
+new wire, routed                             6,060 um on 48 nets     12,442 um on 92 nets
+wire added in all                            +6,333 um               +14,091 um
+worst setup through the new logic            +3.80 ns                +3.18 ns
+(the script's extraction)
+worst hold of the block (sign-off)           +0.059 ns               +0.057 ns
+packer branch, latest sink                   3.097 ns                3.087 ns (3.083 in
+                                                                     revision B)
+layers changed                               base layers and metal   mcon, met1 to met4, via
+                                                                     to via3
+===========================================  ======================  ==========================
+
+The new wire is ``scripts/wire_change.py`` on the start and ECO DEFs of
+each. The metal-only ECO takes twice the wire: its gates sit in the
+clusters and tap points, not beside the registers they read, and every
+long net runs to a spare buffer and on from it.
 
 The used spares, by cluster, after the ECO (free of placed, kinds with a
 use only):

@@ -98,4 +98,11 @@ cycles, equivalence of the routed netlist with the 1.0 RTL pass.
 Sign-off
 --------
 
-SIGNOFF_LINES
+The first sign-off run, on layout C, failed the electrical check's port
+buffers alone (``scan_in[3]``, ``scan_in[4]``, fixed in D). The second,
+on layout D, passed every check but the record, for which
+``runs/signoff.csv`` had no row yet; a ``--record`` run of the checks that
+give the recorded figures wrote them. The release run gave
+(``runs/release-4.0.rst``)::
+
+  SIGNOFF PASS conon_fex-spare: 30 passed; not applicable: frozen, rebuilt, levels, faults

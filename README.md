@@ -11,8 +11,10 @@ leave through an asynchronous FIFO to the link framer. The block is one
 flat sky130hd level, `conon_fex`, at 85 MHz (ss, 1.60 V, 100 C), with ten
 512 x 32 SRAMs and a regionally gated pclk trunk. A compact derivative,
 `conon_fex-compact`, builds the same function in an outline 21% smaller,
-and a 100 MHz grade, `conon_fex-fast`, runs pclk at 10 ns in release
-1.0's outline, pins and straps.
+a 100 MHz grade, `conon_fex-fast`, runs pclk at 10 ns in release
+1.0's outline, pins and straps, and revision B, `conon_fex-spare`, is
+release 1.0 with spare cells in its base layers, on which ECO 1 is made
+again in metal alone (`conon_fex-spare-eco1`).
 
 ![Routed layout](doc/figures/layout.png)
 
@@ -20,11 +22,24 @@ The picture is the routed layout of release 1.0 (run I, `runs/closure-clock.rst`
 built from commit 4f1b93d). Release 1.1 adds 48 cells to it and moves none
 (`runs/figures/eco-1-cells.png`). The compact derivative's layout is
 `doc/figures/compact/layout.png` (attempt B, `runs/compact-floorplan.rst`),
-and the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
-0.20 and 0.15, `runs/fast-layout.rst`).
+the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
+0.20 and 0.15, `runs/fast-layout.rst`), and revision B's
+`doc/figures/spare/layout.png` (layout D, `runs/spare-revision-b.rst`).
+`runs/figures/spare-cells.png` marks its 19 spare clusters and 96 tap
+points, and `runs/figures/spare-eco1-used.png` the 96 spares that the
+metal-only ECO wired, both drawn from the layouts of commit 2996c7b.
 
 ## Releases
 
+* Release 4.0, commit c8374c0 (tag v4.0): revision B of the base layers,
+  `conon_fex-spare`, release 1.0 with 1,658 spare cells (19 clusters of
+  the usual kinds and 96 tap points of buffers, 13,328 um2, 3.4% of the
+  cell area) fixed in place before placement (the specification, Spare
+  cells; `runs/spare-revision-b.rst`), and ECO 1 made again on it from
+  those spares alone, `conon_fex-spare-eco1`: no cell added, removed,
+  moved or resized, and only the contact, metal 1 to 4 and via 1 to 3
+  layers changed (`runs/spare-eco1.rst`). Releases 1.0 to 3.1 are
+  unchanged and build as before.
 * Release 3.1, commit 24790c9 (tag v3.1): the lock holds the testbench and
   the ECO 1 patch with the period plusargs. The 100 MHz grade is signed
   off, its function group and power workload run with pclk at 10 ns, and
@@ -71,35 +86,37 @@ and the 100 MHz grade's `doc/figures/fast/layout.png` (reserves 0.20, 0.20,
 The figures come from the release runs, `make signoff` from a clean
 checkout (`runs/release-1.0.rst`, `runs/release-1.1.rst`,
 `runs/release-2.0.rst` of commit 7b05a04, `runs/release-3.0.rst` of
-commit db2db6e and, for all four configurations, `runs/release-3.1.rst`
-of commit 24790c9), with the project's own clock report and setup report
-per path group. In the release 3.1 run every configuration ended in
+commit db2db6e, for the grade `runs/release-3.1.rst` of commit 24790c9,
+and for revision B and its metal-only ECO `runs/release-4.0.rst` of
+commit c8374c0), with the project's own clock report and setup report
+per path group. In the release 4.0 run all six configurations ended in
 SIGNOFF PASS, the grade with its power and IR at pclk 10 ns. The runs of
-releases 3.0 and 3.1 and the run of commit a40273e between them
-(`runs/bench-periods.rst`) rebuilt the 1.0, 1.1 and compact layouts byte
-for byte, the later two the grade's too, and gave the same figures.
+releases 3.0, 3.1 and 4.0 and the run of commit a40273e between the first
+two (`runs/bench-periods.rst`) rebuilt the 1.0, 1.1 and compact layouts
+byte for byte, the later three the grade's too, and gave the same
+figures.
 Setup and hold are the sign-off command's items.
 SRAM timing and power rest on the kit's typical-only SRAM view (derated
 10%), so every timing, clock, power and IR figure here is an estimate.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | 100 MHz grade (3.1) | Status |
-|---|---|---|---|---|---|---|
-| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns in both modes, the accept FIFO's crossing bound | +0.754 ns, the same path | +0.744 ns, the same bound | +0.669 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.888 ns) | met |
-| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner, a scan path) | +0.059 ns, the same scan path | +0.070 ns (fast corner, `smp_data[158]` to its port register) | +0.034 ns (fast corner, `scan_in[4]` to a staging flop's scan input) | met |
-| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | pclk 3.097, sclk 2.520, lclk 1.163 ns | pclk 2.847, sclk 2.332, lclk 1.477 ns | pclk 3.318, sclk 2.256, lclk 0.961 ns | met |
-| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | pclk 0.392, sclk 0.160, lclk 0.021 ns | met |
-| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | met |
-| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | 0.043% on VDD and VSS, pclk at 10 ns (`runs/release-3.1.rst`) | met |
-| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run at pclk 10.000 ns (`runs/release-3.1.rst`) | met |
-| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run at pclk 10.000 ns | met |
-| Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | 7,670,661 um2, release 1.0's outline | met |
-| Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | 43.6% (3,233,369 um2 over the same core) | met |
-| Cells (standard cells, the ten SRAMs not counted) | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | 32,504 | 34,584 | met |
-| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | incremental, on the ECO's nets only | 0 tracks over, the same reserves, tightest 99% | 0 tracks over, reserves 0.20/0.20/0.20/0.15, tightest 100% | met |
-| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
-| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | 0 markers, LVS matched (584,772 instances) | 0 markers, LVS matched (374,516 instances) | 0 markers of 236 rules, LVS matched (586,491 instances) | met |
-| ECO: cells added, removed, moved; nets rerouted | goals from the estimate: 210, 150, 0, 300 | | 48, 0, 0, 103 | |  | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | 100 MHz grade (3.1) | Revision B (4.0) | Metal-only ECO 1 (4.0) | Status |
+|---|---|---|---|---|---|---|---|---|
+| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns in both modes, the accept FIFO's crossing bound | +0.754 ns, the same path | +0.744 ns, the same bound | +0.669 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.888 ns) | +0.729 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.843 ns) | +0.729 ns, the same bound; +3.18 ns through the new logic | met |
+| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner, a scan path) | +0.059 ns, the same scan path | +0.070 ns (fast corner, `smp_data[158]` to its port register) | +0.034 ns (fast corner, `scan_in[4]` to a staging flop's scan input) | +0.057 ns (fast corner, a scan path into `u_gain_select.write_flags[6]`) | +0.057 ns, the same scan path | met |
+| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | pclk 3.097, sclk 2.520, lclk 1.163 ns | pclk 2.847, sclk 2.332, lclk 1.477 ns | pclk 3.318, sclk 2.256, lclk 0.961 ns | pclk 3.085, sclk 2.465, lclk 1.097 ns | pclk 3.087, sclk 2.466, lclk 1.098 ns | met |
+| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | pclk 0.392, sclk 0.160, lclk 0.021 ns | pclk 0.259, sclk 0.237, lclk 0.050 ns | pclk 0.261, sclk 0.237, lclk 0.050 ns | met |
+| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | met |
+| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,613 of 6,892; idle spare flops count in neither) | 96.0% (6,617 of 6,896, the four used spare flops gated) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | 0.043% on VDD and VSS, pclk at 10 ns (`runs/release-3.1.rst`) | 0.0395% | 0.0395% (VSS 0.0393%), as revision B | met |
+| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run at pclk 10.000 ns (`runs/release-3.1.rst`) | 24 | 24 | met |
+| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run at pclk 10.000 ns | 11 | 11 | met |
+| Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | 7,670,661 um2, release 1.0's outline | 7,670,661 um2, release 1.0's outline | the same outline, frozen | met |
+| Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | 43.6% (3,233,369 um2 over the same core) | 43.5%, 43.7% with the spares | frozen | met |
+| Cells (standard cells, the ten SRAMs not counted) | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | 32,504 | 34,584 | 32,336 and 1,830 spare and tie cells (1,658 spares) | 32,336 and the same spares, 96 of them wired; 0 added | met |
+| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | incremental, on the ECO's nets only | 0 tracks over, the same reserves, tightest 99% | 0 tracks over, reserves 0.20/0.20/0.20/0.15, tightest 100% | 0 tracks over, release 1.0's reserves, tightest 100% | incremental, on the ECO's nets only | met |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
+| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | 0 markers, LVS matched (584,772 instances) | 0 markers, LVS matched (374,516 instances) | 0 markers of 236 rules, LVS matched (586,491 instances) | 0 markers of 236 rules, LVS matched (585,576 instances) | 0 markers of 236 rules, LVS matched (585,576 instances) | met |
+| ECO: cells added, removed, moved; nets rerouted | goals from the estimate: 210, 150, 0, 300 | | 48, 0, 0, 103 | |  |  | 0, 0, 0, 159 (goals 0, 0, 0 and 300; 0 resized) | met |
 
 Setup per path group at the slow corner with OCV, from each sign-off
 run's own extraction, by `make setup-groups`. The report runs in the
@@ -216,6 +233,27 @@ The static drop at that power, with ideal supplies at the met5 pins, is
 against 0.0395% and 0.0393% in release 1.1, the worst points at the same
 two derandomizer SRAMs.
 
+Revision B carries 1,658 spares and 172 tie cells: 19 clusters of six
+scan flops with reset, NAND2, NOR2, inverters, AOI21, OAI21, MUX2, XOR2,
+buffers of two drives, hold delay cells and antenna diodes, one or more
+in every unit region, and 96 tap points of five buffers on a 150 um grid
+over the registers (the specification, Spare cells). Against release
+1.0 it keeps every target with a similar margin (`runs/spare-revision-b.rst`
+has the table by figure and path group). ECO 1 made on it in metal alone,
+beside ECO 1 on release 1.0 (`runs/spare-eco1.rst`):
+
+| Figure | ECO 1 on release 1.0 | ECO 1 in metal alone on revision B |
+|---|---|---|
+| cells added, removed, moved, resized | 48, 0 (78 fillers taken out and refilled), 0, 0 | 0, 0, 0, 0; no filler touched |
+| spares used, by kind | none | 96: NAND2 28, NOR2 12, inverter 6, XOR2 2, AOI21 2, MUX2 1, scan flop 4, buf_2 21, buf_8 16, diode 4 |
+| spares left | none | 1,562 of 1,658; packer_0 has 0 of 12 NAND2 and 2 of 6 flops left, config_0 1 of 8 NOR2, engine_2_0 0 of 2 buf_8 |
+| nets rerouted (sign-off) | 103 | 159 (estimate about 190, bound 300) |
+| new wire (routed) | 6.06 mm on 48 new nets, +6.33 mm in all | 12.44 mm on 92 new nets, +14.09 mm in all |
+| worst setup through the new logic, the script's own extraction | +3.80 ns | +3.18 ns |
+| worst hold of the block | +0.059 ns | +0.057 ns |
+| packer branch insertion | 3.097 ns | 3.087 ns (3.083 ns in revision B) |
+| layers changed | base layers (new cells, fill) and metal | contact, metal 1 to 4, via 1 to 3 |
+
 ## What is closed and open
 
 Closed: the specification, interface note and design review table, with
@@ -253,24 +291,43 @@ for the pins' antenna figures (`make fast-handoff`); and its landing
 checks. The testbench's period plusargs: sign-off runs the grade's
 function group and power workload with pclk at 10 ns, and releases 1.0,
 1.1 and 2.0 at their own periods, with the same figures as before.
+Revision B: its spare-cell plan (kinds, counts, sites from release 1.0's
+placement and congestion map, inert state, how sign-off sees the spares,
+and ECO 1 mapped onto them), reviewed once with eight findings fixed
+(design review, DR-41 to DR-48); four layouts, of which the last is the
+layout; its sign-off configuration, which includes release 1.0's locked
+limits; its own checks (clock report, trunk plan, floorplan check, the
+check of every spare and of its tie's free sites, scan flush, four-state
+run, equivalence of the routed netlist with the 1.0 RTL); its hand-off
+views with the spare map; and its landing checks. The metal-only ECO 1:
+its estimate, written before its first sign-off run; its script, which
+fails on any change of a cell or its place; its sign-off configuration
+with a frozen table that keeps the base layers, placement, pins, outline
+and clock tree but for the four used spare flops, and goals of no cell
+added, removed, moved or resized; its own checks (as revision B's, with
+equivalence against the 1.1 RTL and a comparison of its GDS layers with
+revision B's); its GDS, netlist and spare map.
 
 Signed off: `make signoff NUM_CORES=8` from a clean checkout of commit
-24790c9 (release 3.1) rebuilt release 1.0 to GDS, ECO 1 on it, the compact
-derivative and the 100 MHz grade from the release 1.1 sources, passed the
-project's own checks on all four layouts, and printed three verdicts in
-its two lanes of 8 threads (78 minutes). The sign-off run of the ECO was
-killed when the machine ran out of memory, with two other runs started
-beside the lanes, and the same command, run again alone on the same build,
-printed its verdict in 38 minutes (`runs/release-3.1.rst`):
+c8374c0 (release 4.0) rebuilt release 1.0 to GDS, ECO 1 on it, the compact
+derivative and the 100 MHz grade from the release 1.1 sources, revision B
+and the metal-only ECO 1 on it, passed the project's own checks on all six
+layouts, and printed six verdicts in its two lanes of 8 threads
+(117 minutes, `runs/release-4.0.rst`):
 
     SIGNOFF PASS conon_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS conon_fex-eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS conon_fex-spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS conon_fex-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS conon_fex-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS conon_fex-spare-eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-Releases 1.0, 1.1, 2.0 and 3.0 (the grade) are signed off at that commit,
-whose four final DEFs equal release 3.0's. The grade's hand-off views were
-written by `make fast-handoff` and read back at release 3.0 from that same
+Releases 1.0, 1.1, 2.0, 3.0 (the grade) and 4.0 are signed off at that
+commit, whose four earlier final DEFs equal those of releases 3.0 and 3.1.
+Revision B's views and spare map and the metal-only ECO's GDS, netlist
+and spare map were written and read back from that run's layouts (`make
+spare-handoff spare-eco1-handoff`). The grade's hand-off views were
+written by `make fast-handoff` and read back at release 3.0 from the same
 layout (DEF sha256 638371a0), and were not written again. The views of
 releases 1.0, 1.1 and 2.0 were written and checked in their own release
 runs. `tb/pending` is empty.
@@ -311,6 +368,25 @@ Open, with their reasons in the records:
   attempt E the repair removed the only buffer of `sclk_rst_n`, and only
   sign-off's electrical check saw it. Their layouts keep every port
   buffer, and the grade's flow holds them (`FEX_KEEP_PORT_BUFFERS`).
+* Revision B's tap points were added after the spare-cell plan's review,
+  when the plan's test, ECO 1, showed that the clusters alone leave
+  register outputs with stubs of 170 to 260 um; no fresh reader has
+  reviewed them (`runs/spare-revision-b.rst`).
+* After the metal-only ECO, packer_0 has no NAND2 left and two of its six
+  flops; the packer's next fix takes them from packer_1, 215 um away.
+  One register read by the ECO, `u_engine_0.valid_out`, takes its new
+  loads 181 um away without a tap, within the slew limit
+  (`runs/spare-eco1.rst`).
+* Revision B's pclk insertion read 3.04 to 3.37 ns over its four layouts
+  with the same tree options; the layout has 3.085 ns. Its recovery
+  margin in func is 3.28 ns against release 1.0's 4.19 ns, from a
+  different buffer chain on the pclk reset.
+* The flows of releases 1.0 to 3.1 stitch the scan chains after port
+  buffering, so a scan input has a port buffer only where the repair
+  after placement put one; all their layouts have one on every scan input
+  and pass sign-off's port-buffer item. Revision B's flow buffers every
+  scan input when the chains are stitched, after its first layout lacked
+  two.
 * The compact derivative's insertion aim of 3.0 ns was met (2.847 ns),
   but it rests on the tree builder's result, not on a derivation that
   holds before the tree (design review, DR-30).
@@ -325,7 +401,7 @@ Open, with their reasons in the records:
 
 | Command | What it does |
 |---|---|
-| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run, the ECO's patched sources through the sign-off front end with the release 1.1 bench, and for the compact derivative and the 100 MHz grade their lock and design checks, flow to placement, equivalence, early sign-off and floorplan check; the grade's generated constraints and its bench with pclk at 10 ns; the written lock waiver above |
+| `scripts/ci.sh` | the test command and landing check: testbench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check, scan flush, four-state run, the ECO's patched sources through the sign-off front end with the release 1.1 bench, and for the compact derivative, the 100 MHz grade and revision B their lock and design checks, flow to placement, equivalence, early sign-off and floorplan check; the grade's generated constraints and its bench with pclk at 10 ns; the check of revision B's spares on its placed layout; the metal-only ECO's lock and design checks |
 | `make place` | synthesis through detailed placement, a DEF per stage under `build/flow/results/` |
 | `make final` | clock tree, routing, fill, the final DEF and the GDS of release 1.0 |
 | `make own-checks` | clock report, floorplan check, four-state run, scan flush and equivalence on the routed block |
@@ -341,9 +417,14 @@ Open, with their reasons in the records:
 | `make fast-power-report`, `make eco-power-report` | power of the grade at 100 MHz and of release 1.1 at 85 MHz from the same workload, by group |
 | `make fast-handoff` | the grade's views under `build/fast/handoff/`, read back, with an abstract that must equal release 1.0's |
 | `make fast-sdc-check` | the grade's committed constraints against their generator, `scripts/fast_sdc.sh` |
-| `make signoff` | all of the above but the hand-off, from a clean checkout, in two lanes side by side (release 1.0 and 1.1; the compact derivative and the grade), then the setup report per path group; fails unless every configuration ends PASS or OPEN |
-| `make setup-groups` | setup slack per path group and mode from the four sign-off runs |
-| `signoff run signoff/NAME.toml` | the project's sign-off of `conon_fex` (release 1.0), `conon_fex-eco1` (1.1), `conon_fex-compact` (2.0) and `conon_fex-fast` (3.0) |
+| `make spare-NAME` | any target above for revision B, under `build/spare/` (`spare-place`, `spare-final`, `spare-own-checks`, `spare-check-spares`, ...) |
+| `make spare-plan` | the spare clusters' sites and tap points again, from release 1.0's routed placement and congestion map, compared with `flow/spare/clusters.tcl` |
+| `make spare-eco1-layout`, `make spare-eco1-own-checks` | ECO 1 in metal alone on the routed revision B under `build/spare-eco1/`, and its own checks: clock report, floorplan check, spares check, scan flush, equivalence with the release 1.1 RTL and the GDS comparison of its layers with revision B's |
+| `make spare-handoff`, `make spare-eco1-handoff` | revision B's views and spare map, read back, with an abstract that must equal release 1.0's but for the pins' antenna figures; the metal-only ECO's GDS, netlist and spare map |
+| `make spare-pictures` | revision B with its spares marked, and the spares that the metal-only ECO wired |
+| `make signoff` | all of the above but the hand-off, from a clean checkout, in two lanes side by side (release 1.0, 1.1 and revision B; the compact derivative, the grade and the metal-only ECO), then the setup report per path group; fails unless every configuration ends PASS or OPEN |
+| `make setup-groups` | setup slack per path group and mode from the six sign-off runs |
+| `signoff run signoff/NAME.toml` | the project's sign-off of `conon_fex` (release 1.0), `conon_fex-eco1` (1.1), `conon_fex-compact` (2.0), `conon_fex-fast` (3.0), `conon_fex-spare` and `conon_fex-spare-eco1` (4.0) |
 
 The project needs the installed `signoff` command (its sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -357,12 +438,12 @@ is the build folder; it can be a link to a cache folder.
 |---|---|
 | `rtl/` | the Verilog of release 1.0, one module per file |
 | `model/`, `tb/` | the reference model and the testbench of release 1.0 |
-| `eco/` | ECO 1: the patch to the RTL, model and testbench, the script on the routed database, the design description of the patched copy, the mutants of the change |
+| `eco/` | ECO 1: the patch to the RTL, model and testbench, the script on the routed database, the design description of the patched copy, the mutants of the change, and the metal-only script on revision B |
 | `tests/` | the scan flush and four-state benches, and the activity dump of the power report |
 | `constraints/` | SDC for the `func` and `shift` modes; `constraints/fast/func.sdc`, generated, for the grade |
-| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing hooks; `flow/compact/` holds the compact derivative's settings, floorplan and design description, `flow/fast/` the grade's and its trial's settings and design description |
+| `flow/` | floorplan, pins, power grid, scan, clock trunk, routing hooks; `flow/compact/` holds the compact derivative's settings, floorplan and design description, `flow/fast/` the grade's and its trial's settings and design description, `flow/spare/` revision B's settings, spare-cell contents and sites |
 | `tools/` | everything that names the team's tools: make includes, synthesis script, versions |
 | `scripts/` | the project's own checks and the landing check |
-| `signoff/` | the four sign-off configurations and locked limits; `tb/pending` holds the open items (none at present) |
+| `signoff/` | the six sign-off configurations and locked limits; `tb/pending` holds the open items (none at present) |
 | `doc/` | specification, interface note, design review, verification, integration notes |
 | `runs/` | run table and run records |
