@@ -312,7 +312,7 @@ What changes for the top level:
   pclk up to 0.22 ns later.
 * The power: sign-off gives 131.0 mW at the typical corner from the
   workload with pclk at 10 ns, against 120.1 mW for release 1.1, both with
-  5 mW for each SRAM (the README gives the groups). The static drop is
+  5 mW for each SRAM (the release notes give the groups). The static drop is
   0.043% on each rail, against 0.040% for release 1.1, far inside the
   block's 1.5% share. The grade's limits sign off the drop at 3%, so the
   top level must check the sum of the two levels, as for every release.

@@ -6,7 +6,7 @@ figures of the functional mode at the slow corner in ns over every path
 group. From first-route on, the worst path is not a register path but the
 2.0 ns bound on the accept FIFO's write-pointer crossing; on release 1.0
 the pclk register paths end at +0.895 ns (the release records give every
-group as the router's timer read it then; the README gives them from the
+group as the router's timer read it then; the release notes give them from the
 sign-off timer, +0.896 ns here). Hold is the worst hold slack, overflow
 is global-route overflow in tracks (with the tightest gcell for the
 compact layouts), area is the standard-cell area in um2 without the

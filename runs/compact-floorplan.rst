@@ -130,7 +130,7 @@ In E's placement ``sclk_rst_n`` drove one repair buffer, and the timing
 repair after the tree removed it, so the port met the synchronizer flops
 directly. B keeps its port buffer (``input304``). Nothing in the flow
 holds a port buffer through repair, and only sign-off sees its loss.
-That is a weakness of the flow, listed in the README.
+That is a weakness of the flow, listed in the release notes.
 
 B stays the layout: of the five it is the only one that kept every gcell
 at or below 100%, met every clock target and passed sign-off's slack,

@@ -97,7 +97,7 @@ accept FIFO's crossing bound, as in release 1.0), pclk register paths
 release 1.0, which had +0.064 ns), 500,820 um2 of cells, 2.96 m of wire,
 120.1 mW, IR drop 0.04%, LVS matched on 584,772 instances, window latency
 11 pclk edges, accept interval 24 cycles. Setup per path group for both
-layouts is in ``runs/eco-1.rst`` and the README.
+layouts is in ``runs/eco-1.rst`` and the release notes.
 
 Hand-off of the ECO layout::
 

@@ -118,7 +118,7 @@ wire, 119.3 mW, IR drop 0.039% on each rail, LVS matched on 374,516
 instances, no DRC marker of 236 rules, window latency 11 pclk edges,
 accept interval 24 cycles. The setup report per path group, with the
 binding paths and the causes of the margins thinner than release 1.0's,
-is in the README.
+is in the release notes.
 
 Hand-off of the compact layout::
 

@@ -34,7 +34,7 @@ grade passed.
 The four final DEFs are byte for byte those of the work tree: release
 1.0's, the ECO's and the compact one are the released ones, and the
 grade's is the layout of the grade's record (``runs/fast-layout.rst``).
-The setup report per path group gave the README's tables for all four.
+The setup report per path group gave the release notes' tables for all four.
 All four runs passed the lock check against the locked limits beside the
 clone, and their record checks found their figures within 2% of
 ``runs/signoff.csv``.
