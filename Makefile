@@ -3,6 +3,7 @@ NUM_CORES ?= 8
 # VARIANTS
 # Release 1.0 builds from rtl/ under build/flow. The compact derivative builds the release 1.1
 # sources, the ECO 1 patch applied to a copy of rtl/, in its own outline under build/compact.
+# Revision C builds rtl/ with the modules of rtl/lp/ in place of their namesakes, under build/lp.
 VARIANT ?= release
 BASE_RTL := $(sort $(wildcard rtl/*.v))
 ifeq ($(VARIANT),compact)
@@ -50,6 +51,18 @@ CHECKS := build/spare/checks
 FIGURES := doc/figures/spare
 HANDOFF := build/spare/handoff
 SPARE_SCRIPTS := flow/spare_cells.tcl flow/spare/clusters.tcl flow/spare/contents.tcl
+else ifeq ($(VARIANT),lp)
+BUILD := build/lp
+CONFIG := flow/lp/config.mk
+CONFIG_FILES := flow/config.mk flow/spare/config.mk flow/lp/config.mk
+FLOORPLAN_TCL := flow/floorplan.tcl
+RTL := $(foreach file,$(BASE_RTL),$(or $(wildcard rtl/lp/$(notdir $(file))),$(file)))
+RTL_SOURCE := build/eco1/src/patched
+TESTS := build/eco1/src/tests
+CHECKS := build/lp/checks
+FIGURES := doc/figures/lp
+HANDOFF := build/lp/handoff
+SPARE_SCRIPTS := flow/spare_cells.tcl flow/spare/clusters.tcl flow/spare/contents.tcl
 else ifeq ($(VARIANT),release)
 BUILD := build/flow
 CONFIG := flow/config.mk
@@ -60,7 +73,7 @@ TESTS := tests
 CHECKS := build/checks
 FIGURES := doc/figures
 else
-$(error VARIANT is $(VARIANT), not release, compact, fast, fast-trial or spare)
+$(error VARIANT is $(VARIANT), not release, compact, fast, fast-trial, spare or lp)
 endif
 FUNC_SDC ?= constraints/func.sdc
 CONFIG_FILES ?= $(CONFIG)
@@ -478,6 +491,21 @@ fast-%: eco-src
 ALLOW_USED ?= 0
 spare-%:
 	$(MAKE) --no-print-directory VARIANT=spare $*
+
+# POWER ANALYSIS
+# Where the power goes in the sign-off power runs of release 1.1 and revision B: by group, unit and
+# cell kind, enable flops by duty, the clock tree by domain and level, and SRAM accesses.
+.PHONY: power-analysis
+power-analysis:
+	mkdir -p build/power-analysis
+	$(PYTHON_EXE) scripts/power_analysis.py --output build/power-analysis/report.txt \
+	  "release 1.1=build/signoff/conon_fex-eco1" "revision B=build/signoff/conon_fex-spare"
+
+# REVISION C WITH LOCAL CLOCK GATES
+# The release 1.1 function with local clock gates, in revision B's floorplan with its spares, under
+# build/lp (make lp-place, lp-own-checks and so on). Its bench is the release 1.1 bench.
+lp-%: eco-src
+	$(MAKE) --no-print-directory VARIANT=lp $*
 
 # Every spare in its cluster, fixed, with its inputs on the tie cells and its outputs open.
 SPARES_DEF ?= $(DEFS)/6_final.def
