@@ -992,6 +992,133 @@ new stub by a quarter or more. A NAND2 can also be made
 from an AOI21 or OAI21 with one input tied, but a flop cannot be made
 from anything else.
 
+Power
+-----
+
+At the bench's workload the block draws 120.07 mW in release 1.1
+(sign-off, typical corner). The SRAMs take 74.0 mW, of which 50.0 mW is
+the 5 mW per SRAM that sign-off adds to their own view, and the logic
+46.1 mW: sequential 20.9, clock tree 10.8 and combinational 14.3 mW.
+Revision C of the base (``conon_fex-lp``) must come down to 110.0 mW
+with the release 1.1 function, so at least 10.1 mW has to go. The power
+analysis run record gives the figures below, from release 1.1's and
+revision B's sign-off power runs. All of them rest on the typical-only
+SRAM view and are estimates.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Two things draw power at every pclk edge without doing work:
+
+* Enable flops whose enable is low. Of the 4,833 enable flops, 4,062
+  load in less than 10% of the cycles and draw 11.2 mW, almost all of it
+  at their clock pins. Their data toggles under 1 MHz.
+* SRAM clock edges without an access. The SRAM view charges 13.8 pJ per
+  clock transition whatever the chip select is. The derandomizer read
+  ports run on the ungated pclk (170 M transitions a second) and read
+  in 23% of the cycles. The derandomizer write ports and the pipeline
+  read ports run on the window clock, which is open in 33% of the cycles
+  against 23% with an access. The pipeline write ports write at every
+  crossing and have nothing to save.
+
+Revision C: local clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each low-duty register group gets a local clock gate below its regional
+gate, and each SRAM port with idle edges gets one at its clock pin. The
+gates are the regional gates' wrapper (``fex_clock_gate``, an
+``sdlclkp_4``), so their test enable is on ``scan_en`` and every one is
+forced open in shift exactly as the regional gates are. A gate's enable
+is the very wire that enables its registers, and the registers keep
+their enables. A gate held open therefore changes nothing at the ports,
+and one held closed loses writes. The gate report gives each local
+gate's enable duty on the workload against the duty below, and fails a
+gate whose duty exceeds twice the planned figure plus one point, as a
+gate held open (100%) would.
+
+==========================  =====  =====  ======  ===========  ======================  ========
+Group                       Clock  Gates  Flops   Duty         Enable                  Saving
+==========================  =====  =====  ======  ===========  ======================  ========
+window staging and fields   win    7      1,398   3.3%         capture of row r        2.24 mW
+engine tap buffers          eng    21     672     3.3%         row r into the engine   2.37 mW
+engine result registers     eng    3      228     6.6 to 9.9%  sums ready              0.78 mW
+packer result store         pack   16     672     1.6%         result for entry i      2.28 mW
+packer window fields        pack   5      162     1.6 to 3.3%  row 0 to 2, slot start  0.53 mW
+fragment FIFO words         pack   16     512     2.4%         push to word w          1.83 mW
+accept FIFO words           sclk   4      248     1.7%         push to word w          0.49 mW
+configuration FIFO words    sclk   4      104     0.8%         push to word w          0.21 mW
+derandomizer read ports     free   4      SRAM    23%          read enable             7.23 mW
+derandomizer write ports    win    4      SRAM    23%          write enable            0.92 mW
+pipeline read ports         win    6      SRAM    23%          read enable             1.37 mW
+==========================  =====  =====  ======  ===========  ======================  ========
+
+Clocks are the window, engine, packer and ungated pclk branches and
+sclk. Duty is the share of pclk (or sclk) cycles in which the enable is
+asserted at the workload, from the release 1.1 activity. The saving of a
+register group is its flops' power times one less the enable duty.
+That of an SRAM port is its idle transitions times 13.8 pJ. Together
+they come to 20.3 mW. The gates cost about 0.4 mW: a closed
+``sdlclkp_4`` draws 2.4 uW at its clock pin and an open one about
+6 uW. The leaf nets below a closed gate stop as well, which is not
+counted here and leaves some margin. We expect about 100 mW, 10 mW
+under the goal.
+
+Clock tree with the local gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven regional gates stay as they are, at level 2 on the trunk's
+first branches, and the trunk is unchanged. Every local gate is driven
+from its regional branch (or from the sclk tree) and never from the
+trunk. The local gates' output nets are handed to the tree builder with
+the regional ones, so it builds a subtree below each local gate and
+balances it against the rest of its branch. The branch balancing looks
+through the local gates to the registers and SRAM pins behind them.
+
+A local gate adds a stage. Today a regional subtree takes 1.6 to 2.1 ns
+below its gate, and the latest pclk sink comes at 3.09 ns against the
+3.5 ns budget. A local gate of 26 to 230 flops stands at the foot of its
+subtree and takes the place of the last one or two buffers, so we aim
+at 3.3 ns. The derandomizer read clocks are the farthest sinks and come
+latest. Their gates stand beside the SRAM clock pins, where the last
+buffer stood. The skew budget of 0.6 ns per domain holds across the
+regional and local gates together.
+
+Each gate's enable now meets the gating check at a clock pin that comes
+earlier than its registers' by the gate and its subtree, 0.4 to 1.0 ns.
+The enables are decodes of registered signals, a few levels of logic,
+and the worst register path of release 1.1 (+0.90 ns) does not pass
+through any of them, so we expect several ns of slack on every enable.
+The gates' clock pins come earlier than the flops that launch their
+enables, so hold on the enables is easy.
+
+The clock report lists each local gate with its level, insertion and
+skew, apart from the regional gates. The gated share is counted as
+before: a pclk flop is gated when it is behind a regional gate other
+than the always-enabled one, so the local gates do not change the 96%.
+The report also gives the share of pclk flops behind a local gate.
+
+The 90 gates add about 2,000 um2, 0.5% of the cell area, in release
+1.0's outline, and the flops stay enable flops. Revision B's spare
+clusters and tap points stay at their sites.
+
+Measures left out
+~~~~~~~~~~~~~~~~~
+
+* The engines' running sums and remainder (enable duty 46% to 69%,
+  0.9 mW together) would save about 0.35 mW behind gates that open
+  every other cycle.
+* Gain select's write registers (23%, 0.26 mW) would save 0.2 mW.
+* Plain flops in place of the enable flops behind a gate would save area
+  and a little data-path power, but the gated clock alone would then
+  hold the function, and the equivalence with release 1.1 would need a
+  sequential argument for every gate.
+* The repair's power recovery on paths with slack could shave part of
+  the 14.3 mW of combinational power, at the cost of thinner margins at
+  the slow corner. It is kept in reserve should the gates fall short.
+* The clock tree's buffering (its sink slew aim and large inverters) is
+  left as in release 1.0, since the leaves below closed gates stop
+  anyway and the tree's insertion and skew are the tighter budgets.
+
 Risks
 -----
 
