@@ -5,6 +5,33 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 source [file join [file dirname [info script]] clock_branches.tcl]
 set gates [regional_gates $block]
 
+# LOCAL GATES AND FEEDS
+# Where local gates hang from a regional gate or the sclk port beside other sinks, each kind has a
+# feed buffer. The gates behind each feed are evened out first, ahead of their clock inputs, and
+# then the feeds against each other. The tree builder built these nets without regard to the time
+# behind the gates, since its own balancing through them had padded whole branches by up to 1 ns.
+set tolerance $::env(FEX_BALANCE_TOLERANCE)
+set_propagated_clock [all_clocks]
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[regexp {^feed_(gates|srams|sinks)_(.*)_[0-9]+$} [$inst getName] -> side stem]} {
+    dict lappend feeds $stem [$inst getName]
+  }
+}
+foreach stem [lsort [dict keys $feeds]] {
+  set names [lsort [dict get $feeds $stem]]
+  foreach name $names {
+    set local_group [gates_below [clock_output [$block findInst $name]]]
+    if {[llength $local_group] > 1} {
+      even_out $block $local_group $tolerance "local gates behind $name"
+    }
+  }
+  if {[llength $names] < 2} {
+    utl::error FLW 959 "$stem has a single feed."
+  }
+  even_out $block $names $tolerance "feeds of $stem"
+}
+
 # BRANCH BALANCE
 # Each regional branch gets delay cells between its gate and its subtree, the longest that fits
 # its shortfall, until its latest sink lies within FEX_BALANCE_TOLERANCE ns of the latest regional

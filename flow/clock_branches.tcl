@@ -16,12 +16,21 @@ proc is_repeater {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
+# A local gate stands below a regional gate, by a group of registers or an SRAM clock pin. It is
+# any clock gate outside the clock control unit, and a branch runs on through its clock pin.
+proc is_local_gate {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"
+                && ![string match u_clock_control.* [$inst getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
 proc branch_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_repeater $inst]} {
+    if {[is_repeater $inst] || [is_local_gate $iterm]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend sinks {*}[branch_sinks [$output getNet]]
@@ -111,5 +120,86 @@ proc insert_below_gate {block gate cell} {
     -location [list [expr {$x / $loads / double($dbu)}] [expr {$y / $loads / double($dbu) + 2.72}]] \
     -buffer_name pclk_balance -net_name pclk_balance]
   set_dont_touch $inserted
+  return $inserted
+}
+
+# LOCAL GATES AND FEEDS
+# The output net of a gate or buffer of the clock tree.
+proc clock_output {inst} {
+  foreach name {GCLK X Y} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  utl::error FLW 956 "[$inst getName] has no clock output."
+}
+
+# The local gates that a net reaches through buffers and inverters.
+proc gates_below {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_local_gate $iterm]} {
+      lappend gates [$inst getName]
+    } elseif {[is_repeater $inst]} {
+      lappend gates {*}[gates_below [clock_output $inst]]
+    }
+  }
+  return $gates
+}
+
+# A delay cell right before the clock input of a local gate or feed buffer, beside it, so that it
+# drives one short wire and its delay stays close to the table's. Placed among the driver's loads,
+# a delay cell drove their spread and came out up to 1 ns later than the table.
+proc insert_ahead {block driver cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+  lassign [$driver getLocation] x y
+  # The feed buffers are held against the repair, and a held cell takes no buffer before it.
+  set held [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  set inserted [insert_buffer -load_pins [get_pins [$driver getName]/$input] -buffer_cell $cell \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]] \
+    -buffer_name local_balance -net_name local_balance]
+  $driver setDoNotTouch $held
+  set_dont_touch $inserted
+  return $inserted
+}
+
+# Delay cells ahead of each driver of a group until its latest sink lies within the tolerance of the
+# group's latest, or of the latest of the given other pins where that is later. Returns the number of
+# cells inserted.
+proc even_out {block names tolerance label {others {}}} {
+  set sinks {}
+  foreach name $names {
+    dict set sinks $name [get_pins [branch_sinks [clock_output [$block findInst $name]]]]
+  }
+  estimate_parasitics -placement
+  set target [expr {[llength $others] ? [branch_latest $others] : 0}]
+  dict for {name pins} $sinks {
+    set target [expr {max($target, [branch_latest $pins])}]
+  }
+  set inserted 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set changes {}
+    dict for {name pins} $sinks {
+      set arrival [branch_latest $pins]
+      set cell [delay_cell [expr {$target - $arrival}] $tolerance]
+      if {$cell eq ""} continue
+      insert_ahead $block [$block findInst $name] $cell
+      lappend changes [list $cell $name $arrival]
+      incr inserted
+    }
+    if {![llength $changes]} break
+    estimate_parasitics -placement
+    foreach change $changes {
+      lassign $change cell name before
+      dict set ::delay_cells $cell [expr {[branch_latest [dict get $sinks $name]] - $before}]
+    }
+  }
+  utl::info FLW 958 [format "%s: %d drivers evened out to %.3f ns with %d delay cells." $label \
+    [llength $names] $target $inserted]
   return $inserted
 }

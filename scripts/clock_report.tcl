@@ -198,6 +198,73 @@ foreach name $gates {
     [expr {$y / double($dbu)}] $clock_arrival $source]
 }
 
+# LOCAL GATES
+# Gates outside the clock control unit, below a regional gate or on sclk, each by its group of
+# registers or its SRAM clock pin. Level counts the cells from the clock port, the gate included.
+set local_rows {}
+set local_flops 0
+set local_gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && ![string match u_clock_control.* [$inst getName]]} {
+    lappend local_gates [$inst getName]
+  }
+}
+foreach name [lsort -dictionary $local_gates] {
+  set gate [$block findInst $name]
+  set level 1
+  set parent "-"
+  set net [[$gate findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    fail "$name has no clock"
+  }
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "$name is not fed from a clock port"
+    }
+    set inst [$driver getInst]
+    if {[is_gate $inst]} {
+      if {$parent eq "-"} {
+        set parent [regsub {\.u_cell$} [$inst getName] ""]
+      }
+      set input CLK
+    } elseif {[is_repeater $inst]} {
+      set input ""
+    } else {
+      fail "$name is fed through [$inst getName], neither a buffer nor a gate"
+    }
+    incr level
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ($input eq "" || [[$iterm getMTerm] getName] eq $input)} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$level > 64} {
+      fail "$name: no clock port within 64 cells"
+    }
+  }
+  set port [[lindex [$net getBTerms] 0] getName]
+  set sinks [sinks_below [[$gate findITerm GCLK] getNet]]
+  if {![llength $sinks]} {
+    fail "$name drives no sinks"
+  }
+  lassign [arrivals $sinks] early late
+  set depth [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 2 }]]
+  set flops [count_kind $sinks flop]
+  if {$port eq "pclk"} {
+    incr local_flops $flops
+  }
+  set skew [expr {$late - $early}]
+  set ok [expr {$late <= $insertion_target && $skew <= $skew_target}]
+  if {!$ok} {
+    lappend failures "$name branch"
+  }
+  set clock_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  lappend local_rows [format "%-52s %-5s %-28s %5d %5d %5d %4d %8.3f %8.3f %8.3f %8.3f  %s" \
+    [regsub {\.u_cell$} $name ""] $port $parent $level $depth $flops [count_kind $sinks sram] $clock_arrival $early \
+    $late $skew [mark $ok]]
+}
+
 # DOMAINS
 set domain_rows {}
 set pclk_flops 0
@@ -287,6 +354,14 @@ puts $out "Gate locations (um from the die origin), clock arrival at the gate (n
 puts $out [format "%-52s %9s %9s %8s  %s" gate x y clock enable]
 puts $out [join $place_rows \n]
 puts $out ""
+if {[llength $local_rows]} {
+  puts $out "Local gates below the regional gates and on sclk (targets as above; clock is the gate's own"
+  puts $out "clock pin, min and max its sinks)"
+  puts $out [format "%-52s %-5s %-28s %5s %5s %5s %4s %8s %8s %8s %8s  %s" gate port parent level depth flops srams \
+    clock min max skew result]
+  puts $out [join $local_rows \n]
+  puts $out ""
+}
 puts $out "Domains, SRAM clock pins included"
 puts $out [format "%-6s %6s %5s %5s %8s %8s %8s %8s %8s  %s" clock flops srams depth min max target skew target result]
 puts $out [join $domain_rows \n]
@@ -294,6 +369,10 @@ puts $out ""
 puts $out "Gated share of pclk flops"
 puts $out [format "%d of %d pclk flops behind a regional gate other than %s: %.1f%% (target %.0f%%)  %s" \
   $gated_flops $pclk_flops $free_gate [expr {100 * $share}] [expr {100 * $share_target}] [mark $share_ok]]
+if {[llength $local_rows]} {
+  puts $out [format "%d of %d pclk flops behind a local gate: %.1f%%" $local_flops $pclk_flops \
+    [expr {100.0 * $local_flops / $pclk_flops}]]
+}
 puts $out ""
 if {[llength $failures]} {
   puts $out "FAIL: [join $failures {, }]"
