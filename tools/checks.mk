@@ -130,3 +130,70 @@ power-report:
 	$(PNR) -threads $(CHECK_THREADS) -exit scripts/power_report.tcl > $(POWER_RUN)/power.log 2>&1 \
 	  || (tail -3 $(POWER_RUN)/power.log; echo "power-report: FAIL, see $(POWER_RUN)/power.log"; exit 1)
 	cat $(POWER_RUN)/power.txt
+
+# POWER AT THE REQUIREMENTS' ACCEPT RATE
+# Accepts at random spacing, on average 1 MHz, on the netlist written from a layout, then the
+# layout's power from that run's dump, as for the workload. Release 1.1 is the ECO on the release
+# layout, under build/eco1, and any other variant takes its own build folder.
+# Nothing is built here, so a missing layout, netlist or bench file stops the run rather than let
+# a figure come from another layout than the one named.
+ifeq ($(VARIANT),release)
+ACCEPT_RATE_LAYOUT ?= build/eco1
+ACCEPT_RATE_RTL ?= $(sort $(wildcard build/eco1/src/rtl/*.v))
+else
+ACCEPT_RATE_LAYOUT ?= $(BUILD)
+ACCEPT_RATE_RTL ?= $(RTL)
+endif
+ACCEPT_RATE_NETLIST ?= $(ACCEPT_RATE_LAYOUT)/checks/netlist/full/6_final.v
+ACCEPT_RATE_DEF ?= $(ACCEPT_RATE_LAYOUT)/results/6_final.def
+ACCEPT_RATE_SDC ?= $(FUNC_SDC)
+ACCEPT_RATE_BENCH_FILES ?= build/eco1/src/model/fex_model.sv build/eco1/src/tb/fex_tb_pkg.sv
+ACCEPT_RATE_TB ?= tests/power/accept_rate_tb.sv
+ACCEPT_RATE_PCLK_PERIOD ?= $(if $(filter fast fast-trial,$(VARIANT)),10.000,11.764)
+ACCEPT_RATE_OPTIONS ?=
+ACCEPT_RATE_LIMITS ?= signoff/conon_fex.limits.toml
+ACCEPT_RATE_RUN ?= build/accept-rate/$(notdir $(ACCEPT_RATE_LAYOUT))
+ACCEPT_RATE_RTL_RUN ?= build/accept-rate/$(notdir $(ACCEPT_RATE_LAYOUT))-rtl
+ACCEPT_RATE_SRAM_MW = $(shell sed -n 's/^macro_mw\.sky130_sram_2kbyte_1rw1r_32x512_8 *= *\([0-9.]*\).*/\1/p' \
+  $(ACCEPT_RATE_LIMITS))
+ACCEPT_RATE_LINES := "^accepts\|^traffic\|^busy\|^run \|^ERROR\|^FATAL\|^ACCEPT RATE"
+
+.PHONY: accept-rate-power accept-rate-rtl
+accept-rate-power:
+	@for file in $(ACCEPT_RATE_NETLIST) $(ACCEPT_RATE_DEF) $(ACCEPT_RATE_SDC) $(ACCEPT_RATE_BENCH_FILES) \
+	  $(ACCEPT_RATE_TB) $(ACCEPT_RATE_LIMITS); do \
+	  test -f $$file || { echo "accept-rate-power: FAIL, $$file is missing"; exit 1; }; done
+	@test $(ACCEPT_RATE_NETLIST) -nt $(ACCEPT_RATE_DEF) \
+	  || { echo "accept-rate-power: FAIL, $(ACCEPT_RATE_NETLIST) is older than $(ACCEPT_RATE_DEF), write it again"; exit 1; }
+	@test -n "$(ACCEPT_RATE_SRAM_MW)" \
+	  || { echo "accept-rate-power: FAIL, no SRAM allowance in $(ACCEPT_RATE_LIMITS)"; exit 1; }
+	rm -rf $(ACCEPT_RATE_RUN)
+	mkdir -p $(ACCEPT_RATE_RUN)
+	$(call SIMULATION,1200) --top accept_rate_tb $(ACCEPT_RATE_NETLIST) $(ACCEPT_RATE_BENCH_FILES) $(ACCEPT_RATE_TB) \
+	  +pclk_period_ns=$(ACCEPT_RATE_PCLK_PERIOD) +activity_file=$(ACCEPT_RATE_RUN)/accept_rate.vcd $(ACCEPT_RATE_OPTIONS) \
+	  > $(ACCEPT_RATE_RUN)/simulation.log 2>&1; status=$$?; \
+	  grep -h $(ACCEPT_RATE_LINES) $(ACCEPT_RATE_RUN)/simulation.log; \
+	  if [ $$status -ne 0 ]; then echo "accept-rate-power: FAIL, simulation exit $$status, see $(ACCEPT_RATE_RUN)/simulation.log"; exit 1; fi
+	grep -q "^ACCEPT RATE PASS" $(ACCEPT_RATE_RUN)/simulation.log
+	grep -q "pclk period $(ACCEPT_RATE_PCLK_PERIOD) ns" $(ACCEPT_RATE_RUN)/simulation.log \
+	  || { echo "accept-rate-power: FAIL, the run did not take pclk at $(ACCEPT_RATE_PCLK_PERIOD) ns"; exit 1; }
+	DEF_FILE=$(ACCEPT_RATE_DEF) SDC=$(ACCEPT_RATE_SDC) ACTIVITY_FILE=$(ACCEPT_RATE_RUN)/accept_rate.vcd \
+	ACTIVITY_SCOPE=accept_rate_tb/dut SPEF_FILE=$(ACCEPT_RATE_RUN)/typical.spef RCX_RULES=$(RCX_NOMINAL) \
+	REPORT=$(ACCEPT_RATE_RUN)/power.txt SRAM_ALLOWANCE_MW=$(ACCEPT_RATE_SRAM_MW) SRAM_LEF=$(VIEWS) SRAM_LIB=$(SRAM_LIB) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -threads $(CHECK_THREADS) -exit scripts/power_report.tcl \
+	  > $(ACCEPT_RATE_RUN)/power.log 2>&1 \
+	  || (tail -3 $(ACCEPT_RATE_RUN)/power.log; echo "accept-rate-power: FAIL, see $(ACCEPT_RATE_RUN)/power.log"; exit 1)
+	grep -h "^ACCEPT RATE PASS" $(ACCEPT_RATE_RUN)/simulation.log
+	cat $(ACCEPT_RATE_RUN)/power.txt
+
+# The same stimulus on the variant's RTL (release 1.1's for the release variant), without a dump.
+accept-rate-rtl:
+	@for file in $(ACCEPT_RATE_RTL) $(ACCEPT_RATE_BENCH_FILES) $(ACCEPT_RATE_TB); do \
+	  test -f $$file || { echo "accept-rate-rtl: FAIL, $$file is missing"; exit 1; }; done
+	@test -n "$(ACCEPT_RATE_RTL)" || { echo "accept-rate-rtl: FAIL, no RTL files, make eco-src first"; exit 1; }
+	mkdir -p $(ACCEPT_RATE_RTL_RUN)
+	$(call SIMULATION,600) --top accept_rate_tb $(ACCEPT_RATE_RTL) $(ACCEPT_RATE_BENCH_FILES) $(ACCEPT_RATE_TB) \
+	  +pclk_period_ns=$(ACCEPT_RATE_PCLK_PERIOD) $(ACCEPT_RATE_OPTIONS) > $(ACCEPT_RATE_RTL_RUN)/simulation.log 2>&1; \
+	  status=$$?; grep -h $(ACCEPT_RATE_LINES) $(ACCEPT_RATE_RTL_RUN)/simulation.log; \
+	  if [ $$status -ne 0 ]; then echo "accept-rate-rtl: FAIL, simulation exit $$status, see $(ACCEPT_RATE_RTL_RUN)/simulation.log"; exit 1; fi
+	grep -q "^ACCEPT RATE PASS" $(ACCEPT_RATE_RTL_RUN)/simulation.log
