@@ -585,3 +585,93 @@ gates over all 1,024 input cases. Eight faults were shown:
        flow's own ties, and the spares' own check fails on a logic cell
        beside a spare tie.
      - ``make spare-check-spares``; sign-off's drc item
+
+Revision C: the power plan, and revision B's tap points
+-------------------------------------------------------
+
+The power plan of revision C (the specification, Power) and revision B's
+96 tap points (the specification, Spare cells), which no reader had seen
+before, were reviewed once by a reader with the requirements, the
+architecture note, the plan, the flow's clock scripts, release 1.1's
+sign-off power data and revision B's routed placement. The reader
+recomputed the gate area and power, the SRAM savings, the baseline, the
+shift behaviour, the gated share, the enable slack and the tap totals,
+and found them as stated. Four faults and four notes were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-49
+     - Nothing balanced the local gates against their branch. The tree
+       builder was told not to wait for one subtree, and the balancing
+       cells stood only below the regional gates, so a gate's clock pin
+       was a plain leaf. An engine's tap flops behind a gate of 36 flops
+       (0.63 ns) would come at about 3.66 ns, over the 3.5 ns budget,
+       with 0.83 ns of domain skew. The first trials showed the same,
+       and up to 4.1 ns when the builder balanced through the gates.
+     - serious
+     - The flow builds the leaves below each local gate and feeds of
+       their own for the gates, and evens out gates, feeds and branches
+       with delay cells ahead of their clock pins; no gate drives more
+       than 48 flops. The plan gives the tree as built.
+     - the clock report of the revision C layout (``make lp-clock-report``)
+   * - DR-50
+     - The saving of a register group was taken as its flops' power
+       times one less the duty. That ignores that the flops already run
+       only while their regional gate is open (window 33%) and keeps the
+       data pins' power, which a gate does not remove: 9.6 mW for the
+       register groups, not 10.7.
+     - minor
+     - The plan counts 24.6 fJ per clock transition removed; 19.2 mW in
+       all, about 101 mW expected.
+     - sign-off's power item of revision C
+   * - DR-51
+     - The gate report's bound of twice the planned duty plus a point
+       passed an SRAM gate opened on the window request (33% against
+       23%), which saves nothing and which the bench cannot see.
+     - minor
+     - 1.25 times the planned duty plus half a point.
+     - the gate report on the mutants that hold each gate open
+   * - DR-52
+     - The tap points leave 13 registers 287 to 744 um from the nearest
+       tap, all derandomizer read address and base bits in the array's
+       channels, and "within about 110 um" was a straight-line figure:
+       counted as a route runs, 12.8% of the registers lie beyond it and
+       the 99th percentile is 139 um, 0.03 ns inside the slew limit.
+     - minor
+     - The plan gives the routed figure and names the 13 registers with
+       the two-buffer route a fix would take. Revision C keeps revision
+       B's taps, as its brief asks.
+     - none run; a fix there is planned, not tried
+   * - DR-53
+     - The accept FIFO's gate enables come from the ``cmd_accept`` port,
+       not from a register, as the plan implied for every enable.
+     - note
+     - Reworded; the path has 6.9 ns of slack in release 1.1.
+     - sign-off's slack item
+   * - DR-54
+     - The engines' running sums and remainder draw 2.7 mW in the three
+       engines, not 0.9 mW; leaving them out saves 0.55 mW less, not
+       0.35.
+     - note
+     - Corrected; the measure stays out.
+     - none needed
+   * - DR-55
+     - The plan said the tap grid starts at the core; the script starts
+       it at the die origin. ECO 1 used 41 spare buffers and diodes, not
+       about 45. The spares' 3.4% is not in the lower half of 1% to 5%.
+     - note
+     - Corrected.
+     - none needed
+   * - DR-56
+     - Three cluster centres in the sites table (west_south, west_north,
+       engine_1_1) differ by up to 2.8 um from the generated cluster file.
+     - note
+     - The table now gives the file's figures.
+     - ``make spare-plan`` compares the file with its generator

@@ -842,17 +842,24 @@ register adds about 44 fF and took one from 0.34 to 0.89 ns against the
 0.75 ns limit in the first trial of the metal-only ECO. A fix must
 therefore tap a register's output with a buffer close by, which clusters
 a few hundred um apart cannot give. Tap points fill that gap: a tie cell,
-four buf_2 and one buf_8 (39 um2 in one row) in every 150 um square of
-the core that holds five or more of release 1.0's registers, 96 in all.
-A register then has a tap point within about 110 um.
+four buf_2 and one buf_8 (39 um2 in one row) in every 150 um square,
+on a grid from the die origin, that holds five or more of release 1.0's
+registers, 96 in all. On revision B's routed placement a register then
+has a tap point within 139 um in 99 cases of 100, counted along x and y
+as a route runs. Thirteen registers lie 287 to 744 um from the nearest
+tap, all of them read address and read base bits of the derandomizer in
+the channels of its array. A fix that reads one of them takes the
+derandomizer cluster's buf_8, about 985 um away, and a second buffer
+halfway. Without a buffer near it, ``read_address[5]`` would drive
+744 um of new wire at about 2.4 ns of slew against the 0.75 ns limit.
 
 With the tap points the spares are 1,658 cells and 172 ties of
 13,328 um2, 3.4% of the 386,646 um2 of standard cells that synthesis of
 release 1.0 gives. The usual range for spare cells is 1% to 5%. We stay
-in the lower half because most spares sit in the centre column, where
+near the middle because most spares sit in the centre column, where
 the cells are densest and the routing tightest. ECO 1, the only fix the
-block has needed, takes 55 spare gates and flops and about 45 spare
-buffers and diodes (below).
+block has needed, takes 55 spare gates and flops and 41 spare buffers
+and diodes (below).
 
 Sites
 ~~~~~
@@ -877,8 +884,8 @@ centres in um from the die origin:
 ==============  ========  ========  ===========  ==========================
 Cluster         x         y         worst gcell  Region
 ==============  ========  ========  ===========  ==========================
-west_south          53.4     486.9  63%          sample and command ports
-west_north          52.9   1,256.6  73%          sample and command ports
+west_south          56.1     486.9  63%          sample and command ports
+west_north          55.7   1,256.6  73%          sample and command ports
 window_0         1,756.7     462.4  87%          window reader, staging
 window_1         1,720.9     674.6  90%          window reader, staging
 window_2         1,630.7   1,049.9  87%          window reader, staging
@@ -888,7 +895,7 @@ derandomizer     2,247.6     925.0  86%          derandomizer control
 engine_0_0       2,101.7     843.2  87%          engine 0
 engine_0_1       1,703.8   1,759.8  87%          engine 0
 engine_1_0       2,186.8     742.6  90%          engine 1
-engine_1_1       1,936.6   1,158.7  70%          engine 1
+engine_1_1       1,933.8   1,158.7  70%          engine 1
 engine_2_0       2,241.6   1,591.2  78%          engine 2
 engine_2_1       2,237.0   1,803.4  80%          engine 2
 config_0         1,802.7   1,436.2  87%          configuration registers
@@ -1011,8 +1018,10 @@ Where the power goes
 Two things draw power at every pclk edge without doing work:
 
 * Enable flops whose enable is low. Of the 4,833 enable flops, 4,062
-  load in less than 10% of the cycles and draw 11.2 mW, almost all of it
-  at their clock pins. Their data toggles under 1 MHz.
+  load in less than 10% of the cycles and draw 11.2 mW, most of it at
+  their clock pins. Their outputs toggle under 1 MHz, while their data
+  inputs follow the logic in front of them at 12 to 26 M toggles a
+  second.
 * SRAM clock edges without an access. The SRAM view charges 13.8 pJ per
   clock transition whatever the chip select is. The derandomizer read
   ports run on the ungated pclk (170 M transitions a second) and read
@@ -1024,29 +1033,33 @@ Two things draw power at every pclk edge without doing work:
 Revision C: local clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each low-duty register group gets a local clock gate below its regional
+Each low-duty register group gets local clock gates below its regional
 gate, and each SRAM port with idle edges gets one at its clock pin. The
 gates are the regional gates' wrapper (``fex_clock_gate``, an
 ``sdlclkp_4``), so their test enable is on ``scan_en`` and every one is
 forced open in shift exactly as the regional gates are. A gate's enable
 is the very wire that enables its registers, and the registers keep
 their enables. A gate held open therefore changes nothing at the ports,
-and one held closed loses writes. The gate report gives each local
-gate's enable duty on the workload against the duty below, and fails a
-gate whose duty exceeds twice the planned figure plus one point, as a
-gate held open (100%) would.
+and one held closed loses writes.
+
+No gate drives more than 48 flops, so that one level of leaf buffers
+serves it (see below). A staging row is therefore loaded in four
+quarters, each behind a gate of its own on the row's condition, the
+window fields and the stamp have gates of their own on the conditions
+of rows 0 and 6, an engine's result registers are split between two
+gates, and an accept FIFO word has a gate for each half.
 
 ==========================  =====  =====  ======  ===========  ======================  ========
 Group                       Clock  Gates  Flops   Duty         Enable                  Saving
 ==========================  =====  =====  ======  ===========  ======================  ========
-window staging and fields   win    7      1,398   3.3%         capture of row r        2.24 mW
-engine tap buffers          eng    21     672     3.3%         row r into the engine   2.37 mW
-engine result registers     eng    3      228     6.6 to 9.9%  sums ready              0.78 mW
-packer result store         pack   16     672     1.6%         result for entry i      2.28 mW
-packer window fields        pack   5      162     1.6 to 3.3%  row 0 to 2, slot start  0.53 mW
-fragment FIFO words         pack   16     512     2.4%         push to word w          1.83 mW
-accept FIFO words           sclk   4      248     1.7%         push to word w          0.49 mW
-configuration FIFO words    sclk   4      104     0.8%         push to word w          0.21 mW
+window staging and fields   win    30     1,398   3.3%         capture of row r        1.72 mW
+engine tap buffers          eng    21     680     3.3%         row r into the engine   2.17 mW
+engine result registers     eng    6      237     6.6 to 9.9%  sums ready              0.70 mW
+packer result store         pack   16     672     1.6%         result for entry i      2.22 mW
+packer window fields        pack   5      160     1.6 to 3.3%  row 0 to 2, slot start  0.52 mW
+fragment FIFO words         pack   16     512     2.4%         push to word w          1.67 mW
+accept FIFO words           sclk   8      248     1.7%         push to word w          0.48 mW
+configuration FIFO words    sclk   4      104     0.8%         push to word w          0.20 mW
 derandomizer read ports     free   4      SRAM    23%          read enable             7.23 mW
 derandomizer write ports    win    4      SRAM    23%          write enable            0.92 mW
 pipeline read ports         win    6      SRAM    23%          read enable             1.37 mW
@@ -1054,42 +1067,77 @@ pipeline read ports         win    6      SRAM    23%          read enable      
 
 Clocks are the window, engine, packer and ungated pclk branches and
 sclk. Duty is the share of pclk (or sclk) cycles in which the enable is
-asserted at the workload, from the release 1.1 activity. The saving of a
-register group is its flops' power times one less the enable duty.
-That of an SRAM port is its idle transitions times 13.8 pJ. Together
-they come to 20.3 mW. The gates cost about 0.4 mW: a closed
-``sdlclkp_4`` draws 2.4 uW at its clock pin and an open one about
-6 uW. The leaf nets below a closed gate stop as well, which is not
-counted here and leaves some margin. We expect about 100 mW, 10 mW
-under the goal.
+asserted at the workload, from the release 1.1 activity. An enable flop
+draws about 24.6 fJ per transition at its clock pin and 12.2 fJ per
+toggle of its data (a fit over release 1.1's 4,470 ``sedfxtp_1``), and
+the data pins keep toggling behind a gate. The saving of a register
+group is therefore 24.6 fJ times the transitions a gate removes: those
+its regional clock makes today (the window clock runs in 33% of the
+cycles, an engine's and the packer's in 80%) less those of pclk in the
+cycles with the enable. That of an SRAM port is its idle transitions
+times 13.8 pJ. Together they come to 19.2 mW. The 120 gates cost about
+0.5 mW: a closed ``sdlclkp_4`` draws 2.4 uW at its clock pin and an open
+one about 6 uW. The leaves below a closed gate stop as well, which is
+not counted here, and the feeds added to reach the gates (below) cost
+some of it back. We expect about 101 mW, 9 mW under the goal.
+
+The gate report gives each local gate's enable duty on the workload
+against the duty above, and fails a gate whose duty exceeds 1.25 times
+the planned figure plus half a point, as a gate held open (100%) would,
+or one that never opens. A looser bound, twice the figure plus a point,
+would have passed an SRAM gate opened on the window request (33%
+against 23%), which saves nothing and which the bench cannot see.
 
 Clock tree with the local gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The seven regional gates stay as they are, at level 2 on the trunk's
-first branches, and the trunk is unchanged. Every local gate is driven
-from its regional branch (or from the sclk tree) and never from the
-trunk. The local gates' output nets are handed to the tree builder with
-the regional ones, so it builds a subtree below each local gate and
-balances it against the rest of its branch. The branch balancing looks
-through the local gates to the registers and SRAM pins behind them.
+first branches, and the trunk is unchanged. No local gate hangs from the
+trunk. A local gate adds a stage under an insertion that was 3.09 ns of
+the 3.5 ns budget, and the trials showed what it costs:
 
-A local gate adds a stage. Today a regional subtree takes 1.6 to 2.1 ns
-below its gate, and the latest pclk sink comes at 3.09 ns against the
-3.5 ns budget. A local gate of 26 to 230 flops stands at the foot of its
-subtree and takes the place of the last one or two buffers, so we aim
-at 3.3 ns. The derandomizer read clocks are the farthest sinks and come
-latest. Their gates stand beside the SRAM clock pins, where the last
-buffer stood. The skew budget of 0.6 ns per domain holds across the
-regional and local gates together.
+* Left to the tree builder, each local gate's clock pin was a plain sink
+  of its regional tree, at the registers' depth, and the registers behind
+  the gates came 1.0 to 1.3 ns after the rest of their branch. With the
+  builder balancing through the gates, it padded whole branches to the
+  latest gate, up to 4.1 ns.
+* The builder's own subtrees below the gates took 0.6 to 1.6 ns, from
+  roots that drove up to 0.5 pF with 0.8 ns slews, and a gate that drove
+  four such roots took 1 ns by itself.
 
-Each gate's enable now meets the gating check at a clock pin that comes
-earlier than its registers' by the gate and its subtree, 0.4 to 1.0 ns.
+The flow therefore builds the part below and above the local gates
+itself, before the tree builder runs:
+
+* Below each local gate its registers are split in halves along the
+  longer side until no part holds more than 16, and each part gets a
+  ``clkbuf_8`` at its middle. The gate stands in the middle of these
+  leaves, behind a ``clkbuf_16`` where they span more than 150 um. A gate
+  and its leaves take 0.7 to 1.3 ns, 0.9 ns on average.
+* Below each regional gate, and at the sclk port, three ``clkbuf_8``
+  feeds stand beside the gate: one for the register gates, one for the
+  SRAM gates and one for the other sinks. The tree builder builds each
+  feed's net as a plain tree. The SRAM gates lie far out and add little,
+  and the register gates lie near and add most, so one tree of both
+  reached the near gates as late as the far ones.
+* After the trees are built, the gates behind each feed are evened out
+  by delay cells placed just ahead of their clock pins, then the feeds
+  against each other, and then the seven branches as before. A delay
+  cell placed among a gate's loads drove their spread and came out up to
+  1 ns later than its table figure.
+
+The latest pclk sink then comes at about 3.3 ns. The skew budget of
+0.6 ns per domain holds across the regional and local gates together,
+and the tolerance of 0.10 ns applies at each of the three levels.
+
+Each gate's enable meets the gating check at a clock pin that comes
+earlier than its registers' by the gate and its leaves, 0.7 to 1.3 ns.
 The enables are decodes of registered signals, a few levels of logic,
-and the worst register path of release 1.1 (+0.90 ns) does not pass
-through any of them, so we expect several ns of slack on every enable.
-The gates' clock pins come earlier than the flops that launch their
-enables, so hold on the enables is easy.
+or the accept command from its port for the accept FIFO, and the worst
+register path of release 1.1 (+0.90 ns) does not pass through any of
+them. Release 1.1's least enable slack is 3.35 ns, in the fragment
+FIFO, so every enable keeps ns of slack. The gates' clock pins come
+earlier than the flops that launch their enables, so hold on the
+enables is easy.
 
 The clock report lists each local gate with its level, insertion and
 skew, apart from the regional gates. The gated share is counted as
@@ -1097,16 +1145,17 @@ before: a pclk flop is gated when it is behind a regional gate other
 than the always-enabled one, so the local gates do not change the 96%.
 The report also gives the share of pclk flops behind a local gate.
 
-The 90 gates add about 2,000 um2, 0.5% of the cell area, in release
-1.0's outline, and the flops stay enable flops. Revision B's spare
-clusters and tap points stay at their sites.
+The 120 gates add about 2,700 um2 and their leaves and feeds about
+3,500 um2, together 1.6% of the cell area, in release 1.0's outline,
+and the flops stay enable flops. Revision B's spare clusters and tap
+points stay at their sites.
 
 Measures left out
 ~~~~~~~~~~~~~~~~~
 
 * The engines' running sums and remainder (enable duty 46% to 69%,
-  0.9 mW together) would save about 0.35 mW behind gates that open
-  every other cycle.
+  2.7 mW together in the three engines) would save about 0.55 mW behind
+  gates that open every other cycle.
 * Gain select's write registers (23%, 0.26 mW) would save 0.2 mW.
 * Plain flops in place of the enable flops behind a gate would save area
   and a little data-path power, but the gated clock alone would then
