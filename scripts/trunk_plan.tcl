@@ -449,6 +449,49 @@ emit "sclk and lclk trees: sinks and depth from the port"
 emit [format "%-6s %6s %5s %5s" clock flops srams depth]
 emit [join $tree_rows \n]
 
+# LOCAL GATES
+# Gates outside the clock control unit, each with the branch or port above it, the feed buffer that
+# drives it, its registers and SRAM pins, the cells between it and them, and its enable's source.
+set local_rows {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![is_gate $inst] || [string match u_clock_control.* [$inst getName]]} continue
+  set source [clock_source [input_net $inst]]
+  set feed "-"
+  set net [input_net $inst]
+  while {![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match feed_* [$driver getName]]} {
+      set feed [regsub {_[0-9]+$} [regsub {^feed_([a-z]+)_.*$} [$driver getName] {\1}] ""]
+      break
+    }
+    if {[is_gate $driver] || ![is_repeater $driver]} break
+    set net [input_net $driver]
+  }
+  set sinks [sinks_below [output_net $inst]]
+  if {![llength $sinks]} {
+    fail "[$inst getName] drives no sinks"
+  }
+  set enable [[$inst findITerm GATE] getNet]
+  if {$enable eq "NULL" || [$enable getFirstOutput] eq "NULL"} {
+    fail "the enable of [$inst getName] has no driver"
+  }
+  set enable_source [[$enable getFirstOutput] getInst]
+  lassign [$inst getLocation] x y
+  lassign [$enable_source getLocation] source_x source_y
+  lappend local_rows [format "%-52s %-28s %-6s %9s %9s %5d %5d %5d  %-40s %7s" \
+    [regsub {\.u_cell$} [$inst getName] ""] [regsub {\.u_cell$} [regsub {^u_clock_control\.} $source ""] ""] $feed \
+    [um $x] [um $y] [llength [lsearch -all -index 1 $sinks flop]] [llength [lsearch -all -index 1 $sinks sram]] \
+    [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 2 }]] [$enable_source getName] \
+    [um [expr {abs($source_x - $x) + abs($source_y - $y)}]]]
+}
+if {[llength $local_rows]} {
+  emit ""
+  emit "Local gates: the gate or port above, the feed that drives it, location, registers and SRAM pins"
+  emit "behind it with the cells on the way, and the source of its enable with its distance (um, Manhattan)"
+  emit [format "%-52s %-28s %-6s %9s %9s %5s %5s %5s  %-40s %7s" gate above feed x y flops srams depth enable apart]
+  emit [join $local_rows \n]
+}
+
 # REPORT
 set out [open $::env(REPORT) w]
 puts $out [join $out_lines \n]
