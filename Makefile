@@ -288,8 +288,9 @@ own-checks: final clock-report check-floorplan four-state
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST_NO_SCAN)
 
-# Two lanes run side by side, each in turn: release 1.0 and its ECO, then the compact derivative
-# and the 100 MHz grade. Each lane's output goes to its log, which is printed when both are done.
+# Two lanes run side by side, each in turn: release 1.0, its ECO, revision B and revision C, then
+# the compact derivative, the 100 MHz grade and the metal-only ECO. Each lane's output goes to its
+# log, which is printed when both are done.
 # A sign-off run that fails does not stop its lane, so every configuration gets its verdict; the
 # verdicts are judged at the end, after the setup report.
 signoff-lane-1: own-checks
@@ -298,6 +299,8 @@ signoff-lane-1: own-checks
 	-signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
 	$(MAKE) --no-print-directory spare-own-checks spare-check-spares spare-trunk-plan
 	-signoff run signoff/conon_fex-spare.toml -j $(NUM_CORES) --out build/signoff/conon_fex-spare
+	$(MAKE) --no-print-directory lp-own-checks lp-check-spares lp-trunk-plan
+	-signoff run signoff/conon_fex-lp.toml -j $(NUM_CORES) --out build/signoff/conon_fex-lp
 
 signoff-lane-2:
 	$(MAKE) --no-print-directory compact-own-checks compact-trunk-plan compact-unit-regions
@@ -311,7 +314,8 @@ signoff-lane-2:
 # Revision B's layout and the patched sources' netlist are built before the lanes, since both
 # lanes read them.
 SIGNOFF_LANES := build/signoff/lanes
-SIGNOFF_CONFIGS := conon_fex conon_fex-eco1 conon_fex-compact conon_fex-fast conon_fex-spare conon_fex-spare-eco1
+SIGNOFF_CONFIGS := conon_fex conon_fex-eco1 conon_fex-compact conon_fex-fast conon_fex-spare conon_fex-spare-eco1 \
+  conon_fex-lp
 signoff: $(VIEWS) eco-src
 	$(MAKE) --no-print-directory eco-synth spare-final
 	mkdir -p $(SIGNOFF_LANES)
@@ -455,7 +459,7 @@ eco-handoff: build/handoff/conon_fex.lef eco-layout eco-clock-report $(ECO_REPOR
 setup-groups:
 	for run in conon_fex:$(DEFS): conon_fex-eco1:$(ECO_DEFS): conon_fex-compact:build/compact/results: \
 	  conon_fex-fast:build/fast/results:fast/ conon_fex-spare:build/spare/results: \
-	  conon_fex-spare-eco1:build/spare-eco1/results:; do \
+	  conon_fex-spare-eco1:build/spare-eco1/results: conon_fex-lp:build/lp/results:; do \
 	  name=$${run%%:*}; rest=$${run#*:}; defs=$${rest%%:*}; folder=$${rest#*:}; \
 	  for mode in func shift; do \
 	    sdc=constraints/$$mode.sdc; [ $$mode = shift ] || sdc=constraints/$$folder$$mode.sdc; \
@@ -506,6 +510,17 @@ power-analysis:
 # build/lp (make lp-place, lp-own-checks and so on). Its bench is the release 1.1 bench.
 lp-%: eco-src
 	$(MAKE) --no-print-directory VARIANT=lp $*
+
+# Revision C's views as release 1.0's, with the spare map, and an abstract that must equal release
+# 1.0's but for the pins' antenna figures.
+.PHONY: lp-handoff
+lp-handoff: build/handoff/conon_fex.lef eco-src
+	$(MAKE) --no-print-directory VARIANT=lp handoff check-spares
+	cp build/lp/reports/spare_map.txt build/lp/handoff/spare_map.txt
+	grep -v '^ *ANTENNA' build/handoff/conon_fex.lef > build/lp/handoff/work/release_abstract.lef
+	grep -v '^ *ANTENNA' build/lp/handoff/conon_fex.lef > build/lp/handoff/work/lp_abstract.lef
+	diff build/lp/handoff/work/release_abstract.lef build/lp/handoff/work/lp_abstract.lef
+	@echo "lp-handoff: the abstract equals release 1.0's but for the pins' antenna figures"
 
 # Every spare in its cluster, fixed, with its inputs on the tie cells and its outputs open.
 SPARES_DEF ?= $(DEFS)/6_final.def
