@@ -107,31 +107,43 @@ if {[llength $local_gates]} {
 
 # LOCAL SUBTREES
 # Below each local gate its registers are split in halves along the longer side until no part holds
-# more than 16, and each part gets a clkbuf_8 at its middle. Where more than four such leaves hang
+# more than 16 or spans more than 400 um (x and y together), and each part gets a clkbuf_8 at its
+# middle, or a clkbuf_16 where the part spans more than 80 um: clkbuf_8 leaves over up to 300 um
+# gave 0.26 ns slews at the typical corner, against sign-off's 0.15 ns, and splitting every part
+# over 200 um added a level to the tree and 0.4 ns to the insertion. Where more than six leaves hang
 # from one gate, they are grouped the same way under clkbuf_16 cells. The gate stands in the middle
 # of the top level, behind a clkbuf_16 of its own where that level spans more than 150 um, since
 # the gate took 0.7 ns to drive such a spread. The tree builder's own subtrees below the gates took
 # 0.6 to 1.6 ns, from roots that drove up to 0.5 pF.
-proc bisect {pins limit} {
-  if {[llength $pins] <= $limit} {
-    return [list $pins]
-  }
+proc bisect {pins limit {span_limit 1e9}} {
   set xs [lmap pin $pins { lindex $pin 1 }]
   set ys [lmap pin $pins { lindex $pin 2 }]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= 1 || [llength $pins] <= $limit && $span_x + $span_y <= $span_limit} {
+    return [list $pins]
+  }
   set sorted [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $pins]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span_limit] \
+    [bisect [lrange $sorted $half end] $limit $span_limit]]
 }
 
-# One buffer at the middle of each part, driving the part; returns {input_pin x y} for each.
-proc buffer_parts {parts cell name} {
+# One buffer at the middle of each part, driving the part; returns {input_pin x y} for each. A part
+# that spans more than wide_span um gets the wide cell.
+proc buffer_parts {parts cell name {wide_cell ""} {wide_span 1e9}} {
   set nodes {}
   foreach part $parts {
+    set xs [lmap pin $part { lindex $pin 1 }]
+    set ys [lmap pin $part { lindex $pin 2 }]
+    set part_cell $cell
+    if {$wide_cell ne "" && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $wide_span} {
+      set part_cell $wide_cell
+    }
     set x [expr {[::tcl::mathop::+ {*}[lmap pin $part { lindex $pin 1 }]] / double([llength $part])}]
     set y [expr {[::tcl::mathop::+ {*}[lmap pin $part { lindex $pin 2 }]] / double([llength $part])}]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap pin $part { lindex $pin 0 }]] \
+    set buffer [insert_buffer -buffer_cell $part_cell -load_pins [get_pins [lmap pin $part { lindex $pin 0 }]] \
       -location [list $x $y] -buffer_name $name -net_name $name]
     lappend ::local_tree [get_full_name $buffer]
     lappend nodes [list [get_full_name $buffer]/A $x $y]
@@ -150,9 +162,9 @@ foreach gate $local_gates {
       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
   if {[llength $pins] <= 1} continue
-  set nodes [buffer_parts [bisect $pins 16] sky130_fd_sc_hd__clkbuf_8 local_leaf]
-  while {[llength $nodes] > 4} {
-    set nodes [buffer_parts [bisect $nodes 4] sky130_fd_sc_hd__clkbuf_16 local_branch]
+  set nodes [buffer_parts [bisect $pins 16 400] sky130_fd_sc_hd__clkbuf_8 local_leaf sky130_fd_sc_hd__clkbuf_16 80]
+  while {[llength $nodes] > 6} {
+    set nodes [buffer_parts [bisect $nodes 6] sky130_fd_sc_hd__clkbuf_16 local_branch]
   }
   set xs [lmap node $nodes { lindex $node 1 }]
   set ys [lmap node $nodes { lindex $node 2 }]
