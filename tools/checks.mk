@@ -197,3 +197,126 @@ accept-rate-rtl:
 	  status=$$?; grep -h $(ACCEPT_RATE_LINES) $(ACCEPT_RATE_RTL_RUN)/simulation.log; \
 	  if [ $$status -ne 0 ]; then echo "accept-rate-rtl: FAIL, simulation exit $$status, see $(ACCEPT_RATE_RTL_RUN)/simulation.log"; exit 1; fi
 	grep -q "^ACCEPT RATE PASS" $(ACCEPT_RATE_RTL_RUN)/simulation.log
+
+# REVISION C'S LOCAL GATES
+# Run with VARIANT=lp, as make lp-gate-report, lp-gate-mutants, lp-open-equivalence and
+# lp-netlist-bench. The bench is the release 1.1 bench.
+LP_BENCH_FILES ?= build/eco1/src/model/fex_model.sv build/eco1/src/tb/fex_tb_pkg.sv build/eco1/src/tb/conon_fex_tb.sv
+LP_BENCH_DESIGN ?= flow/lp/design.json
+LP_GATE_PLAN ?= tests/cases/lp_gate_plan.csv
+LP_GATE_COUNTERS := tests/power/gate_duty.v
+
+# ENABLE DUTY OF THE LOCAL GATES
+# The workload run with a counter bound to every gate wrapper, then each local gate's duty against
+# its group's plan. The flop counts for the share of edges removed come from the layout's clock
+# report, where there is one.
+GATE_REPORT_RTL ?= $(RTL)
+GATE_REPORT_RUN ?= $(CHECKS)/gate_report
+GATE_REPORT_FLOPS ?= $(REPORTS)/clock_report.txt
+
+.PHONY: gate-report
+gate-report:
+	@for file in $(GATE_REPORT_RTL) $(LP_BENCH_FILES) $(LP_GATE_PLAN) $(LP_GATE_COUNTERS); do \
+	  test -f $$file || { echo "gate-report: FAIL, $$file is missing"; exit 1; }; done
+	rm -rf $(GATE_REPORT_RUN)
+	mkdir -p $(GATE_REPORT_RUN)
+	$(call SIMULATION,600) --top conon_fex_tb --top gate_duty_clocks $(GATE_REPORT_RTL) $(LP_BENCH_FILES) \
+	  $(LP_GATE_COUNTERS) +test=workload +period_ns=$$(scripts/bench_runs.py period $(LP_BENCH_DESIGN)) \
+	  > $(GATE_REPORT_RUN)/simulation.log 2>&1; status=$$?; \
+	  grep -h "^SUMMARY test\|^ERROR\|^BENCH" $(GATE_REPORT_RUN)/simulation.log; \
+	  if [ $$status -ne 0 ]; then echo "gate-report: FAIL, simulation exit $$status, see $(GATE_REPORT_RUN)/simulation.log"; exit 1; fi
+	@grep -q "^BENCH PASS" $(GATE_REPORT_RUN)/simulation.log \
+	  || { echo "gate-report: FAIL, the workload run did not pass"; exit 1; }
+	$(PYTHON_EXE) scripts/lp_gate_report.py $(GATE_REPORT_RUN)/simulation.log $(LP_GATE_PLAN) \
+	  $(GATE_REPORT_RUN)/report.txt $(if $(wildcard $(GATE_REPORT_FLOPS)),--flops $(GATE_REPORT_FLOPS))
+
+# MUTANTS OF THE GATES' ENABLES
+# Each local gate's enable held at 0, which one of the bench's runs must catch, and held at 1,
+# which every run must pass and the gate report must fail for that gate alone. Each mutant runs in
+# a copy of its own, eight at a time, on one thread each.
+GATE_MUTANT_RUN ?= build/lp-mutants
+GATE_MUTANT_JOBS ?= 8
+GATE_MUTANT_ONLY ?=
+
+.PHONY: gate-mutants
+gate-mutants:
+	SIMULATE='$(subst --threads $(CHECK_THREADS),--threads 1,$(MUTANT_SIMULATE))' \
+	$(PYTHON_EXE) scripts/lp_gate_mutants.py --design $(LP_BENCH_DESIGN) --plan $(LP_GATE_PLAN) \
+	  --duty $(LP_GATE_COUNTERS) --run $(GATE_MUTANT_RUN) --jobs $(GATE_MUTANT_JOBS) --only '$(GATE_MUTANT_ONLY)'
+
+# REVISION C AGAINST RELEASE 1.1
+# The checker compares the SRAMs at their pins, so a gated SRAM clock differs from release 1.1's
+# whatever its enable. Every local gate is therefore replaced by a wrapper held open, the regional
+# gates stay, and that copy is synthesized and proved equal to release 1.1's RTL and to its own.
+OPEN_EQUIVALENCE_RTL ?= $(RTL)
+OPEN_EQUIVALENCE_GOLDEN ?= $(sort $(wildcard build/eco1/src/rtl/*.v))
+OPEN_EQUIVALENCE_RUN ?= $(shell realpath -m $(CHECKS))/open_equivalence
+OPEN_EQUIVALENCE_GATE := tests/equivalence/fex_clock_gate_open.v
+OPEN_EQUIVALENCE_LIBS := $(SLOW_LIB) $(SRAM_LIB)
+
+.PHONY: open-equivalence
+open-equivalence:
+	@test -n "$(OPEN_EQUIVALENCE_GOLDEN)" || { echo "open-equivalence: FAIL, no release 1.1 RTL, make eco-src first"; exit 1; }
+	rm -rf $(OPEN_EQUIVALENCE_RUN)
+	mkdir -p $(OPEN_EQUIVALENCE_RUN)/src $(OPEN_EQUIVALENCE_RUN)/release/inputs $(OPEN_EQUIVALENCE_RUN)/own/inputs
+	for file in $(OPEN_EQUIVALENCE_RTL) $(OPEN_EQUIVALENCE_GATE); do mkdir -p $(OPEN_EQUIVALENCE_RUN)/src/$$(dirname $$file); \
+	  cp $$file $(OPEN_EQUIVALENCE_RUN)/src/$$file; done
+	for file in $(filter-out %/fex_clock_control.v %/fex_clock_gate.v,$(OPEN_EQUIVALENCE_RTL)); do \
+	  sed -i 's/\bfex_clock_gate\(\s\+u_gate_\)/fex_clock_gate_open\1/' $(OPEN_EQUIVALENCE_RUN)/src/$$file; done
+	cd $(OPEN_EQUIVALENCE_RUN)/src && SYNTH_DIR=$(OPEN_EQUIVALENCE_RUN)/synth \
+	  RTL_FILES="$(OPEN_EQUIVALENCE_RTL) $(OPEN_EQUIVALENCE_GATE)" SYNTH_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  SRAM_LIB=$(CURDIR)/$(SRAM_LIB) SRAM_LEF=$(CURDIR)/$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(CHECK_THREADS) \
+	  $(SYNTHESIS) > $(OPEN_EQUIVALENCE_RUN)/synth.log 2>&1 || (tail -20 $(OPEN_EQUIVALENCE_RUN)/synth.log; exit 1)
+	gatesyn ref --top conon_fex --lib $(SLOW_LIB) --lib $(SRAM_LIB) --findings $(OPEN_EQUIVALENCE_RUN)/release/reference.findings \
+	  -o $(OPEN_EQUIVALENCE_RUN)/release/inputs/reference.v $(OPEN_EQUIVALENCE_GOLDEN) \
+	  > $(OPEN_EQUIVALENCE_RUN)/release/reference.log 2>&1 || (cat $(OPEN_EQUIVALENCE_RUN)/release/reference.log; exit 1)
+	cd $(OPEN_EQUIVALENCE_RUN)/src && gatesyn ref --top conon_fex --lib $(SLOW_LIB) --lib $(CURDIR)/$(SRAM_LIB) \
+	  --findings $(OPEN_EQUIVALENCE_RUN)/own/reference.findings -o $(OPEN_EQUIVALENCE_RUN)/own/inputs/reference.v \
+	  $(OPEN_EQUIVALENCE_RTL) $(OPEN_EQUIVALENCE_GATE) > $(OPEN_EQUIVALENCE_RUN)/own/reference.log 2>&1 \
+	  || (cat $(OPEN_EQUIVALENCE_RUN)/own/reference.log; exit 1)
+	@gates=$$(grep -c "^ *sky130_fd_sc_hd__sdlclkp_4 " $(OPEN_EQUIVALENCE_RUN)/own/inputs/reference.v); \
+	  release=$$(grep -c "^ *sky130_fd_sc_hd__sdlclkp_4 " $(OPEN_EQUIVALENCE_RUN)/release/inputs/reference.v); \
+	  echo "clock gates left: $$gates, release 1.1: $$release"; \
+	  [ $$gates -eq $$release ] || { echo "open-equivalence: FAIL, local gates are left in the copy"; exit 1; }
+	for proof in release own; do \
+	  cp -r $(OPEN_EQUIVALENCE_RUN)/synth/stages $(OPEN_EQUIVALENCE_RUN)/$$proof/inputs/stages; \
+	  cp $(OPEN_EQUIVALENCE_RUN)/synth/conon_fex.v $(OPEN_EQUIVALENCE_RUN)/$$proof/inputs/netlist.v; \
+	  cp $(OPEN_EQUIVALENCE_LIBS) $(OPEN_EQUIVALENCE_RUN)/$$proof/inputs/; \
+	  cp tools/open_equivalence.yaml $(OPEN_EQUIVALENCE_RUN)/$$proof/job.yaml; \
+	done
+	status=0; for proof in release own; do \
+	  (cd $(OPEN_EQUIVALENCE_RUN)/$$proof && timeout 1500 eqcheck --config job.yaml > eqcheck.out 2>&1); code=$$?; \
+	  echo "$$proof: exit $$code"; grep -h "Verdict\|diagnosis" $(OPEN_EQUIVALENCE_RUN)/$$proof/eqcheck.out; \
+	  grep -q "Verdict: EQUIVALENT (exit 0)" $(OPEN_EQUIVALENCE_RUN)/$$proof/eqcheck.out && [ $$code -eq 0 ] || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "open-equivalence: FAIL, see $(OPEN_EQUIVALENCE_RUN)"; exit 1; fi
+	@echo "open-equivalence: pass, revision C with its local gates open against release 1.1's RTL and its own"
+
+# BENCH ON THE SYNTHESIZED NETLIST
+# The bench's runs on the netlist with the kit's cell models, each run to its end.
+NETLIST_BENCH_NETLIST ?= $(NETLIST)
+NETLIST_BENCH_RUN ?= $(CHECKS)/netlist_bench
+
+.PHONY: netlist-bench
+netlist-bench:
+	@for file in $(NETLIST_BENCH_NETLIST) $(LP_BENCH_FILES) $(LP_BENCH_DESIGN); do \
+	  test -f $$file || { echo "netlist-bench: FAIL, $$file is missing"; exit 1; }; done
+	rm -rf $(NETLIST_BENCH_RUN)
+	mkdir -p $(NETLIST_BENCH_RUN)
+	scripts/bench_runs.py runs $(LP_BENCH_DESIGN) > $(NETLIST_BENCH_RUN)/runs.txt
+	period=$$(scripts/bench_runs.py period $(LP_BENCH_DESIGN)); status=0; index=0; \
+	while read -r run; do \
+	  index=$$((index + 1)); log=$(NETLIST_BENCH_RUN)/run$$index.log; \
+	  $(call SIMULATION,900) --top conon_fex_tb $(NETLIST_BENCH_NETLIST) $(LP_BENCH_FILES) $$run +period_ns=$$period \
+	    > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then echo "run$$index $$run: pass"; \
+	  else echo "run$$index $$run: FAIL, exit $$code, see $$log"; status=1; fi; \
+	done < $(NETLIST_BENCH_RUN)/runs.txt; \
+	[ $$index -gt 0 ] || { echo "netlist-bench: FAIL, no runs"; exit 1; }; \
+	if [ $$status -ne 0 ]; then echo "netlist-bench: FAIL"; exit 1; fi; echo "netlist-bench: pass, $$index runs on $(NETLIST_BENCH_NETLIST)"
+
+# GATE ENABLES IN THE TEXT
+# Every register block and SRAM port behind a local gate loads on that gate's own enable.
+.PHONY: gate-enables
+gate-enables:
+	$(PYTHON_EXE) scripts/lp_gate_enables.py $(filter rtl/lp/%,$(RTL))
