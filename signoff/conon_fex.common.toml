@@ -91,7 +91,7 @@ reason = "Gray read pointers; the write side clears its pointer synchronizer on 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_accept_fifo.storage", "u_config_fifo.storage", "u_fragment_fifo.storage"]
+from = ["u_accept_fifo.storage*", "u_config_fifo.storage*", "u_fragment_fifo.storage*"]
 reason = "FIFO words, written two pointer stages before the read side's synchronized write pointer selects them"
 
 # COVERAGE EXCLUSIONS
