@@ -299,7 +299,7 @@ signoff-lane-1: own-checks
 	-signoff run signoff/conon_fex-eco1.toml -j $(NUM_CORES) --out build/signoff/conon_fex-eco1
 	$(MAKE) --no-print-directory spare-own-checks spare-check-spares spare-trunk-plan
 	-signoff run signoff/conon_fex-spare.toml -j $(NUM_CORES) --out build/signoff/conon_fex-spare
-	$(MAKE) --no-print-directory lp-own-checks lp-check-spares lp-trunk-plan
+	$(MAKE) --no-print-directory lp-own-checks lp-check-spares lp-trunk-plan lp-gate-report lp-gate-enables
 	-signoff run signoff/conon_fex-lp.toml -j $(NUM_CORES) --out build/signoff/conon_fex-lp
 
 signoff-lane-2:
@@ -521,6 +521,15 @@ lp-handoff: build/handoff/conon_fex.lef eco-src
 	grep -v '^ *ANTENNA' build/lp/handoff/conon_fex.lef > build/lp/handoff/work/lp_abstract.lef
 	diff build/lp/handoff/work/release_abstract.lef build/lp/handoff/work/lp_abstract.lef
 	@echo "lp-handoff: the abstract equals release 1.0's but for the pins' antenna figures"
+
+# Revision C's local gates (first colour), the leaves below them (second), their feeds and balancing
+# delay cells (third) and the regional gates (fourth), over its placed cells.
+.PHONY: lp-gates-picture
+lp-gates-picture: doc/figures/lp/gates.png
+doc/figures/lp/gates.png: build/lp/results/6_final.def flow/lp_gates_picture.tcl
+	mkdir -p doc/figures/lp
+	DEF_FILE=$< IMAGE=$(CURDIR)/$@ SRAM_LEF=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit flow/lp_gates_picture.tcl > build/lp/gates_picture.log 2>&1 || (tail -5 build/lp/gates_picture.log; exit 1)
 
 # Every spare in its cluster, fixed, with its inputs on the tie cells and its outputs open.
 SPARES_DEF ?= $(DEFS)/6_final.def
