@@ -373,6 +373,63 @@ the slot flags (1,151 flops). Its wiring differs from revision B's, so a
 top level that times the block flat extracts the ECO's GDS, or reads the
 SPEF of its layout, not revision B's.
 
+Revision C
+----------
+
+``conon_fex-lp`` is revision C of the base layers: the release 1.1
+function (trailer bit 24 is the coefficient-write bit) with local clock
+gates on its low-duty registers and SRAM clock pins (the specification,
+Power), in release 1.0's outline with revision B's spares. It takes the
+place of any earlier ``conon_fex`` in the same spot of the top level's
+floorplan. Its views are under ``build/lp/handoff/`` (``make lp-handoff``).
+
+What stays:
+
+* The function at the ports is release 1.1's. Ports, clocks, modes, port
+  budgets, constraints and reset behaviour do not change.
+* The outline, the pins with their edges, layers, positions and order,
+  and the met5 straps are release 1.0's; ``make lp-handoff`` fails unless
+  the abstract equals release 1.0's but for the pins' antenna figures.
+* The spare map lists revision B's 19 clusters and 96 tap points, at
+  their sites, all 1,658 spares free.
+* The scan chains hold 694 (sclk), 65 (lclk), 1,150 on chains 2 to 6 and
+  1,146 on chain 7 (pclk), 7,655 flops. In shift mode every local gate is
+  open, as the regional gates are.
+
+What changes for the top level:
+
+* Power at the workload is 98.72 mW against 120.07 mW for release 1.1,
+  both with sign-off's 5 mW for each SRAM; 27.81 mW against 46.45 mW at
+  the requirements' average accept rate of 1 MHz without that allowance
+  (revision C's run record). A top level that sums the blocks' power for
+  its grid takes the lower figure.
+* The static IR drop is 0.033% on VDD and 0.032% on VSS, against 0.040%
+  for release 1.1, with ideal supplies at the met5 pins; the top level
+  checks the sum with its own grid as before.
+* Clock arrivals at the slow corner, SRAM clock pins included, come later
+  than release 1.1's, since every register behind a local gate has one
+  more stage; the top level balances each clock port to the latest
+  arrival as before:
+
+  =====  =============  ===========  =========
+  Clock  Earliest (ns)  Latest (ns)  Skew (ns)
+  =====  =============  ===========  =========
+  sclk   2.277          2.697        0.420
+  pclk   3.043          3.398        0.355
+  lclk   1.138          1.146        0.008
+  =====  =============  ===========  =========
+
+* The SRAM clocks are gated: an SRAM sees clock edges only in the cycles
+  of its accesses, apart from the pipeline SRAMs' write ports, which
+  write at every crossing. A top level that models the SRAMs' power from
+  their clock rate takes the gated rates from the block's netlist.
+* The timing views, netlist and SPEF come from revision C's own layout;
+  a top level that times the block flat extracts its GDS or reads its
+  SPEF, not an earlier release's.
+* The clock report and the trunk plan report list the 120 local gates
+  beside the seven regional gates, which stay at level 2 on the trunk's
+  first branches.
+
 Hand-off
 --------
 

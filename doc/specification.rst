@@ -1125,7 +1125,8 @@ itself, before the tree builder runs:
   cell placed among a gate's loads drove their spread and came out up to
   1 ns later than its table figure.
 
-The latest pclk sink then comes at about 3.3 ns. The skew budget of
+The latest pclk sink then comes at 3.40 ns in the routed layout, with
+0.36 ns of skew (revision C's run record). The skew budget of
 0.6 ns per domain holds across the regional and local gates together,
 and the tolerance of 0.10 ns applies at each of the three levels.
 
@@ -1145,10 +1146,11 @@ before: a pclk flop is gated when it is behind a regional gate other
 than the always-enabled one, so the local gates do not change the 96%.
 The report also gives the share of pclk flops behind a local gate.
 
-The 120 gates add about 2,700 um2 and their leaves and feeds about
-3,500 um2, together 1.6% of the cell area, in release 1.0's outline,
-and the flops stay enable flops. Revision B's spare clusters and tap
-points stay at their sites.
+The 120 gates take 2,703 um2, their 426 leaves, branches and roots
+10,311 um2 and the feeds with their delay cells 649 um2. The cell area
+of the routed block grows from revision B's 515,541 um2 to 532,070 um2
+(3.2%) in release 1.0's outline, and the flops stay enable flops.
+Revision B's spare clusters and tap points stay at their sites.
 
 Measures left out
 ~~~~~~~~~~~~~~~~~

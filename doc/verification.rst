@@ -675,9 +675,68 @@ with new runs. Their checks:
   that of revision B, and lists the wiring layers that changed. Given
   release 1.0's GDS in place of revision B's, it failed on the placements.
 
+Revision C has the release 1.1 function in its own sources
+(``rtl/lp``) and the release 1.1 bench. Its 120 local clock gates are
+instances of the gate wrapper, and every register behind a gate keeps its
+own enable, so the gates add nothing to test at the ports but their
+closing. Four checks cover them, all on the locked release 1.1 bench:
+
+* ``make lp-gate-report`` runs the workload on revision C's RTL with a
+  counter bound to every gate wrapper (``tests/power/gate_duty.v``). It
+  gives each local gate's enable duty as a share of its root clock's
+  edges (pclk, or sclk for the accept and configuration FIFOs) and
+  compares it with its group's planned duty (``tests/cases/lp_gate_plan.csv``,
+  from the specification's Power table, the upper end where the table
+  gives a range). A gate fails above 1.25 times the plan plus half a point,
+  or when its enable is never high. All 120 gates pass, and the local
+  gates remove 31.2% of the pclk flop-clock edges on the workload. The
+  report fails on an empty or garbled log, a missing gate, and a gate or
+  group that the plan file does not match.
+* ``make lp-gate-mutants`` holds each gate's enable at 0 and at 1 in a
+  copy of its own, one gate at a time (``scripts/lp_gate_mutants.py``
+  writes the copies at run time):
+
+  =====================  =====  ======  ============================================
+  Mutant                 Gates  Caught  By
+  =====================  =====  ======  ============================================
+  enable held at 0       120    120     ``workload``, the first run, every time
+  enable held at 1       120    120     the gate report, for that gate alone (100%)
+  =====================  =====  ======  ============================================
+
+  Every held-open mutant passes all twelve runs, as it must, since a gate
+  held open changes only power. There are no survivors.
+* The equivalence checker compares the SRAMs at their pins, so a gated
+  SRAM clock can never match release 1.1. With the option that reads
+  clock gates as enables, the proof against the synthesized revision C
+  failed at the SRAM clock pins; with only the SRAM gates opened, it was
+  still undecided at its time budget. ``make lp-open-equivalence``
+  therefore replaces every local gate by a wrapper held open
+  (``tests/equivalence/fex_clock_gate_open.v``), keeps the seven regional
+  gates, synthesizes that copy and proves it equal to release 1.1's RTL
+  and to its own RTL. Both proofs pass. The claim is one-way, registers
+  are matched by behaviour (so the renamed registers need no map), and
+  the proofs hold with ``scan_en`` at 0; glitches on clocks and resets are
+  not checked. A copy in which the window fields loaded on row 1 failed
+  the rule, but as undecided at the budget, not with a difference found.
+* The proof says nothing about the gates themselves. That a gate's enable
+  is its registers' enable holds by construction, one wire, and
+  ``make lp-gate-enables`` reads ``rtl/lp`` and finds that the 17 kinds
+  of gated register block and SRAM port each load only under their own
+  gate's enable. It failed on the copy with the moved fields enable.
+
+``make lp-netlist-bench`` runs the twelve runs on the synthesized
+netlist with the kit's cell models. Eleven pass. ``lclk_reset`` fails
+because the bench expects ``frg_valid`` low 0.5 ns after the lclk reset
+is asserted while the cell models delay each flop by 1 ns, and release
+1.1's synthesized netlist fails the same run the same way. It stays as a
+listed miss; sign-off's gate-level item runs the twelve on both netlists
+and passes. ``make lp-own-checks`` runs the clock report, floorplan
+check, four-state run, scan flush and the proof of the routed netlist
+against revision C's RTL, as for the other layouts.
+
 ``make setup-groups`` gives the worst setup slack of each path group in
 each mode from a sign-off run's own extraction, with the binding path,
-for all six configurations. It runs in the sign-off command's timer on
+for all seven configurations. It runs in the sign-off command's timer on
 the routed DEF. Run in the router's timer, it had read the output ports
 96 to 251 ps below the sign-off items, because that timer takes an output
 delay's reference pin at its early arrival and credits the clock path
@@ -688,6 +747,12 @@ a mode whose expected group has no path, it fails.
 Not checked
 -----------
 
+* Revision C's SRAM gates hold an SRAM's clock low after an access with
+  its chip select still latched, which the typical-only SRAM view and its
+  model cannot show to be safe or not.
+* Revision C's synthesized netlist in the project's own gate-level runs:
+  ``lclk_reset`` fails there for the bench's 0.5 ns check against the
+  models' 1 ns flop delay, as on release 1.1 (above).
 * Counter wraps other than the bunch counter: the 24-bit event counter, the
   16-bit stamp and FRAGMENT_COUNT, and saturation of DROP_COUNT.
 * An OFFSET write against an accept in flight and a DROP_COUNT clear in the
