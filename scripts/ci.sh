@@ -5,7 +5,8 @@
 # bench, and for the compact derivative and the 100 MHz grade their lock
 # and design checks, flow to placement, equivalence, early sign-off and
 # floorplan check. The grade also checks its generated constraints and runs
-# the bench with pclk at 10 ns. Revision B gets the same, with its own check of the spare cells.
+# the bench with pclk at 10 ns. Revision B gets the same, with its own check of the spare cells, and
+# revision C the same again, with its gate report and the check of its gates' enables.
 set -u
 cd "$(dirname "$0")/.."
 threads="${CI_THREADS:-8}"
@@ -84,6 +85,19 @@ step spare-floorplan-check make -s spare-check-floorplan
 step spare-cells make -s spare-check-spares SPARES_DEF=build/spare/results/3_place.def
 step spare-eco1-signoff-front signoff_step signoff/conon_fex-spare-eco1.toml build/ci/spare-eco1-front \
     --only lock,design
+
+# REVISION C: THE RELEASE 1.1 FUNCTION WITH LOCAL CLOCK GATES, IN REVISION B'S FLOORPLAN
+# The release 1.1 bench runs once, in the ECO's front end above; the gate report runs it on
+# revision C's RTL with its gates counted.
+step lp-signoff-front signoff_step signoff/conon_fex-lp.toml build/ci/lp-front --only lock,design
+step lp-gate-report make -s lp-gate-report
+step lp-gate-enables make -s lp-gate-enables
+step lp-flow make -s NUM_CORES="$threads" lp-ci-place
+step lp-equivalence make -s lp-equivalence
+step lp-signoff-early signoff_step signoff/conon_fex-lp.toml build/ci/lp-early \
+    --early build/lp/results/3_place.def
+step lp-floorplan-check make -s lp-check-floorplan
+step lp-spare-cells make -s lp-check-spares SPARES_DEF=build/lp/results/3_place.def
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
