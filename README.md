@@ -10,9 +10,10 @@ seven-tap optimal filters in three fit engines. Zero-suppressed fragments
 leave through an asynchronous FIFO to the link framer. The block is one
 flat sky130hd level, `conon_fex`, at 85 MHz (ss, 1.60 V, 100 C), with ten
 512 x 32 SRAMs and a regionally gated pclk trunk. Its derivatives build
-the same function in a smaller outline and at 100 MHz, and revision B
+the same function in a smaller outline and at 100 MHz, revision B
 adds spare cells to its base layers so that a change can be made in
-metal alone.
+metal alone, and revision C gates the clocks of its low-duty registers
+and SRAM ports to bring the power at the workload under 110 mW.
 
 ![Routed layout](doc/figures/layout.png)
 
@@ -24,6 +25,7 @@ built from commit 4f1b93d). The other configurations' layouts are under
 
 | Release | Configuration | What it is | Release commit | Sign-off verdict | Record |
 |---|---|---|---|---|---|
+| 5.0 | `conon_fex-lp` | revision C, the release 1.1 function with 120 local clock gates, in release 1.0's outline with revision B's spares | layout of 073d740 | every check passed, in groups | `runs/revision-c.rst` |
 | 4.0 | `conon_fex-spare` | revision B, release 1.0 with 1,658 spare cells in its base layers | c8374c0 | PASS, 30 passed | `runs/release-4.0.rst` |
 | 4.0 | `conon_fex-spare-eco1` | ECO 1 made again on revision B in metal alone | c8374c0 | PASS, 31 passed | `runs/release-4.0.rst` |
 | 3.1 | the four of releases 1.0 to 3.0 | the testbench's period plusargs, and the grade's bench and power at pclk 10 ns | 24790c9 | PASS, all four | `runs/release-3.1.rst` |
@@ -42,38 +44,41 @@ group are in the release note, `doc/releases.rst`.
 The figures come from the release runs (`runs/release-1.0.rst`,
 `runs/release-1.1.rst`, `runs/release-2.0.rst` of commit 7b05a04,
 `runs/release-3.0.rst` of commit db2db6e, for the grade
-`runs/release-3.1.rst` of commit 24790c9, and for revision B and its
-metal-only ECO `runs/release-4.0.rst` of commit c8374c0). Setup and
+`runs/release-3.1.rst` of commit 24790c9, for revision B and its
+metal-only ECO `runs/release-4.0.rst` of commit c8374c0, and for revision
+C its sign-off in groups on the layout of commit 073d740,
+`runs/revision-c.rst`). Setup and
 hold are the sign-off command's items. SRAM timing and power rest on the
 kit's typical-only SRAM view (derated 10%), so every timing, clock, power
 and IR figure here is an estimate.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | 100 MHz grade (3.1) | Revision B (4.0) | Metal-only ECO 1 (4.0) | Status |
-|---|---|---|---|---|---|---|---|---|
-| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns in both modes, the accept FIFO's crossing bound | +0.754 ns, the same path | +0.744 ns, the same bound | +0.669 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.888 ns) | +0.729 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.843 ns) | +0.729 ns, the same bound; +3.18 ns through the new logic | met |
-| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner, a scan path) | +0.059 ns, the same scan path | +0.070 ns (fast corner, `smp_data[158]` to its port register) | +0.034 ns (fast corner, `scan_in[4]` to a staging flop's scan input) | +0.057 ns (fast corner, a scan path into `u_gain_select.write_flags[6]`) | +0.057 ns, the same scan path | met |
-| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | pclk 3.097, sclk 2.520, lclk 1.163 ns | pclk 2.847, sclk 2.332, lclk 1.477 ns | pclk 3.318, sclk 2.256, lclk 0.961 ns | pclk 3.085, sclk 2.465, lclk 1.097 ns | pclk 3.087, sclk 2.466, lclk 1.098 ns | met |
-| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | pclk 0.392, sclk 0.160, lclk 0.021 ns | pclk 0.259, sclk 0.237, lclk 0.050 ns | pclk 0.261, sclk 0.237, lclk 0.050 ns | met |
-| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | met |
-| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,613 of 6,892; idle spare flops count in neither) | 96.0% (6,617 of 6,896, the four used spare flops gated) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | 0.043% on VDD and VSS, pclk at 10 ns (`runs/release-3.1.rst`) | 0.0395% | 0.0395% (VSS 0.0393%), as revision B | met |
-| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run at pclk 10.000 ns (`runs/release-3.1.rst`) | 24 | 24 | met |
-| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run at pclk 10.000 ns | 11 | 11 | met |
-| Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | 7,670,661 um2, release 1.0's outline | 7,670,661 um2, release 1.0's outline | the same outline, frozen | met |
-| Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | 43.6% (3,233,369 um2 over the same core) | 43.5%, 43.7% with the spares | frozen | met |
-| Cells (standard cells, the ten SRAMs not counted) | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | 32,504 | 34,584 | 32,336 and 1,830 spare and tie cells (1,658 spares) | 32,336 and the same spares, 96 of them wired; 0 added | met |
-| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | incremental, on the ECO's nets only | 0 tracks over, the same reserves, tightest 99% | 0 tracks over, reserves 0.20/0.20/0.20/0.15, tightest 100% | 0 tracks over, release 1.0's reserves, tightest 100% | incremental, on the ECO's nets only | met |
-| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
-| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | 0 markers, LVS matched (584,772 instances) | 0 markers, LVS matched (374,516 instances) | 0 markers of 236 rules, LVS matched (586,491 instances) | 0 markers of 236 rules, LVS matched (585,576 instances) | 0 markers of 236 rules, LVS matched (585,576 instances) | met |
-| ECO: cells added, removed, moved; nets rerouted | goals from the estimate: 210, 150, 0, 300 | | 48, 0, 0, 103 | |  |  | 0, 0, 0, 159 (goals 0, 0, 0 and 300; 0 resized) | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Compact (2.0) | 100 MHz grade (3.1) | Revision B (4.0) | Metal-only ECO 1 (4.0) | Revision C (5.0) | Status |
+|---|---|---|---|---|---|---|---|---|---|
+| Setup, both modes, slow corner with OCV | no negative slack | +0.754 ns in both modes, the accept FIFO's crossing bound | +0.754 ns, the same path | +0.744 ns, the same bound | +0.669 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.888 ns) | +0.729 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.843 ns) | +0.729 ns, the same bound; +3.18 ns through the new logic | +0.686 ns in both modes, the accept FIFO's crossing bound (pclk registers +0.855 ns) | met |
+| Hold, both modes, slow and fast corners | no negative slack | +0.064 ns (fast corner, a scan path) | +0.059 ns, the same scan path | +0.070 ns (fast corner, `smp_data[158]` to its port register) | +0.034 ns (fast corner, `scan_in[4]` to a staging flop's scan input) | +0.057 ns (fast corner, a scan path into `u_gain_select.write_flags[6]`) | +0.057 ns, the same scan path | +0.081 ns (fast corner, a scan path into `u_gain_select.write_bunch[10]`) | met |
+| Clock insertion delay, SRAM clock pins included | at most 3.5 ns per clock | pclk 3.094, sclk 2.520, lclk 1.163 ns | pclk 3.097, sclk 2.520, lclk 1.163 ns | pclk 2.847, sclk 2.332, lclk 1.477 ns | pclk 3.318, sclk 2.256, lclk 0.961 ns | pclk 3.085, sclk 2.465, lclk 1.097 ns | pclk 3.087, sclk 2.466, lclk 1.098 ns | pclk 3.398, sclk 2.697, lclk 1.146 ns, through 120 local gates | met |
+| Skew within each domain, across all regions | at most 0.6 ns | pclk 0.264, sclk 0.115, lclk 0.037 ns | pclk 0.267, sclk 0.115, lclk 0.037 ns | pclk 0.216, sclk 0.176, lclk 0.032 ns | pclk 0.392, sclk 0.160, lclk 0.021 ns | pclk 0.259, sclk 0.237, lclk 0.050 ns | pclk 0.261, sclk 0.237, lclk 0.050 ns | pclk 0.355, sclk 0.420, lclk 0.008 ns | met |
+| Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2; the local gates below them | met |
+| pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,613 of 6,892; idle spare flops count in neither) | 96.0% (6,617 of 6,896, the four used spare flops gated) | 96.0% (6,617 of 6,896); 53.1% behind a local gate | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.04%, supplies ideal at the met5 pins | 0.04% | 0.04% | 0.043% on VDD and VSS, pclk at 10 ns (`runs/release-3.1.rst`) | 0.0395% | 0.0395% (VSS 0.0393%), as revision B | 0.033% (VSS 0.032%) | met |
+| Power at the workload (sign-off, typical corner, 5 mW for each SRAM) | revision C at most 110.0 mW; none for the others | 120.04 mW | 120.07 mW | 119.33 mW | 131.02 mW at 100 MHz | 119.30 mW | 119.34 mW | 98.72 mW; 27.8 mW at 1 MHz of accepts without the allowance (`runs/revision-c.rst`) | met |
+| Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run at pclk 10.000 ns (`runs/release-3.1.rst`) | 24 | 24 | 24 | met |
+| Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run at pclk 10.000 ns | 11 | 11 | 11 | met |
+| Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | 7,670,661 um2, release 1.0's outline | 7,670,661 um2, release 1.0's outline | the same outline, frozen | 7,670,661 um2, release 1.0's outline | met |
+| Starting utilization | 44%; compact 55% | 43.5% on the rows inside the margin | frozen | 55.2% (3,226,743 um2 of cells and SRAMs over a 5,840,781 um2 core) | 43.6% (3,233,369 um2 over the same core) | 43.5%, 43.7% with the spares | frozen | 43.6%, 43.7% with the spares | met |
+| Cells (standard cells, the ten SRAMs not counted) | ceiling 74,000, estimate 37,000 | 32,336 | 32,336 and 48 added by the ECO (32,504 when the patched RTL is synthesized afresh) | 32,504 | 34,584 | 32,336 and 1,830 spare and tie cells (1,658 spares) | 32,336 and the same spares, 96 of them wired; 0 added | 33,550 and revision B's 1,830 spare and tie cells | met |
+| Global route | no overflow, a reserve on every layer, no gcell above 100% | 0 tracks over, reserves 0.20/0.15/0.10/0.10, tightest 99% | incremental, on the ECO's nets only | 0 tracks over, the same reserves, tightest 99% | 0 tracks over, reserves 0.20/0.20/0.20/0.15, tightest 100% | 0 tracks over, release 1.0's reserves, tightest 100% | incremental, on the ECO's nets only | 1 track over a layer reserve on one gcell edge, free tracks left; tightest 95% | met |
+| Router DRC, antennas | none | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | met |
+| Sign-off DRC (kit deck), LVS | clean | 0 markers of 236 rules, LVS matched (584,722 instances) | 0 markers, LVS matched (584,772 instances) | 0 markers, LVS matched (374,516 instances) | 0 markers of 236 rules, LVS matched (586,491 instances) | 0 markers of 236 rules, LVS matched (585,576 instances) | 0 markers of 236 rules, LVS matched (585,576 instances) | 0 markers of 236 rules, LVS matched | met |
+| ECO: cells added, removed, moved; nets rerouted | goals from the estimate: 210, 150, 0, 300 | | 48, 0, 0, 103 | |  |  | 0, 0, 0, 159 (goals 0, 0, 0 and 300; 0 resized) |  | met |
 
 ## Building and signing off
 
 `scripts/ci.sh` is the test command and landing check. It runs the
 testbench with coverage and mutants, takes release 1.0, the compact
-derivative, the grade and revision B through placement, equivalence,
-early sign-off and the floorplan check, and gives the two ECOs their
-lock and design checks.
+derivative, the grade and revisions B and C through placement,
+equivalence, early sign-off and the floorplan check, runs revision C's
+gate report, and gives the two ECOs their lock and design checks.
 
 | Command | What it does |
 |---|---|
@@ -81,8 +86,10 @@ lock and design checks.
 | `make eco-layout`, `make eco-own-checks` | ECO 1 on the routed 1.0 database (release 1.1) and its own checks |
 | `make compact-NAME`, `make fast-NAME`, `make spare-NAME` | any target above for the compact derivative, the grade or revision B, under `build/compact/`, `build/fast/` or `build/spare/` |
 | `make spare-eco1-layout`, `make spare-eco1-own-checks` | ECO 1 in metal alone on the routed revision B |
+| `make lp-NAME` | any target above for revision C, under `build/lp/`; also `lp-gate-report`, `lp-gate-mutants`, `lp-open-equivalence`, `lp-gate-enables`, `lp-netlist-bench`, `lp-accept-rate-power`, `lp-handoff` |
+| `make power-analysis` | power by group, unit, cell kind, enable duty, clock branch and SRAM port from the sign-off power runs of release 1.1 and revision B |
 | `make handoff` | release 1.0's hand-off views, read back and checked (`eco-handoff` and so on) |
-| `make signoff` | all of the above but the hand-off, from a clean checkout, in two lanes, then the setup report per path group; fails unless every configuration ends PASS or OPEN |
+| `make signoff` | the seven configurations and their own checks but the hand-off, from a clean checkout, in two lanes, then the setup report per path group; fails unless every configuration ends PASS or OPEN |
 | `signoff run signoff/NAME.toml` | the sign-off of one configuration |
 
 The release note, section Commands, lists every target. The project
@@ -99,7 +106,7 @@ cache folder.
 |---|---|
 | `doc/` | specification, interface note, design review, verification, integration notes, trunk plan, release note (`doc/releases.rst`) |
 | `runs/` | the run table and a record per run |
-| `rtl/`, `model/`, `tb/`, `tests/` | the RTL of release 1.0, the reference model, testbench and check benches |
+| `rtl/`, `model/`, `tb/`, `tests/` | the RTL of release 1.0 (revision C's changed modules in `rtl/lp/`), the reference model, testbench and check benches |
 | `eco/` | ECO 1 as a patch and a script on the routed database, and its metal-only script on revision B |
 | `constraints/`, `flow/` | SDC for the `func` and `shift` modes, and the layout scripts with each derivative's settings |
 | `scripts/`, `signoff/` | the project's own checks, and the sign-off configurations with their locked limits |
@@ -110,7 +117,8 @@ cache folder.
 Closed: the specification, interface note and design review, the
 reference model and testbench (twelve runs, all passing), the RTL frozen
 at release 1.0, and releases 1.0 to 4.0, each signed off from a clean
-checkout with its own checks and hand-off. `tb/pending` is empty.
+checkout with its own checks and hand-off, and revision C's plan, review
+(DR-49 to DR-56), RTL and layout. `tb/pending` is empty.
 
 Open, in full under each release in the release note, with their reasons
 in the records:
@@ -133,3 +141,12 @@ in the records:
   builder's result (DR-30).
 * The coefficient-write bit is checked exactly only while the link takes
   every word.
+* Revision C's SRAM gates hold an SRAM's clock low after an access with
+  its chip select latched, which the typical-only view cannot show to be
+  safe. Its own gate-level run of `lclk_reset` fails on the bench's 0.5 ns
+  check against the cell models' 1 ns, as on release 1.1's netlist.
+* Revision C's equivalence with release 1.1 is proven with its local gates
+  held open; the gates' closing rests on construction, the text check and
+  the bench's catching of every gate held closed.
+* Revision B's tap points leave 13 derandomizer read address and base
+  registers 287 to 744 um from a tap (DR-52).
