@@ -59,6 +59,21 @@ conon_fex-fast,setup_slack_ns,0.669322
 conon_fex-fast,synth_cells,34584
 conon_fex-fast,timed_endpoints,42952
 conon_fex-fast,wire_length_um,2.98322e+06
+conon_fex-lp,bench_accept_interval_cycles,24
+conon_fex-lp,bench_window_latency_cycles,11
+conon_fex-lp,cell_area_um2,532067
+conon_fex-lp,core_area_um2,7.42288e+06
+conon_fex-lp,die_area_um2,7.67066e+06
+conon_fex-lp,excepted_endpoints,624
+conon_fex-lp,exceptions,34
+conon_fex-lp,hold_slack_ns,0.080899
+conon_fex-lp,max_delays_ns,41.239
+conon_fex-lp,period_ns,24.95
+conon_fex-lp,power_mw,98.7216
+conon_fex-lp,setup_slack_ns,0.6859
+conon_fex-lp,synth_cells,33550
+conon_fex-lp,timed_endpoints,43192
+conon_fex-lp,wire_length_um,3.08904e+06
 conon_fex-spare,bench_accept_interval_cycles,24
 conon_fex-spare,bench_window_latency_cycles,11
 conon_fex-spare,cell_area_um2,515541
