@@ -4,8 +4,9 @@ Conon-FEX releases
 Conon-FEX is one flat sky130hd block, ``conon_fex``, at 85 MHz. Release
 1.0 is the block as designed. The later releases change its routed layout
 once (ECO 1), build the same function in a smaller outline and at
-100 MHz, and add spare cells to its base layers so that ECO 1 can be made
-again in metal alone. Every release was signed off by ``make signoff``
+100 MHz, add spare cells to its base layers so that ECO 1 can be made
+again in metal alone, and gate the clocks of the low-duty registers and
+SRAM ports to save a sixth of the power. Every release was signed off by ``make signoff``
 from a clean checkout, and its run record under ``runs/`` gives the steps
 and the logs.
 
@@ -34,6 +35,32 @@ early arrival and credits the clock path it shares with the launch, and
 read the output ports 0.17 ns (1.0) and 0.25 ns (1.1) lower, with
 ``u_engine_0.quality_sum[47]`` to ``scan_out[2]`` as the binding path
 (the tools README, Steps).
+
+Release 5.0
+-----------
+
+Release 5.0 adds revision C of the base layers, ``conon_fex-lp``: the
+release 1.1 function with ECO 1 folded into its sources (``rtl/lp``) and
+120 local clock gates behind the gate wrapper, on the low-duty register
+groups and on the SRAM ports that had clock edges without an access, in
+release 1.0's outline with revision B's spares (the specification,
+Power). The power analysis of release 1.1 and revision B
+(``runs/power-analysis.rst``) found 11.2 mW in 4,062 enable flops loaded
+in under 10% of the cycles and 9.5 mW in idle SRAM clock edges. A fresh
+reader reviewed the plan and revision B's tap points (DR-49 to DR-56).
+Revision C's layout and sign-off in groups are in ``runs/revision-c.rst``:
+
+* Power at the workload 98.72 mW against 120.07 mW for release 1.1 (goal
+  at most 110.0 mW), and 27.8 mW against 46.5 mW at the requirements'
+  average accept rate of 1 MHz without sign-off's SRAM allowance.
+* pclk insertion 3.398 ns and skew 0.355 ns through the local gates, the
+  seven regional gates at level 2, 96.0% of the pclk flops behind a
+  regional gate and 53.1% behind a local gate.
+* Setup +0.686 ns in both modes (the accept FIFO's crossing bound; pclk
+  registers +0.855 ns), hold +0.081 ns, static IR 0.033%.
+* The gate report, 240 mutants of the gates' enables with no survivor,
+  and the proof of revision C with its local gates open against release
+  1.1 (the verification note).
 
 Release 4.0
 -----------
