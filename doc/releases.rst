@@ -14,10 +14,11 @@ The figures come from the release runs, ``make signoff`` from a clean
 checkout (``runs/release-1.0.rst``, ``runs/release-1.1.rst``,
 ``runs/release-2.0.rst`` of commit 7b05a04, ``runs/release-3.0.rst`` of
 commit db2db6e, for the grade ``runs/release-3.1.rst`` of commit 24790c9,
-and for revision B and its metal-only ECO ``runs/release-4.0.rst`` of
-commit c8374c0), with the project's own clock report and setup report
-per path group. In the release 4.0 run all six configurations ended in
-SIGNOFF PASS, the grade with its power and IR at pclk 10 ns. The runs of
+for revision B and its metal-only ECO ``runs/release-4.0.rst`` of
+commit c8374c0, and for revision C ``runs/release-5.0.rst`` of commit
+a285717), with the project's own clock report and setup report per path
+group. In the release 5.0 run all seven configurations ended in SIGNOFF
+PASS, the grade with its power and IR at pclk 10 ns. The runs of
 releases 3.0, 3.1 and 4.0 and the run of commit a40273e between the first
 two (``runs/bench-periods.rst``) rebuilt the 1.0, 1.1 and compact layouts
 byte for byte, the later three the grade's too, and gave the same
@@ -61,6 +62,19 @@ Revision C's layout and sign-off in groups are in ``runs/revision-c.rst``:
 * The gate report, 240 mutants of the gates' enables with no survivor,
   and the proof of revision C with its local gates open against release
   1.1 (the verification note).
+
+``make signoff NUM_CORES=8`` from a clean checkout of commit a285717 took
+137 minutes and ended with all seven configurations in SIGNOFF PASS, the
+six earlier final DEFs equal to release 4.0's byte for byte; revision C's
+views were then written and read back (``runs/release-5.0.rst``)::
+
+  SIGNOFF PASS conon_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-eco1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-spare-eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 4.0
 -----------

@@ -78,4 +78,5 @@ lp-20               sign-off          +0.673  0.00   +0.093  1 (97%)   n/a  n/a 
 lp-25               sign-off in       +0.686  0.00   +0.081  1 (95%)   0    532,070  ``revision-c.rst``
                     groups, all
                     but crossings
+release-5.0         seven PASS        +0.686  0.00   +0.081  1 (95%)   0    532,070  ``release-5.0.rst``
 ==================  ================  ======  =====  ======  ========  ===  =======  ==========================

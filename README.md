@@ -25,7 +25,7 @@ built from commit 4f1b93d). The other configurations' layouts are under
 
 | Release | Configuration | What it is | Release commit | Sign-off verdict | Record |
 |---|---|---|---|---|---|
-| 5.0 | `conon_fex-lp` | revision C, the release 1.1 function with 120 local clock gates, in release 1.0's outline with revision B's spares | layout of 073d740 | every check passed, in groups | `runs/revision-c.rst` |
+| 5.0 | `conon_fex-lp` | revision C, the release 1.1 function with 120 local clock gates, in release 1.0's outline with revision B's spares | a285717 | PASS, 30 passed | `runs/release-5.0.rst` |
 | 4.0 | `conon_fex-spare` | revision B, release 1.0 with 1,658 spare cells in its base layers | c8374c0 | PASS, 30 passed | `runs/release-4.0.rst` |
 | 4.0 | `conon_fex-spare-eco1` | ECO 1 made again on revision B in metal alone | c8374c0 | PASS, 31 passed | `runs/release-4.0.rst` |
 | 3.1 | the four of releases 1.0 to 3.0 | the testbench's period plusargs, and the grade's bench and power at pclk 10 ns | 24790c9 | PASS, all four | `runs/release-3.1.rst` |
@@ -34,8 +34,9 @@ built from commit 4f1b93d). The other configurations' layouts are under
 | 1.1 | `conon_fex-eco1` | ECO 1, the trailer's coefficient-write bit, on the routed 1.0 layout | 2702356 | PASS, 31 passed | `runs/release-1.1.rst` |
 | 1.0 | `conon_fex` | the block as designed | b36a96b | PASS, 29 passed | `runs/release-1.0.rst` |
 
-The verdict is that of the release's own run. In the release 4.0 run, from
-a clean checkout of c8374c0, all six configurations ended in SIGNOFF PASS.
+The verdict is that of the release's own run. In the release 5.0 run, from
+a clean checkout of a285717, all seven configurations ended in SIGNOFF
+PASS, and the six earlier final DEFs equal release 4.0's byte for byte.
 Each release's narrative, setup tables per path group and power by
 group are in the release note, `doc/releases.rst`.
 
@@ -46,8 +47,7 @@ The figures come from the release runs (`runs/release-1.0.rst`,
 `runs/release-3.0.rst` of commit db2db6e, for the grade
 `runs/release-3.1.rst` of commit 24790c9, for revision B and its
 metal-only ECO `runs/release-4.0.rst` of commit c8374c0, and for revision
-C its sign-off in groups on the layout of commit 073d740,
-`runs/revision-c.rst`). Setup and
+C `runs/release-5.0.rst` of commit a285717). Setup and
 hold are the sign-off command's items. SRAM timing and power rest on the
 kit's typical-only SRAM view (derated 10%), so every timing, clock, power
 and IR figure here is an estimate.
@@ -116,9 +116,9 @@ cache folder.
 
 Closed: the specification, interface note and design review, the
 reference model and testbench (twelve runs, all passing), the RTL frozen
-at release 1.0, and releases 1.0 to 4.0, each signed off from a clean
-checkout with its own checks and hand-off, and revision C's plan, review
-(DR-49 to DR-56), RTL and layout. `tb/pending` is empty.
+at release 1.0, and releases 1.0 to 5.0, each signed off from a clean
+checkout with its own checks and hand-off; release 5.0 with revision C's
+power plan and its review (DR-49 to DR-56). `tb/pending` is empty.
 
 Open, in full under each release in the release note, with their reasons
 in the records:
