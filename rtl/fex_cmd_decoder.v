@@ -2,6 +2,7 @@
 module fex_cmd_decoder (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        hold_rst_n,          // low only while the sclk and pclk resets meet
   input  wire [7:0]  cmd_byte,
   input  wire        cmd_strobe,
   input  wire        cmd_accept,
@@ -39,14 +40,21 @@ module fex_cmd_decoder (
     command_byte <= cmd_byte;
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The strobe and the packet state clear at the first edge in reset, not at the assertion,
+  // so that a request completed just before an sclk reset meets the stopped FIFO and sets
+  // the lost-request flag.
+  always @(posedge clk) begin
+    if (!rst_n)
       command_strobe <= 1'b0;
-      accept_seen    <= 1'b0;
-    end else begin
+    else
       command_strobe <= cmd_strobe;
-      accept_seen    <= cmd_accept;
-    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      accept_seen <= 1'b0;
+    else
+      accept_seen <= cmd_accept;
   end
 
   // PACKET PARSING
@@ -63,7 +71,7 @@ module fex_cmd_decoder (
   wire clear_lost    = opcode_strobe && (command_byte == OPCODE_CLEAR_LOST);
   wire request_ready = packet_byte && (bytes_left == 2'd1);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       bytes_left   <= 2'd0;
       write_packet <= 1'b0;
@@ -95,17 +103,20 @@ module fex_cmd_decoder (
   wire request_stopping = request_was_active && !request_active;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lost_request       <= 1'b0;
+    if (!rst_n)
       request_was_active <= 1'b0;
-    end else begin
+    else
       request_was_active <= request_active;
-      // a loss in the same cycle as a clear byte is kept
-      if ((request_ready && request_full) || (request_stopping && request_level != 3'd0))
-        lost_request <= 1'b1;
-      else if (clear_lost)
-        lost_request <= 1'b0;
-    end
+  end
+
+  // The flag outlasts an sclk reset alone, so that a loss is still reported after it.
+  always @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n)
+      lost_request <= 1'b0;
+    else if ((request_ready && request_full) || (request_stopping && request_level != 3'd0))
+      lost_request <= 1'b1;  // a loss in the same cycle as a clear byte is kept
+    else if (clear_lost)
+      lost_request <= 1'b0;
   end
 
   wire [7:0]  request_address = write_packet ? packet_address : command_byte;

@@ -6,6 +6,7 @@ module fex_link_out (
   input  wire        fifo_empty,
   input  wire        fifo_active,
   output wire        fifo_read,
+  output wire        fifo_release,       // a FIFO word leaves the port register
   output wire [31:0] frg_data,
   output wire        frg_valid,
   input  wire        frg_ready
@@ -18,6 +19,7 @@ module fex_link_out (
 
   reg [31:0] output_data;
   reg        output_valid;
+  reg        output_from_fifo;
   reg        fragment_open;  // header loaded and no trailer since
   reg        abort_pending;
 
@@ -35,18 +37,25 @@ module fex_link_out (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      output_data  <= 32'd0;
-      output_valid <= 1'b0;
+      output_data      <= 32'd0;
+      output_valid     <= 1'b0;
+      output_from_fifo <= 1'b0;
     end else if (load_abort) begin
-      output_data  <= ABORT_WORD;
-      output_valid <= 1'b1;
+      output_data      <= ABORT_WORD;
+      output_valid     <= 1'b1;
+      output_from_fifo <= 1'b0;
     end else if (load_word) begin
-      output_data  <= fifo_data;
-      output_valid <= 1'b1;
+      output_data      <= fifo_data;
+      output_valid     <= 1'b1;
+      output_from_fifo <= 1'b1;
     end else if (frg_ready) begin
       output_valid <= 1'b0;
     end
   end
+
+  // The FIFO counts a word as held until it is taken here, so that the packer's lost-read
+  // test also covers the word offered at the port.
+  assign fifo_release = output_valid && output_from_fifo && frg_ready;
 
   // FRAGMENT TRACKING
 

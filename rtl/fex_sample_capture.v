@@ -2,6 +2,7 @@
 module fex_sample_capture (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         hold_rst_n,         // low only while the sclk and pclk resets meet
   input  wire [191:0] smp_data,
   input  wire         smp_valid,
   output wire         write_enable,
@@ -40,16 +41,24 @@ module fex_sample_capture (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_write   <= 1'b0;
-      row_address <= 9'd0;
-      next_row    <= 9'd0;
-      fill        <= 9'd0;
+      row_write <= 1'b0;
+      fill      <= 9'd0;
     end else begin
-      row_write   <= 1'b1;
-      row_address <= next_row;
-      next_row    <= next_row + 9'd1;
+      row_write <= 1'b1;
       if (fill != 9'd511)
         fill <= fill + 9'd1;
+    end
+  end
+
+  // The write row holds through an sclk reset alone and goes on from there, so that a window
+  // whose record was popped before the reset is never overwritten while it is read.
+  always @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
+      row_address <= 9'd0;
+      next_row    <= 9'd0;
+    end else if (rst_n) begin
+      row_address <= next_row;
+      next_row    <= next_row + 9'd1;
     end
   end
 

@@ -64,8 +64,8 @@ reason = "the SRAM view limits input slew to 0.04 ns, which no cell meets; the S
 [[crossing]]
 scheme = "reset"
 from = ["sclk_rst_n", "pclk_rst_n", "lclk_rst_n"]
-to = ["u_sclk_reset_sync.stage1", "u_sclk_reset_sync.stage2", "u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2", "u_lclk_reset_sync.stage1", "u_lclk_reset_sync.stage2"]
-reason = "outside resets, asserted asynchronously and released through a two-flop synchronizer in their own domain"
+to = ["u_sclk_reset_sync.stage1", "u_sclk_reset_sync.stage2", "u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2", "u_lclk_reset_sync.stage1", "u_lclk_reset_sync.stage2", "u_hold_reset_sync.stage1", "u_hold_reset_sync.stage2"]
+reason = "outside resets, asserted asynchronously and released through a two-flop synchronizer in their own domain; the sclk state that outlasts an sclk reset alone takes sclk_rst_n and pclk_rst_n together, released on sclk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,9 +85,9 @@ reason = "Gray write pointers; the read side clears its pointer synchronizer on 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_accept_fifo.read_gray", "u_config_fifo.read_gray", "u_fragment_fifo.read_gray"]
+from = ["u_accept_fifo.read_gray", "u_config_fifo.read_gray", "u_fragment_fifo.g_release.release_gray"]
 gated_by = ["u_accept_fifo.write_request", "u_accept_fifo.write_closing", "u_accept_fifo.u_write_stop_sync.stage2", "u_accept_fifo.u_write_acknowledge_sync.stage2", "u_config_fifo.write_request", "u_config_fifo.write_closing", "u_config_fifo.u_write_stop_sync.stage2", "u_config_fifo.u_write_acknowledge_sync.stage2", "u_fragment_fifo.write_request", "u_fragment_fifo.write_closing", "u_fragment_fifo.u_write_stop_sync.stage2", "u_fragment_fifo.u_write_acknowledge_sync.stage2"]
-reason = "Gray read pointers; the write side clears its pointer synchronizer on its own clock while the handshake stops the FIFO"
+reason = "Gray read pointers, the fragment FIFO's counting a word until the east port register lets it go; the write side clears its pointer synchronizer on its own clock while the handshake stops the FIFO"
 
 [[crossing]]
 scheme = "qualified"

@@ -34,6 +34,7 @@ module conon_fex #(
   wire               sclk_reset_n;
   wire               pclk_reset_n;
   wire               lclk_reset_n;
+  wire               hold_reset_n;
   wire               want_window_reader;
   wire               want_window_gain;
   wire [ENGINES-1:0] want_engine;
@@ -52,6 +53,15 @@ module conon_fex #(
     .raw_rst_n (pclk_rst_n),
     .scan_en   (scan_en),
     .rst_n     (pclk_reset_n)
+  );
+
+  // Low only while the sclk and pclk resets meet, as at power-up, for the sclk state that
+  // must outlast an sclk reset alone.
+  fex_reset_sync u_hold_reset_sync (
+    .clk       (sclk),
+    .raw_rst_n (sclk_rst_n | pclk_rst_n),
+    .scan_en   (scan_en),
+    .rst_n     (hold_reset_n)
   );
 
   fex_reset_sync u_lclk_reset_sync (
@@ -100,6 +110,7 @@ module conon_fex #(
   fex_sample_capture u_capture (
     .clk           (sclk),
     .rst_n         (sclk_reset_n),
+    .hold_rst_n    (hold_reset_n),
     .smp_data      (smp_data),
     .smp_valid     (smp_valid),
     .write_enable  (pipe_write_enable),
@@ -112,6 +123,7 @@ module conon_fex #(
   fex_cmd_decoder u_decoder (
     .clk                 (sclk),
     .rst_n               (sclk_reset_n),
+    .hold_rst_n          (hold_reset_n),
     .cmd_byte            (cmd_byte),
     .cmd_strobe          (cmd_strobe),
     .cmd_accept          (cmd_accept),
@@ -157,6 +169,7 @@ module conon_fex #(
   wire        link_empty;
   wire        link_active;
   wire        link_read;
+  wire        link_release;
 
   fex_async_fifo #(
     .WIDTH      (62),
@@ -173,6 +186,7 @@ module conon_fex #(
     .read_clk     (free_clk),
     .read_rst_n   (pclk_reset_n),
     .read_enable  (record_pop),
+    .read_release (1'b0),
     .read_data    (record),
     .read_empty   (record_empty),
     .read_active  ()
@@ -193,6 +207,7 @@ module conon_fex #(
     .read_clk     (free_clk),
     .read_rst_n   (pclk_reset_n),
     .read_enable  (request_pop),
+    .read_release (1'b0),
     .read_data    (request_head),
     .read_empty   (request_empty),
     .read_active  ()
@@ -202,7 +217,8 @@ module conon_fex #(
   // clock running while the FIFO holds words or is stopped.
   fex_async_fifo #(
     .WIDTH      (32),
-    .DEPTH_LOG2 (4)
+    .DEPTH_LOG2 (4),
+    .HELD       (1)
   ) u_fragment_fifo (
     .scan_en      (scan_en),
     .write_clk    (packer_clk),
@@ -215,6 +231,7 @@ module conon_fex #(
     .read_clk     (lclk),
     .read_rst_n   (lclk_reset_n),
     .read_enable  (link_read),
+    .read_release (link_release),
     .read_data    (link_word),
     .read_empty   (link_empty),
     .read_active  (link_active)
@@ -633,15 +650,16 @@ module conon_fex #(
 
   // LCLK SIDE
   fex_link_out u_link_out (
-    .clk         (lclk),
-    .rst_n       (lclk_reset_n),
-    .fifo_data   (link_word),
-    .fifo_empty  (link_empty),
-    .fifo_active (link_active),
-    .fifo_read   (link_read),
-    .frg_data    (frg_data),
-    .frg_valid   (frg_valid),
-    .frg_ready   (frg_ready)
+    .clk          (lclk),
+    .rst_n        (lclk_reset_n),
+    .fifo_data    (link_word),
+    .fifo_empty   (link_empty),
+    .fifo_active  (link_active),
+    .fifo_read    (link_read),
+    .fifo_release (link_release),
+    .frg_data     (frg_data),
+    .frg_valid    (frg_valid),
+    .frg_ready    (frg_ready)
   );
 
 endmodule

@@ -1,7 +1,8 @@
 // Gray-pointer crossing FIFO with a request, stop and acknowledge handshake on each side.
 module fex_async_fifo #(
   parameter WIDTH = 32,
-  parameter DEPTH_LOG2 = 2
+  parameter DEPTH_LOG2 = 2,
+  parameter HELD = 0               // 1: a popped word counts as held until read_release
 ) (
   input  wire                  scan_en,
   input  wire                  write_clk,
@@ -14,6 +15,7 @@ module fex_async_fifo #(
   input  wire                  read_clk,
   input  wire                  read_rst_n,
   input  wire                  read_enable,
+  input  wire                  read_release,
   output wire [WIDTH-1:0]      read_data,
   output wire                  read_empty,
   output wire                  read_active
@@ -146,6 +148,7 @@ module fex_async_fifo #(
   reg [DEPTH_LOG2:0] read_gray;
   reg [DEPTH_LOG2:0] write_gray_stage1;
   reg [DEPTH_LOG2:0] write_gray_stage2;
+  wire [DEPTH_LOG2:0] sent_gray;
   wire [WIDTH*DEPTH-1:0] storage_flat;
 
   wire [DEPTH_LOG2:0] write_binary_next = write_binary + 1'b1;
@@ -170,7 +173,7 @@ module fex_async_fifo #(
       read_gray_stage1 <= {(DEPTH_LOG2 + 1){1'b0}};
       read_gray_stage2 <= {(DEPTH_LOG2 + 1){1'b0}};
     end else begin
-      read_gray_stage1 <= read_gray;
+      read_gray_stage1 <= sent_gray;
       read_gray_stage2 <= read_gray_stage1;
     end
   end
@@ -236,6 +239,33 @@ module fex_async_fifo #(
       read_gray   <= read_binary_next ^ (read_binary_next >> 1);
     end
   end
+
+  // RELEASE POINTER
+  // With HELD, the pointer sent to the write side follows the words released by the reader's
+  // own register rather than those popped, so the write side's level counts that register too.
+  // A release with no word held, such as one left over from before a clear, is ignored.
+  generate
+    if (HELD) begin : g_release
+      reg  [DEPTH_LOG2:0] release_binary;
+      reg  [DEPTH_LOG2:0] release_gray;
+      wire [DEPTH_LOG2:0] release_binary_next = release_binary + 1'b1;
+      wire                release_push = read_release && release_binary != read_binary;
+
+      always @(posedge read_clk) begin
+        if (read_clear) begin
+          release_binary <= {(DEPTH_LOG2 + 1){1'b0}};
+          release_gray   <= {(DEPTH_LOG2 + 1){1'b0}};
+        end else if (release_push) begin
+          release_binary <= release_binary_next;
+          release_gray   <= release_binary_next ^ (release_binary_next >> 1);
+        end
+      end
+
+      assign sent_gray = release_gray;
+    end else begin : g_popped
+      assign sent_gray = read_gray;
+    end
+  endgenerate
 
   always @(posedge read_clk) begin
     if (read_clear) begin
