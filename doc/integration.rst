@@ -140,10 +140,11 @@ Resets
 ------
 
 Each reset port is active low. A reset is asserted asynchronously and
-released through a two-flop synchronizer in its own domain, so the domain
-stays in reset for at least the first two rising edges of its clock after
-the port rises. At the ports the first cycle after the release therefore
-looks like the reset itself. While a domain is in reset its ports take
+released through a two-flop synchronizer in its own domain. The third
+rising edge after the port rises is the first that the domain works on,
+or the fourth when the port rises inside the synchronizer's setup window.
+At the ports the first cycles after the release therefore look like the
+reset itself. While a domain is in reset its ports take
 nothing. In shift mode the reset ports have no effect.
 
 sclk reset (``sclk_rst_n``):
@@ -152,18 +153,20 @@ sclk reset (``sclk_rst_n``):
   are not taken and ``busy`` is 1. The bunch, event and fill counters
   restart, a command packet in progress is abandoned, and no pipeline
   SRAM is written.
-* Afterwards the first crossing taken gets bunch 0 and event 0 and is
-  written to row 0. ``busy`` stays 1 while the sclk side of the accept
-  FIFO is stopped, then shows the busy request again. A window that
-  reaches rows written before the reset is flagged stale and carries
-  zeros.
+* Accept records still queued in the accept FIFO are lost and not
+  counted. A window whose record had left the FIFO is read from its own
+  crossings. The lost-request flag is kept.
+* Afterwards the first crossing taken is crossing 0, with bunch 0 and
+  event 0. ``busy`` stays 1 while the sclk side of the accept FIFO is
+  stopped, then shows the busy request again. A window that reaches rows
+  written before the reset is flagged stale and carries zeros.
 
 pclk reset (``pclk_rst_n``):
 
 * During the reset and the first cycle after, ``busy`` is 1 from the
   fourth sclk edge after the assertion at the latest, and accepts are
   dropped and counted. Words already in the fragment FIFO can still reach
-  the east port for one pclk cycle and three lclk cycles after the
+  the east port for two pclk cycles and three lclk cycles after the
   assertion. A word offered there stays until it is taken, and the abort
   trailer follows it if a fragment was open.
 * Afterwards the registers hold their defaults with the run enable off,
@@ -179,13 +182,15 @@ lclk reset (``lclk_rst_n``):
   ``frg_ready`` is not taken, and the fragment FIFO is emptied.
 * Afterwards no word of the interrupted fragment follows. The next
   fragment's header carries the resumed flag, and the next status record
-  carries lost-read if the FIFO held words.
+  carries lost-read if the FIFO or the east port held words.
 
 A reset of one domain also stops the crossing FIFOs on both sides until
-both have cleared. Accept records still queued when the accept FIFO's
-sclk side stops are counted as dropped. Configuration requests queued in
-a stopped FIFO, or sent while it is stopped, are lost and set the
-lost-request flag, which the command byte 0x05 clears.
+both have cleared. Accept records still queued when a pclk reset stops
+the accept FIFO's sclk side are counted as dropped. Configuration
+requests queued in a stopped FIFO, or sent while it is stopped, are lost
+and set the lost-request flag, which the command byte 0x05 clears. The
+flag is kept through a reset of any one domain and cleared only while
+``sclk_rst_n`` and ``pclk_rst_n`` are low together.
 
 This section follows the Conon-FEX interface (sections Resets, Accepts,
 Configuration requests and Fragment stream) and the Conon-FEX

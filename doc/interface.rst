@@ -124,18 +124,29 @@ value is captured together with its address in a single pending register.
 The record is written into the fragment stream at the packer's next
 fragment boundary (at once if the packer is idle). A read popped while a
 record is still pending is dropped, and the lost-read bit is set in the
-next status record. The lost-read bit is also set when an lclk reset
-clears a fragment FIFO that was not empty, since a status record may have
-been in it. The bit is cleared when it has been reported.
+record still pending. The lost-read bit is also set when an lclk reset
+clears words of the fragment FIFO, the word offered at the east port
+included, since a status record may have been among them. It can also be
+set when the last word was taken a few cycles before the lclk reset. The
+bit is cleared when it has been reported.
 
-A request that meets a stopped or full configuration FIFO on the sclk
-side is lost, and so are requests still queued when the FIFO's write side
-is stopped. Either sets the lost-request flag in the command decoder. The
-flag travels with every later request until a 0x05 byte clears it. A write
-to CONTROL that carries the flag cannot set the run enable (the other
-effects of the write still apply), so that a lost offset or weight write
-is never followed by running. Status records report the flag of their own
-read.
+A request is complete at the sclk edge that samples its last byte, and
+is written into the configuration FIFO at the next sclk edge. A request
+that meets a stopped or full configuration FIFO on the sclk side is lost,
+and so are requests still queued when the FIFO's write side is stopped.
+An sclk reset asserted before a complete request is written stops the
+FIFO, so the request is lost. A request that ends within ten sclk cycles
+after ``sclk_rst_n`` or ``pclk_rst_n`` rises can meet its FIFO still
+stopped, and is then lost too.
+
+Every loss sets the lost-request flag in the command decoder. The flag
+travels with every later request until a 0x05 byte clears it. It is kept
+through a reset of any one domain, and is cleared only while
+``sclk_rst_n`` and ``pclk_rst_n`` are low together (as at power-up). A
+write to CONTROL that carries the flag cannot set the run enable, and
+leaves a run enable that is already 1 at 1 (the other effects of the
+write still apply), so that a lost offset or weight write is never
+followed by running. Status records report the flag of their own read.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,7 +157,7 @@ Requests                                               Outcome
 write and read of one register                         in packet order. A read returns the value after every earlier write
                                                        and before every later one, because the value is captured at the pop.
 read against a fragment in progress                    the status record follows the fragment's trailer.
-read while a read is pending                           the later read is dropped and lost-read is set.
+read while a read is pending                           the later read is dropped and lost-read is set in the pending record.
 accept against a full derandomizer                     the accept is dropped and counted, and the next header's dropped flag is set.
 accept in the crossing of an ECR byte                  the accept takes the old number. See Bunch and event numbers.
 accept in the crossing of a BCR byte                   the accept takes B(m) of that crossing, counted before the reset.
@@ -159,18 +170,28 @@ being fitted                                           may mix old and new value
                                                        every such fragment. See Coefficient writes.
 coefficient write in the first or last cycle of a      counted in the first cycle, not in the last. See Coefficient writes.
 window's interval
+0x05 byte against a pclk reset                         a request lost at the reset sets the flag within one pclk edge and three
+                                                       sclk edges of the assertion. A 0x05 byte before then, or in the cycle
+                                                       of a loss, leaves the flag set.
 =====================================================  ==================================================================
 
 Resets
 ~~~~~~
 
 Each reset is asserted asynchronously and released through a synchronizer
-in its own domain. While a domain is in reset its ports take nothing.
+in its own domain. While a domain is in reset its ports take nothing. The
+third rising edge after the reset port rises is the first that the domain
+works on, or the fourth when the port rises inside the synchronizer's
+setup window. After an sclk reset it carries crossing 0.
 
 * sclk reset: accepts and command bytes are not seen, ``busy`` is 1, the
   bunch, event and fill counters restart, and a packet in progress is
-  abandoned. Rows written before the reset count as unwritten, so a window
-  that reaches them is flagged stale and carries zeros.
+  abandoned. Accept records still queued in the accept FIFO are lost and
+  not counted, and the next header has no dropped flag for them. A window
+  whose record has left the accept FIFO is read from its own crossings.
+  Rows written before the reset count as unwritten, so a later window
+  that reaches them is flagged stale and carries zeros. The lost-request
+  flag is kept.
 * pclk reset: ``busy`` is 1 from the fourth sclk edge after the assertion
   at the latest. The derandomizer's windows, queued accept records and
   configuration requests are lost. Registers return to their defaults with
@@ -223,9 +244,10 @@ Header flags:
 Bit  Name         Set when
 ===  ===========  ========================================================================
 3    stale        the window reached rows not written since the last sclk reset
-2    dropped      an accept was dropped since the previous fragment
+2    dropped      an accept between the previous fragment's accept and this one's was dropped
 1    pclk reset   this is the first fragment after a pclk reset
-0    resumed      this is the first fragment after an lclk reset
+0    resumed      this is the first fragment after an lclk reset. Free on the first fragment
+                  after a pclk reset, also when an lclk reset came as well
 ===  ===========  ========================================================================
 
 The window stamp is the pclk cycle counter's value in the cycle that ends
@@ -264,21 +286,25 @@ Registers
 ---------
 
 Registers are 16 bits wide, at 8-bit addresses. Bits not listed read 0
-and ignore writes. Addresses not listed read 0 and ignore writes. A
-write whose 16-bit value, taken as unsigned, lies outside a register's
-range stores the nearest limit.
+and ignore writes. Addresses not listed read 0 and ignore writes. Only
+OFFSET and BUSY_DEPTH have ranges. A write whose 16-bit value, taken as
+unsigned, lies outside a register's range stores the nearest limit. In
+the other registers the bits outside the listed field are ignored.
+Access wc means that a read leaves the value and a write of any value
+clears it.
 
 ===========  =================  ======  ========  ===============================================
 Address      Name               Access  Reset     Content
 ===========  =================  ======  ========  ===============================================
 0x00         CONTROL            rw      0x0000    [0] run enable
 0x01         STATUS             ro                [0] run enable, [1] busy request, [2] lost-request
-                                                  flag of the last request, [15:8] windows held
+                                                  flag of this read, [15:8] windows held
 0x02         OFFSET             rw      100       [8:0] window offset, 7 .. 480
 0x03         BUSY_DEPTH         rw      64        [6:0] busy depth in windows, 1 .. 72
 0x04         THRESHOLD          rw      0x0000    signed zero-suppression threshold
-0x05         DROP_COUNT         rc      0x0000    dropped accepts, saturating; a write clears it
-0x06         FRAGMENT_COUNT     ro      0x0000    fragments started, wrapping
+0x05         DROP_COUNT         wc      0x0000    dropped accepts, saturating
+0x06         FRAGMENT_COUNT     ro      0x0000    fragments whose header 0 has been written, cut ones
+                                                  included, wrapping
 0x10 + 2c+g  PEDESTAL c, g      rw      0x0000    [11:0] pedestal of channel c, gain g
 0x20 + 8g+k  ENERGY_WEIGHT      rw      0x0000    A_k of gain g, k = 0 .. 6
 0x27 + 8g    SHAPE_NORM         rw      0x0000    S of gain g
@@ -286,10 +312,12 @@ Address      Name               Access  Reset     Content
 0x40 + 8g+k  PULSE_SHAPE        rw      0x0000    G_k of gain g, k = 0 .. 6
 ===========  =================  ======  ========  ===============================================
 
-``busy`` request (STATUS bit 1) is 1 when the run enable is off or the
-derandomizer holds more windows than BUSY_DEPTH. The ``busy`` port is this
-request carried to sclk, or 1 while the sclk side is in reset or its
-accept FIFO is stopped.
+The ``busy`` request (STATUS bit 1) is a register that is set in the
+cycle after the run enable is off or the derandomizer holds more windows
+than BUSY_DEPTH. A record can therefore carry the request of the cycle
+before its own count (for example 0x0B03 with BUSY_DEPTH 11). The ``busy``
+port is this request carried to sclk, or 1 while the sclk side is in
+reset or its accept FIFO is stopped.
 
 Weights, pedestals and the threshold are read while a window is fitted
 and packed. Turning the run enable off stops new accepts but not the
@@ -302,7 +330,8 @@ the host turns the run enable off, reads STATUS until windows held is 0,
 waits a further 1 us for the engines and the packer to finish the last
 window, and then writes. Windows held falls to 0 once the engines have
 read the last window's rows, so while the east port holds words back the
-host waits instead for the trailer of the last accepted event.
+host waits instead until every accept sent has its trailer or is counted
+in DROP_COUNT.
 
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
@@ -332,12 +361,13 @@ the window's reads or by none, and does not set the bit.
 The engines start a window 18 cycles after its stamp, or 24 cycles after
 they started the previous window if that is later:
 F = max(stamp + 18, F_previous + 24). When the east port holds words
-back, the packer can lack a free window slot and the start comes later
-still, at a cycle that no port shows. It then lies before the cycle in
-which the fragment's header 0 enters the fragment FIFO, and for writes
-from max(stamp + 18, F_previous + 24) to 33 cycles after that header the
-outcome is free. A testbench checks the bit exactly only while
-``frg_ready`` is held at 1.
+back, or the link does not keep up with the windows, the packer can lack
+a free window slot and the start comes later still, at a cycle that no
+port shows. It then lies before the cycle in which the fragment's header
+0 enters the fragment FIFO, and for writes from max(stamp + 18,
+F_previous + 24) to 33 cycles after that header the outcome is free. A
+testbench checks the bit exactly only while ``frg_ready`` is held at 1
+and the link keeps up.
 
 A configuration write is applied in the cycle that ends with the sixth or
 seventh pclk edge after the sclk edge that samples its last data byte.
@@ -377,4 +407,8 @@ Sustained accepts at one per 32 cycles        2.66 MHz      3.125 MHz
 ============================================  ============  =============
 
 Every rule above that counts pclk edges or cycles holds unchanged,
-configuration writes at the sixth or seventh pclk edge included.
+configuration writes at the sixth or seventh pclk edge included. The
+start formula of Coefficient writes also needs the link to keep up. At
+100 MHz a status record after every fragment needs 249.5 ns of link time
+a window against the engines' 240 ns, so the packer waits for a slot with
+``frg_ready`` held at 1, and F comes later.

@@ -149,9 +149,13 @@ Pipeline row and fill counter
 
 The samples of crossing n are registered at the port at sclk edge n and
 written at edge n+1 into row w(n), the write row, which counts up by one
-every crossing and wraps at 512. After an sclk reset the first crossing
-goes to row 0. The fill counter f(n) is the number of crossings before
-crossing n since the sclk reset, saturating at 511.
+every crossing and wraps at 512. An sclk reset alone stops the write row,
+and the first crossing after it goes to the row after the last one
+written, so a window whose record left the accept FIFO before the reset
+is never overwritten while it is read. The row is 0 only after the sclk
+and pclk resets have been low together, as at power-up. The fill counter
+f(n) is the number of crossings before crossing n since the sclk reset,
+saturating at 511.
 
 The accept record holds the event number (24 bits), the bunch number (12),
 the write row w(m) of the accept's crossing (9), the fill count f(m) (9)
@@ -308,12 +312,22 @@ Two details come from simulation with unrelated clocks and random phases:
 With the request line registered, the sclk side of the accept FIFO stops
 within one pclk edge and two sclk edges of a pclk reset.
 
-When the accept FIFO's sclk side stops, its records are counted as
-dropped, and any accept until it restarts is dropped and counted. When the
-configuration FIFO's sclk side stops with requests queued, or a request
-meets it stopped, the lost-request flag is set. When the fragment FIFO's
-pclk side stops, the packer drops the rest of the fragment, marks the next
-header as resumed and, if the FIFO held words, sets the lost-read bit.
+When a pclk reset stops the accept FIFO's sclk side, its records are
+counted as dropped, and any accept until it restarts is dropped and
+counted. An sclk reset clears the sclk side's count with the rest of that
+side, so records queued at an sclk reset are lost and not counted. When
+the configuration FIFO's sclk side stops with requests queued, or a
+request meets it stopped, the lost-request flag is set. When the fragment
+FIFO's pclk side stops, the packer drops the rest of the fragment, marks
+the next header as resumed and, if the FIFO held words, sets the lost-read
+bit.
+
+The fragment FIFO's read side keeps two pointers. Words are popped into
+the link's port register by one, and the other, which crosses to the
+write side, advances only when a word from the FIFO is taken at the port.
+The write side's level therefore counts the word on offer, and an lclk
+reset that clears it sets the lost-read bit. The FIFO is full one word
+earlier while the port holds a word.
 
 The lclk side keeps its output register out of the pclk reset. An offered
 word stays until taken; the side then sends the abort trailer if a
@@ -324,7 +338,16 @@ Resets
 
 Each domain's reset is asserted asynchronously and released through a
 two-flop synchronizer in its own domain. What a reset of one domain alone
-does is defined in the interface note (Resets). The logic that uses a
+does is defined in the interface note (Resets).
+
+The sclk state that must outlast an sclk reset alone, the lost-request
+flag and the pipeline write row, takes a fourth synchronizer on sclk
+whose input is low only while ``sclk_rst_n`` and ``pclk_rst_n`` are both
+low. A pclk reset returns the registers to their defaults, so clearing
+the flag then loses no warning. The command decoder's strobe and packet
+state clear at the first sclk edge in reset rather than at the
+assertion, so a request completed in the last cycle before an sclk reset
+meets the stopped configuration FIFO in that cycle and sets the flag. The logic that uses a
 crossing FIFO on the side that keeps running ignores it from its stop
 until the clear has ended.
 
@@ -511,7 +534,11 @@ The faster clock shortens four margins:
   24 cycles, 240 ns. The link needs 237 ns for the longest fragment
   (19 words at 80.16 MHz), or 249.5 ns when a status record follows it, so
   with a read pending at every boundary the sustained interval is set by
-  the link, at 25 cycles. That is within the 32-cycle limit (320 ns).
+  the link, at 25 cycles. That is within the 32-cycle limit (320 ns). The
+  packer then waits for a window slot with ``frg_ready`` held at 1, so
+  the engines' start F comes later than max(stamp + 18, F_previous + 24),
+  and the coefficient-write bit can be checked exactly only where the
+  link keeps up, without a status record after every fragment.
 
 The configuration write pointer had a 5.0 ns bound, which at 85 MHz left
 5.5 ns before the third pclk edge after the request. At 100 MHz that
