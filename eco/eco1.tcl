@@ -530,7 +530,7 @@ proc scan_successor {net {depth 0}} {
       return [list bterm $bterm]
     }
   }
-  if {$depth >= 6} {
+  if {$depth >= 12} {
     return ""
   }
   foreach iterm [$net getITerms] {
