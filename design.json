@@ -47,7 +47,11 @@
       "+test=registers",
       "+test=fit",
       "+test=commands",
-      "+test=drop_saturation"
+      "+test=drop_saturation",
+      "+test=sclk_reset_flag",
+      "+test=sclk_reset_request",
+      "+test=lclk_reset_record",
+      "+test=sclk_reset_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,11 @@
       "+test=registers +then=commands",
       "+test=fit",
       "+test=drop_saturation",
-      "+test=coefficient_write"
+      "+test=coefficient_write",
+      "+test=sclk_reset_flag",
+      "+test=sclk_reset_request",
+      "+test=lclk_reset_record",
+      "+test=sclk_reset_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,11 @@
       "+test=registers +then=commands +pclk_period_ns=10.000",
       "+test=fit +pclk_period_ns=10.000",
       "+test=drop_saturation +pclk_period_ns=10.000",
-      "+test=coefficient_write +pclk_period_ns=10.000"
+      "+test=coefficient_write +pclk_period_ns=10.000",
+      "+test=sclk_reset_flag +pclk_period_ns=10.000",
+      "+test=sclk_reset_request +pclk_period_ns=10.000",
+      "+test=lclk_reset_record +pclk_period_ns=10.000",
+      "+test=sclk_reset_window +pclk_period_ns=10.000"
     ]
   },
   "spec": "doc/specification.rst",
