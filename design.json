@@ -39,19 +39,15 @@
       "+test=workload",
       "+test=spacing",
       "+test=latency",
-      "+test=sclk_reset",
+      "+test=sclk_reset +then=sclk_reset_window",
       "+test=pclk_reset",
-      "+test=lclk_reset",
-      "+test=config",
+      "+test=lclk_reset +then=lclk_reset_record",
+      "+test=config +then=sclk_reset_flag",
       "+test=full",
       "+test=registers",
       "+test=fit",
-      "+test=commands",
-      "+test=drop_saturation",
-      "+test=sclk_reset_flag",
-      "+test=sclk_reset_request",
-      "+test=lclk_reset_record",
-      "+test=sclk_reset_window"
+      "+test=commands +then=sclk_reset_request",
+      "+test=drop_saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,7 @@ defaults. The 100 MHz grade's design description adds
    * - ``conon_fex-fast`` (100 MHz grade)
      - 24.950, 10.000, 12.475
      - the same, with ``make fast-power-report``; ``make
-       fast-bench-periods`` runs the twelve runs at both pclk periods
+       fast-bench-periods`` runs every run at both pclk periods
    * - ``conon_fex-spare`` (revision B)
      - 24.950, 11.764, 12.475
      - sign-off's bench, gatesim, coverage, mutants and power workload,
@@ -255,6 +255,31 @@ Runs
        read exactly the model's 255, and the fragment must have the
        dropped flag. About 1,010 crossings.
      - sclk-side drop count
+   * - ``sclk_reset_flag``
+     - A write lost in a pclk reset, then sclk resets of 20, 45, 70, 95 and
+       120 ns. After each, a CONTROL write of 1 must leave the run enable at
+       0 and STATUS must carry the lost-request flag. Then 0x05, a second
+       loss, and an sclk reset inside a pclk reset, which clears the flag.
+     - lost-request flag across an sclk reset
+   * - ``sclk_reset_request``
+     - A THRESHOLD write and a read, each with an sclk reset 0.5 to 24 ns
+       after the edge that samples the last byte (lost, never answered, the
+       flag in the next read) or 25.5 and 40 ns after it (applied and
+       answered). Reset widths 2 to 42 ns.
+     - a request at an sclk reset
+   * - ``lclk_reset_record``
+     - An accept and a read of 0x1D whose record is offered at the east port
+       ahead of the fragment. An lclk reset 0.5 to 12 ns after the record's
+       load edge, at five positions. The record must never come, and the
+       next record must carry lost-read.
+     - a word at the east port at an lclk reset
+   * - ``sclk_reset_window``
+     - OFFSET 9, every channel sent, an accept whose window ends at row 0 on
+       the second pass through the rows, and an sclk reset 1.4 ns after the
+       accept's edge, one crossing later and two. The first crossings after
+       each reset saturate the high gain, so that a window that takes one
+       changes gain. The fragment must equal the model's window.
+     - a window in flight at an sclk reset
    * - (every run)
      - The model's own arithmetic on eight cases worked by hand, before the
        block is started.
@@ -307,6 +332,32 @@ the figures above. Its coverage check reports 100% of lines (764) and of
 branches (387), with only the DROP_COUNT saturation excluded. Without the
 ``drop_saturation`` run the sclk-side saturation branch is the one point
 left uncovered (386 of 387 branches).
+
+Sign-off takes at most twelve entries, so the four reset runs follow
+earlier runs in the same simulation through ``+then`` (a comma-separated
+list): ``sclk_reset`` then ``sclk_reset_window``, ``lclk_reset`` then
+``lclk_reset_record``, ``config`` then ``sclk_reset_flag``, and
+``commands`` then ``sclk_reset_request`` (in the release 1.1 bench,
+``registers`` then ``commands`` and ``sclk_reset_request``). The earlier
+run's checks are unchanged, and the reset run starts once the block is
+quiet. The four reset runs (``sclk_reset_flag``, ``sclk_reset_request``,
+``lclk_reset_record`` and ``sclk_reset_window``) fail on the RTL before
+the reset mends and pass after them, in the team simulator and in
+Verilator. The failures before the mends:
+
+* ``sclk_reset_flag``: the read after the sclk reset has the
+  lost-request bit clear, and STATUS shows the run enable set.
+* ``sclk_reset_request``: the lost-request bit of the next read is clear
+  after a request that the reset lost.
+* ``lclk_reset_record``: the record after the reset has lost-read clear.
+* ``sclk_reset_window``: tap 6 of the window holds the first crossing
+  after the reset, so the fragment changes gain.
+
+The window run fails before the mends only for the reset right after the
+accept's edge; at the clock phases of the bench the windows of the
+resets one and two crossings later were read before the new crossings
+overwrote them. Only windows ending at row 0 are swept, since with
+OFFSET 9 only accepts at rows 3 to 8 reach row 0.
 
 With the stimulus seed 2 (``+test=pclk_reset +seed=2``) the pclk_reset run
 failed at its first reset while the exemption was three lclk periods.
@@ -474,7 +525,7 @@ Runs
 ~~~~
 
 ``registers`` and ``commands`` share one entry, ``+test=registers
-+then=commands``, so that the bench keeps twelve runs. ``registers`` goes
++then=commands``, since sign-off takes at most twelve entries. ``registers`` goes
 first because it reads the reset values; ``commands`` keeps its checks.
 
 .. list-table::

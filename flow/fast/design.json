@@ -67,19 +67,15 @@
       "+test=workload +pclk_period_ns=10.000",
       "+test=spacing +pclk_period_ns=10.000",
       "+test=latency +pclk_period_ns=10.000",
-      "+test=sclk_reset +pclk_period_ns=10.000",
+      "+test=sclk_reset +then=sclk_reset_window +pclk_period_ns=10.000",
       "+test=pclk_reset +pclk_period_ns=10.000",
-      "+test=lclk_reset +pclk_period_ns=10.000",
-      "+test=config +pclk_period_ns=10.000",
+      "+test=lclk_reset +then=lclk_reset_record +pclk_period_ns=10.000",
+      "+test=config +then=sclk_reset_flag +pclk_period_ns=10.000",
       "+test=full +pclk_period_ns=10.000",
-      "+test=registers +then=commands +pclk_period_ns=10.000",
+      "+test=registers +then=commands,sclk_reset_request +pclk_period_ns=10.000",
       "+test=fit +pclk_period_ns=10.000",
       "+test=drop_saturation +pclk_period_ns=10.000",
-      "+test=coefficient_write +pclk_period_ns=10.000",
-      "+test=sclk_reset_flag +pclk_period_ns=10.000",
-      "+test=sclk_reset_request +pclk_period_ns=10.000",
-      "+test=lclk_reset_record +pclk_period_ns=10.000",
-      "+test=sclk_reset_window +pclk_period_ns=10.000"
+      "+test=coefficient_write +pclk_period_ns=10.000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,19 +67,15 @@
       "+test=workload",
       "+test=spacing",
       "+test=latency",
-      "+test=sclk_reset",
+      "+test=sclk_reset +then=sclk_reset_window",
       "+test=pclk_reset",
-      "+test=lclk_reset",
-      "+test=config",
+      "+test=lclk_reset +then=lclk_reset_record",
+      "+test=config +then=sclk_reset_flag",
       "+test=full",
-      "+test=registers +then=commands",
+      "+test=registers +then=commands,sclk_reset_request",
       "+test=fit",
       "+test=drop_saturation",
-      "+test=coefficient_write",
-      "+test=sclk_reset_flag",
-      "+test=sclk_reset_request",
-      "+test=lclk_reset_record",
-      "+test=sclk_reset_window"
+      "+test=coefficient_write"
     ]
   },
   "spec": "doc/specification.rst",
