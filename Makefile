@@ -195,12 +195,13 @@ $(DEFS)/5_1_grt.def: $(BUILD)/stamps/grt.sha
 CELL_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 RCX_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 BALANCE_TOLERANCE := $(shell sed -n 's/^export FEX_BALANCE_TOLERANCE = //p' $(CONFIG_FILES) | tail -n 1)
+BALANCE_UNDO := $(shell sed -n 's/^export FEX_BALANCE_UNDO = //p' $(CONFIG_FILES) | tail -n 1)
 $(DEFS)/5_route.def: $(BUILD)/stamps/route.sha
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_untrimmed.odb
 	ODB_FILE=$(RESULTS)/5_4_route_untrimmed.odb OUT_FILE=$(RESULTS)/5_route.odb SPEF_FILE=$(BUILD)/clock_trim.spef \
 	SDC=$(FUNC_SDC) CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM_LIB) RCX_RULES=$(RCX_MAX) \
-	FEX_BALANCE_TOLERANCE=$(BALANCE_TOLERANCE) \
+	FEX_BALANCE_TOLERANCE=$(BALANCE_TOLERANCE) FEX_BALANCE_UNDO=$(BALANCE_UNDO) \
 	$(PNR) -threads $(NUM_CORES) -exit flow/clock_trim.tcl > $(BUILD)/clock_trim.log 2>&1 \
 	  || (tail -5 $(BUILD)/clock_trim.log; exit 1)
 	$(call DEF,5_route)

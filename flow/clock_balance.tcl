@@ -42,6 +42,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [regional_latest $gates]
 utl::info FLW 954 [format "Regional branches balanced to %.3f ns." $target]
+
+# Where FEX_BALANCE_FEEDS is set, a branch with feeds is brought up to the target ahead of each
+# feed, where a delay cell drives one short wire, rather than below its gate, where it drives the
+# feeds' spread and came out up to 0.45 ns longer than measured elsewhere.
+if {[info exists ::env(FEX_BALANCE_FEEDS)] && $::env(FEX_BALANCE_FEEDS) eq "1"} {
+  set latest_pins {}
+  set latest_time 0
+  dict for {name sinks} $gates {
+    if {![string match *u_gate_free* $name] && [branch_latest $sinks] >= $latest_time} {
+      set latest_time [branch_latest $sinks]
+      set latest_pins $sinks
+    }
+  }
+  foreach stem [lsort [dict keys $feeds]] {
+    if {![string match u_clock_control_* $stem]} continue
+    even_out $block [lsort [dict get $feeds $stem]] $tolerance "feeds of $stem to the regional target" \
+      $latest_pins
+  }
+}
+
 set inserted 0
 for {set round 1} {$round <= 10} {incr round} {
   set changes {}
@@ -51,15 +71,24 @@ for {set round 1} {$round <= 10} {incr round} {
     utl::info FLW 952 [format "Round %d: %s latest at %.3f ns, %.3f ns early" $round $name $arrival $shortfall]
     set cell [delay_cell $shortfall $tolerance]
     if {$cell eq ""} continue
-    insert_below_gate $block [$block findInst $name] $cell
-    lappend changes [list $cell $name $arrival]
+    set added [insert_below_gate $block [$block findInst $name] $cell]
+    lappend changes [list $cell $name $arrival [$block findInst [get_full_name $added]]]
     incr inserted
   }
   if {![llength $changes]} break
   estimate_parasitics -placement
+  set undone 0
   foreach change $changes {
-    lassign $change cell name before
-    dict set ::delay_cells $cell [expr {[branch_latest [dict get $gates $name]] - $before}]
+    lassign $change cell name before added
+    set after [branch_latest [dict get $gates $name]]
+    dict set ::delay_cells $cell [expr {$after - $before}]
+    if {[undo_overshoot $block $added $name $after $target [expr {$tolerance / 2}]]} {
+      incr inserted -1
+      incr undone
+    }
+  }
+  if {$undone} {
+    estimate_parasitics -placement
   }
 }
 utl::info FLW 953 "Inserted $inserted delay cells below the regional gates."

@@ -168,6 +168,39 @@ proc insert_ahead {block driver cell} {
   return $inserted
 }
 
+# Takes a delay cell out again and joins its loads to its input net.
+proc remove_delay_cell {block inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $held
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Where FEX_BALANCE_UNDO is set, a delay cell that puts its branch more than the margin past the
+# target is taken out again, and its measured delay keeps it from being chosen there again. Left
+# in, such a cell raised the latest sink that every other branch is padded to: a clkbuf_1 taken
+# for 0.15 ns gave 0.26 ns below a regional gate.
+proc undo_overshoot {block inst name arrival target margin} {
+  if {![info exists ::env(FEX_BALANCE_UNDO)] || $::env(FEX_BALANCE_UNDO) ne "1"
+      || $arrival <= $target + $margin} {
+    return 0
+  }
+  utl::info FLW 947 [format "%s past the target by %.3f ns: %s taken out." $name [expr {$arrival - $target}] \
+    [[$inst getMaster] getName]]
+  remove_delay_cell $block $inst
+  return 1
+}
+
 # Delay cells ahead of each driver of a group until its latest sink lies within the tolerance of the
 # group's latest, or of the latest of the given other pins where that is later. Returns the number of
 # cells inserted.
@@ -188,15 +221,24 @@ proc even_out {block names tolerance label {others {}}} {
       set arrival [branch_latest $pins]
       set cell [delay_cell [expr {$target - $arrival}] $tolerance]
       if {$cell eq ""} continue
-      insert_ahead $block [$block findInst $name] $cell
-      lappend changes [list $cell $name $arrival]
+      set added [insert_ahead $block [$block findInst $name] $cell]
+      lappend changes [list $cell $name $arrival [$block findInst [get_full_name $added]]]
       incr inserted
     }
     if {![llength $changes]} break
     estimate_parasitics -placement
+    set undone 0
     foreach change $changes {
-      lassign $change cell name before
-      dict set ::delay_cells $cell [expr {[branch_latest [dict get $sinks $name]] - $before}]
+      lassign $change cell name before added
+      set after [branch_latest [dict get $sinks $name]]
+      dict set ::delay_cells $cell [expr {$after - $before}]
+      if {[undo_overshoot $block $added $name $after $target [expr {$tolerance / 2}]]} {
+        incr inserted -1
+        incr undone
+      }
+    }
+    if {$undone} {
+      estimate_parasitics -placement
     }
   }
   utl::info FLW 958 [format "%s: %d drivers evened out to %.3f ns with %d delay cells." $label \

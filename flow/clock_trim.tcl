@@ -55,13 +55,18 @@ for {set round 1} {$round <= 3} {incr round} {
     set inserted [$block findInst [get_full_name [insert_below_gate $block $gate $cell]]]
     lappend added $inserted
     lappend touched [[[$inserted findITerm X] getNet] getName]
-    lappend changes [list $cell $name $arrival]
+    lappend changes [list $cell $name $arrival $inserted]
     utl::info FLW 963 "$cell below $name"
   }
   if {![llength $changes]} break
   foreach change $changes {
-    lassign $change cell name before
-    dict set ::delay_cells $cell [expr {[branch_latest [dict get $gates $name]] - $before}]
+    lassign $change cell name before inserted
+    set after [branch_latest [dict get $gates $name]]
+    dict set ::delay_cells $cell [expr {$after - $before}]
+    # Routing the new cell's net adds up to 0.07 ns more, so no cell may end past the target.
+    if {[undo_overshoot $block $inserted $name $after $target 0.0]} {
+      set added [lsearch -all -inline -exact -not $added $inserted]
+    }
   }
 }
 
@@ -80,7 +85,9 @@ if {$started} {
   }
 
   foreach name $touched {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }

@@ -217,10 +217,13 @@ foreach net_name $tree_nets {
         set sram 1
       }
     }
+    set box [$iterm getBBox]
+    set located [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     if {$sram} {
-      lappend sram_pins $pin
+      lappend sram_pins $located
     } else {
-      lappend gate_pins $pin
+      lappend gate_pins $located
     }
   }
   if {![llength $gate_pins] && ![llength $sram_pins] || ![llength $other_pins]} {
@@ -235,18 +238,34 @@ foreach net_name $tree_nets {
     set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
     set name $net_name
   }
+  # Where FEX_FEED_SPAN and FEX_FEED_GATES are set, the gates of one kind are split into groups no
+  # wider than the span (x and y together) and no larger than the count, each with a feed of its
+  # own. One tree over the packer's 37 gates, spread over 740 um some 1,200 um from its regional
+  # gate, went out past the western group and back and reached it through six inverters where a
+  # tree to one group needs four.
+  set span [expr {[info exists ::env(FEX_FEED_SPAN)] ? $::env(FEX_FEED_SPAN) : 1e9}]
+  set count [expr {[info exists ::env(FEX_FEED_GATES)] ? $::env(FEX_FEED_GATES) : 1000000}]
+  set groups {}
+  foreach side {gates srams} pins [list $gate_pins $sram_pins] {
+    if {![llength $pins]} continue
+    foreach part [bisect $pins $count $span] {
+      lappend groups $side [lmap pin $part { lindex $pin 0 }]
+    }
+  }
+  if {[llength $other_pins]} {
+    lappend groups sinks $other_pins
+  }
   set x [expr {[$box xMax] / double($dbu) + 5.0}]
   set y [expr {[$box yMin] / double($dbu)}]
-  foreach side {gates srams sinks} pins [list $gate_pins $sram_pins $other_pins] {
-    if {![llength $pins]} continue
+  foreach {side pins} $groups {
     set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $pins] \
       -location [list $x $y] -buffer_name feed_${side}_${name}_ -net_name feed_${side}_${name}_]
     set_dont_touch $feed
     lappend built_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $feed]/X]]]
     set y [expr {$y + 2.72}]
   }
-  utl::info FLW 946 [format "%s: %d register gates, %d SRAM gates and %d other sinks fed apart." $net_name \
-    [llength $gate_pins] [llength $sram_pins] [llength $other_pins]]
+  utl::info FLW 946 [format "%s: %d register gates, %d SRAM gates and %d other sinks fed apart on %d feeds." \
+    $net_name [llength $gate_pins] [llength $sram_pins] [llength $other_pins] [expr {[llength $groups] / 2}]]
 }
 set ::env(CTS_ARGS) [list -clk_nets $built_nets -sink_clustering_enable -repair_clock_nets \
   {*}$::env(FEX_TREE_ARGS)]
