@@ -65,6 +65,16 @@ proc is_repeater {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
+# An antenna diode that the router put on a clock net is no sink.
+proc has_output {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_gate {inst} {
   return [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4"}]
 }
@@ -85,7 +95,7 @@ proc sinks_below {net {levels 0}} {
       }
     } elseif {[[$inst getMaster] isBlock]} {
       lappend sinks [list "[$inst getName]/$pin" sram $levels]
-    } elseif {![is_gate $inst]} {
+    } elseif {![is_gate $inst] && [has_output $inst]} {
       lappend sinks [list "[$inst getName]/$pin" flop $levels]
     }
   }
