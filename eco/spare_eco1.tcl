@@ -608,15 +608,18 @@ foreach net $eco_nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [regexp {__(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} continue
   set points [lmap pin [pins_of $net] { lindex $pin 1 }]
-  if {[llength $points] < 2 || [span $points] < 200 * $dbu} continue
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
+  # A spare gate also takes a buffer where it would drive eight loads or more: the inverter that
+  # drove the sixteen storage flops of bit 24 alone gave them 0.82 ns of slew against 0.75.
+  if {[llength $points] < 2 || [span $points] < 200 * $dbu && [llength $loads] < 8} continue
   set kinds {buf_2 buf_8}
-  if {[span $points] > 400 * $dbu && [nearest_spare buf_8 [centre [$driver getInst]]] ne ""} {
+  if {([span $points] > 400 * $dbu || [llength $loads] >= 8)
+      && [nearest_spare buf_8 [centre [$driver getInst]]] ne ""} {
     set kinds buf_8
   }
   repeat $net $loads $kinds [centre [$driver getInst]] repeat_$repeaters

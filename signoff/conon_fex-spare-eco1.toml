@@ -26,7 +26,7 @@ sdc = ["constraints/shift.sdc"]
 [frozen]
 start = "build/spare/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_packer_0_sdfrtp_1_1", "spare_packer_0_sdfrtp_1_3", "spare_packer_0_sdfrtp_1_4", "spare_packer_0_sdfrtp_1_5"]
+except = ["spare_packer_0_sdfrtp_1_0", "spare_packer_0_sdfrtp_1_1", "spare_packer_0_sdfrtp_1_2", "spare_packer_0_sdfrtp_1_3"]
 reason = "the four spare flops that hold the slot flags join the packer branch's leaf net; the tree's cells and its other sinks stay"
 
 # No cell may be added, removed, moved or resized. The bound on rerouted nets comes from the
