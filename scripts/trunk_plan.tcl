@@ -51,6 +51,15 @@ proc is_gate {inst} {
   return [expr {[[$inst getMaster] getName] eq $::gate_master}]
 }
 
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -79,6 +88,8 @@ proc sinks_below {net {depth 0}} {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {[is_repeater $inst] || ([is_gate $inst] && $pin eq "CLK")} {
+      # The tree builder's dummy loads are inverters whose output drives nothing.
+      if {[is_repeater $inst] && [dummy_load $inst]} continue
       lappend sinks {*}[sinks_below [output_net $inst] [expr {$depth + 1}]]
       continue
     }
