@@ -1140,22 +1140,29 @@ itself, before the tree builder runs:
   ``clkbuf_8`` at its middle. The gate stands in the middle of these
   leaves, behind a ``clkbuf_16`` where they span more than 150 um. A gate
   and its leaves take 0.7 to 1.3 ns, 0.9 ns on average.
-* Below each regional gate, and at the sclk port, three ``clkbuf_8``
-  feeds stand beside the gate: one for the register gates, one for the
-  SRAM gates and one for the other sinks. The tree builder builds each
-  feed's net as a plain tree. The SRAM gates lie far out and add little,
-  and the register gates lie near and add most, so one tree of both
-  reached the near gates as late as the far ones.
+* Below each regional gate, and at the sclk port, ``clkbuf_8`` feeds
+  stand beside the gate: one for each group of register gates, one for
+  each group of SRAM gates and one for the other sinks. A group holds at
+  most 12 gates within 400 um (x and y together). The tree builder builds
+  each feed's net as a plain tree. The SRAM gates lie far out and add
+  little, and the register gates lie near and add most, so one tree of
+  both reached the near gates as late as the far ones, and one tree over
+  gates spread over 740 um ran out past one group and back.
 * After the trees are built, the gates behind each feed are evened out
   by delay cells placed just ahead of their clock pins, then the feeds
-  against each other, and then the seven branches as before. A delay
+  against each other, then each branch's feeds up to the latest regional
+  branch, and then the branches without feeds below their gates. A delay
   cell placed among a gate's loads drove their spread and came out up to
-  1 ns later than its table figure.
+  1 ns later than its table figure. A delay cell that leaves its branch
+  past the target by more than half the tolerance is taken out again,
+  and so is one that the trim after routing would put past its target at
+  all, since each such cell raises the insertion that every other branch
+  is padded to.
 
-The latest pclk sink then comes at 3.40 ns in the routed layout, with
-0.36 ns of skew (revision C's run record). The skew budget of
+The latest pclk sink then comes at 3.46 ns in the routed layout, with
+0.47 ns of skew (the reset mends' run record). The skew budget of
 0.6 ns per domain holds across the regional and local gates together,
-and the tolerance of 0.10 ns applies at each of the three levels.
+and the tolerance of 0.10 ns applies at each level.
 
 Each gate's enable meets the gating check at a clock pin that comes
 earlier than its registers' by the gate and its leaves, 0.7 to 1.3 ns.
