@@ -17,8 +17,10 @@ commit db2db6e, for the grade ``runs/release-3.1.rst`` of commit 24790c9,
 for revision B and its metal-only ECO ``runs/release-4.0.rst`` of
 commit c8374c0, and for revision C ``runs/release-5.0.rst`` of commit
 a285717), with the project's own clock report and setup report per path
-group. In the release 5.0 run all seven configurations ended in SIGNOFF
-PASS, the grade with its power and IR at pclk 10 ns. The runs of
+group. In the release 5.1 run (``runs/release-5.1.rst``, commit 83eb76e),
+which laid every configuration out again with the reset mends, all seven
+configurations ended in SIGNOFF PASS, the grade with its power and IR at
+pclk 10 ns. The runs of
 releases 3.0, 3.1 and 4.0 and the run of commit a40273e between the first
 two (``runs/bench-periods.rst``) rebuilt the 1.0, 1.1 and compact layouts
 byte for byte, the later three the grade's too, and gave the same
@@ -36,6 +38,98 @@ early arrival and credits the clock path it shares with the launch, and
 read the output ports 0.17 ns (1.0) and 0.25 ns (1.1) lower, with
 ``u_engine_0.quality_sum[47]`` to ``scan_out[2]`` as the binding path
 (the tools README, Steps).
+
+Release 5.1
+-----------
+
+Release 5.1 is commit 83eb76e (tag v5.1): four reset defects mended in
+the sources of every configuration, and every configuration laid out
+again. The defects were seen at the ports in simulation of the RTL of
+releases 1.0 and 1.1 and revision C, with every input legal:
+
+* an sclk reset cleared the lost-request flag, so a CONTROL write after
+  it set the run enable although a weight write had been lost;
+* a request completed in the last sclk cycle before an sclk reset was
+  lost and set nothing;
+* an lclk reset lost a status record offered at the east port, and no
+  record carried lost-read;
+* a window still being read at an sclk reset carried samples of a
+  crossing taken after the reset, with the stale flag clear.
+
+The lost-request flag and the pipeline write row now outlast an sclk
+reset alone (a fourth reset synchronizer, low only while the sclk and
+pclk resets meet), the decoder's strobe and packet state clear at the
+first sclk edge in reset, and the fragment FIFO counts the word offered
+at the east port until it is taken (the specification, Resets and FIFO
+stop and clear; the interface note, Configuration requests and Resets).
+The bench has one run for each defect, chained to an earlier run since
+sign-off takes at most twelve entries; each fails on the RTL before the
+mends and passes after them (the verification note). ECO 1's patch is
+rebased on the mended sources. The layouts, revision C's clock-tree
+trials and the sign-off in groups are in ``runs/reset-mends.rst``.
+
+Revision C's pclk insertion rose to 3.74 ns on the mended sources. Its
+local gates are now fed in groups of at most 12 within 400 um, delay
+cells that overshoot their target are taken out again, and its branches
+are balanced ahead of their feeds; the insertion is 3.458 ns. The other
+configurations' flows are unchanged. ECO 1's scan walk and the metal-only
+ECO's buffering of a spare gate with many loads were mended on the new
+layouts, and the trunk plan and clock report pass over dummy loads and
+antenna diodes on clock nets.
+
+``make signoff NUM_CORES=8`` from a clean checkout of 83eb76e took 124
+minutes and ended with all seven configurations in SIGNOFF PASS
+(``runs/release-5.1.rst``)::
+
+  SIGNOFF PASS conon_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-eco1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-spare-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Worst slack by path group, func mode, slow corner with OCV, from the same
+run (ns; estimates on the typical-only SRAM view):
+
+====================  ==============  ===============  ===========  ============  ===========
+Configuration         pclk registers  crossing bounds  input ports  output ports  Hold, worst
+====================  ==============  ===============  ===========  ============  ===========
+conon_fex             +0.753          +0.691           +3.533       +3.173        +0.056
+conon_fex-eco1        +0.753          +0.691           +3.533       +3.171        +0.055
+conon_fex-compact     +0.818          +0.707           +3.558       +3.019        +0.050
+conon_fex-fast        +0.650          +0.671           +2.028       +1.706        +0.053
+conon_fex-spare       +0.981          +0.755           +3.486       +3.566        +0.086
+conon_fex-spare-eco1  +0.981          +0.755           +3.486       +3.567        +0.086
+conon_fex-lp          +0.951          +0.750           +3.447       +3.308        +0.072
+====================  ==============  ===============  ===========  ============  ===========
+
+Power at the workload (typical corner, 5 mW for each SRAM): 119.97 mW
+(release 1.0), 119.99 (1.1), 119.66 (compact), 131.78 (grade at 100 MHz),
+120.55 (revision B), 120.59 (metal-only ECO 1) and 99.55 mW (revision C,
+goal at most 110.0).
+
+Closed in release 5.1: the four reset defects in every configuration,
+each with a bench run that fails before the mend, and the interface
+note's rules for the lost-request flag across an sclk reset, a word
+offered at the east port at an lclk reset and a window in flight at an
+sclk reset.
+
+Open:
+
+* Revision C's pclk insertion, 3.458 ns, leaves 0.04 ns of the 3.5 ns
+  target (0.10 ns in release 5.0).
+* The grade's tightest gcell reads 103% at global route, above our 100%
+  aim; the router finished it with no violation.
+* Release 1.0's pclk insertion (3.218 ns) is above the 3.2 ns aim of its
+  plan and the compact derivative's (3.095 ns) above its 3.0 ns aim
+  (DR-30), both within the 3.5 ns target.
+* The window run reaches only windows that end at row 0, and before the
+  mends only its reset right after the accept failed.
+* The mutant survivors listed in the release record stand within the
+  check's bars.
+* Revision C's open-gate equivalence, gate mutants, own netlist bench
+  and 1 MHz power were not run again on the mended sources.
 
 Release 5.0
 -----------

@@ -328,10 +328,13 @@ Results
 Every run passes on the RTL in Verilator and in the team simulator, from
 zero, random and all-ones initial states. All runs together take about
 1 s of processor time in Verilator. The sign-off bench check passes with
-the figures above. Its coverage check reports 100% of lines (764) and of
-branches (387), with only the DROP_COUNT saturation excluded. Without the
-``drop_saturation`` run the sclk-side saturation branch is the one point
-left uncovered (386 of 387 branches).
+the figures above. Its coverage check reports 100% of lines (786) and of
+branches (416) on the mended RTL, with only the DROP_COUNT saturation
+excluded. Before the reset mends it read 764 lines and 387 branches, and
+without the ``drop_saturation`` run the sclk-side saturation branch was
+the one point left uncovered (386 of 387 branches). Its mutant check
+catches 28 of 30 mutants and 17 of 20 in control logic on the mended
+RTL; the survivors are listed in the release record.
 
 Sign-off takes at most twelve entries, so the four reset runs follow
 earlier runs in the same simulation through ``+then`` (a comma-separated

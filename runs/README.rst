@@ -79,4 +79,12 @@ lp-25               sign-off in       +0.686  0.00   +0.081  1 (95%)   0    532,
                     groups, all
                     but crossings
 release-5.0         seven PASS        +0.686  0.00   +0.081  1 (95%)   0    532,070  ``release-5.0.rst``
+mends-seven         sign-off in       +0.650  0.00   +0.050  1 to 55   n/a  502,776  ``reset-mends.rst``
+                    groups, all                              (96% to        to
+                    passed                                   103%)          533,271
+mends-lp 1-5        GDS, clock        +0.750  0.00   +0.072  2 (96%)   0    533,271  ``reset-mends.rst``
+                    report met at 5
+release-5.1         seven PASS        +0.650  0.00   +0.050  1 to 55   0    502,776  ``release-5.1.rst``
+                                                             (96% to        to
+                                                             103%)          533,271
 ==================  ================  ======  =====  ======  ========  ===  =======  ==========================
