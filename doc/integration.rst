@@ -147,6 +147,12 @@ At the ports the first cycles after the release therefore look like the
 reset itself. While a domain is in reset its ports take
 nothing. In shift mode the reset ports have no effect.
 
+At power-up ``sclk_rst_n`` and ``pclk_rst_n`` must be low together. Only
+then is the lost-request flag cleared; after a power-up in which they
+are never low together the flag keeps its power-on value, and a write to
+CONTROL cannot set the run enable until the command byte 0x05 clears the
+flag.
+
 sclk reset (``sclk_rst_n``):
 
 * During the reset and the first cycle after, ``smp_*`` and ``cmd_*``

@@ -184,6 +184,12 @@ third rising edge after the reset port rises is the first that the domain
 works on, or the fourth when the port rises inside the synchronizer's
 setup window. After an sclk reset it carries crossing 0.
 
+At power-up ``sclk_rst_n`` and ``pclk_rst_n`` must be low together. The
+lost-request flag is cleared only while both are low (Configuration
+requests), so a power-up in which they are never low together leaves the
+flag at its power-on value, and a write to CONTROL cannot set the run
+enable until a 0x05 byte clears the flag.
+
 * sclk reset: accepts and command bytes are not seen, ``busy`` is 1, the
   bunch, event and fill counters restart, and a packet in progress is
   abandoned. Accept records still queued in the accept FIFO are lost and
