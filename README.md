@@ -61,7 +61,7 @@ and IR figure here is an estimate.
 | Regional gates at the trunk's first branches | level 2 from the port | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2 | all seven at level 2; the local gates below them | met |
 | pclk flops behind a regional gate | at least 85% | 96.0% (6,613 of 6,892) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,617 of 6,896) | 96.0% (6,613 of 6,892; idle spare flops count in neither) | 96.0% (6,617 of 6,896, the four used spare flops gated) | 96.0% (6,617 of 6,896); 53.1% behind a local gate | met |
 | Static IR drop per rail, 5 mW per SRAM | at most 3% (block share 1.5%) | 0.0395%, supplies ideal at the met5 pins | 0.0395% | 0.039% | 0.043%, pclk at 10 ns | 0.0395% | 0.0395% | 0.033% (VSS 0.032%) | met |
-| Power at the workload (sign-off, typical corner, 5 mW for each SRAM) | revision C at most 110.0 mW; none for the others | 119.97 mW | 119.99 mW | 119.66 mW | 131.78 mW at 100 MHz | 120.55 mW | 120.59 mW | 99.55 mW (1 MHz figure of release 5.0 not measured again) | met |
+| Power at the workload (sign-off, typical corner, 5 mW for each SRAM) | revision C at most 110.0 mW; none for the others | 119.97 mW | 119.99 mW | 119.66 mW | 131.78 mW at 100 MHz | 120.55 mW | 120.59 mW | 99.55 mW | met |
 | Sustained throughput (testbench) | at most 32 pclk cycles per accept | 24 | 24 | 24 | 24 in sign-off's bench run at pclk 10.000 ns | 24 | 24 | 24 | met |
 | Accept-to-window latency (testbench) | at most 14 pclk edges | 11 | 11 | 11 | 11 in sign-off's bench run at pclk 10.000 ns | 11 | 11 | 11 | met |
 | Die area | at most 7,670,700 um2; compact at most 6,060,770 um2 | 7,670,661 um2 (144 x 72 pitches of 27.2 um) | the same outline, frozen | 6,060,769 um2 (128 x 64 pitches), 1,609,892 um2 (21.0%) less, 9.66 mm2 less for six blocks | 7,670,661 um2, release 1.0's outline | 7,670,661 um2, release 1.0's outline | the same outline, frozen | 7,670,661 um2, release 1.0's outline | met |
@@ -158,11 +158,12 @@ in the records:
 * Revision C's SRAM gates hold an SRAM's clock low after an access with
   its chip select latched, which the typical-only view cannot show to be
   safe. Its own gate-level run of `lclk_reset` fails on the bench's 0.5 ns
-  check against the cell models' 1 ns, as on release 1.1's netlist (last
-  run at release 5.0; its open-gate equivalence, gate mutants and 1 MHz
-  power were not run again on the mended sources).
-* Revision C's equivalence with release 1.1 is proven with its local gates
-  held open; the gates' closing rests on construction, the text check and
-  the bench's catching of every gate held closed.
+  check against the cell models' 1 ns, as on release 1.1's netlist.
+* Revision C's equivalence with release 1.1 was proven on the release 5.0
+  sources with its local gates held open; it, the gate mutants, its own
+  gate-level runs and its power at the 1 MHz average accept rate have not
+  been run on the release 5.1 sources. The gates' closing rests on
+  construction, the text check and the bench's catching of every gate
+  held closed.
 * Revision B's tap points leave 13 derandomizer read address and base
   registers 287 to 744 um from a tap (DR-52).
