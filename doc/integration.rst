@@ -100,15 +100,15 @@ Clocks
 pclk is one trunk from the north-middle port to the regional gates at the
 centre of the die. The Conon-FEX clock trunk plan gives the trunk, the
 gates and the trees as routed. Insertion delay at the slow corner is at
-most 3.5 ns per clock, SRAM clock pins included. On the release layout of
-commit 4f1b93d the clock report measured:
+most 3.5 ns per clock, SRAM clock pins included. On the release 5.1
+layout (commit 83eb76e) the clock report measured:
 
 =====  =============  ===========  =========
 Clock  Earliest (ns)  Latest (ns)  Skew (ns)
 =====  =============  ===========  =========
-sclk   2.406          2.520        0.115
-pclk   2.830          3.094        0.264
-lclk   1.125          1.163        0.037
+sclk   1.775          1.894        0.119
+pclk   2.765          3.218        0.453
+lclk   0.888          0.917        0.029
 =====  =============  ===========  =========
 
 The top level balances each clock port to the latest arrival. The spread
@@ -124,17 +124,17 @@ synchronizer output is held inactive. Each chain runs from
 ==========  =====  ===========
 Chain       Clock  Flops
 ==========  =====  ===========
-0           sclk   694
-1           lclk   65
+0           sclk   696
+1           lclk   76
 2 to 6      pclk   1,149 each
 7           pclk   1,147
 ==========  =====  ===========
 
-These are the lengths of the release layout, 7,651 scan flops in all. The
-stitch step reports them, and ``make scan-sim`` writes them to
-``build/checks/scan_sim/lengths.txt``. It fails if the netlist's count of
-scan flops differs from the chains' total. The longest chain takes 1,149
-shift cycles to load or unload.
+These are the lengths of the release 5.1 layout, 7,664 scan flops in
+all. The stitch step reports them, and ``make scan-sim`` writes them to
+``build/checks/scan_sim/lengths.txt``. It fails if the netlist's count
+of scan flops differs from the chains' total. The longest chain takes
+1,149 shift cycles to load or unload.
 
 Resets
 ------
@@ -222,8 +222,7 @@ Coefficient writes). For the top level:
   those of release 1.0. 49 cells were added in the packer's and the
   configuration registers' areas and no start cell moved. In the
   read-back of the hand-off SDC every port row of the ECO layout lies
-  within 14 ps of release 1.0's (shift mode, lclk and ``scan_out``), and
-  within 1 ps in the functional mode.
+  within 3 ps of release 1.0's in both modes (the resets' setup rows).
 * Scan chain 7 holds four more flops (1,151). The scan ports are
   unchanged.
 
@@ -270,17 +269,18 @@ place of a ``conon_fex`` in the top level's floorplan. For the top level:
   =====  =============  ===========  =========
   Clock  Earliest (ns)  Latest (ns)  Skew (ns)
   =====  =============  ===========  =========
-  sclk   2.156          2.332        0.176
-  pclk   2.631          2.847        0.216
-  lclk   1.445          1.477        0.032
+  sclk   2.368          2.578        0.210
+  pclk   2.663          3.095        0.432
+  lclk   1.442          1.455        0.013
   =====  =============  ===========  =========
 
-  sclk and pclk arrive 0.19 and 0.25 ns earlier than in release 1.0, and
-  lclk 0.31 ns later. Its 65 flops (the fragment FIFO's read side and the
-  output register) sit at the east end of the north band, beside the east
-  pins, 2.0 mm from the port on average against 1.5 mm in 1.0.
-* The scan chains hold 694 (sclk), 65 (lclk), 1,150 on chains 2 to 6 and
-  1,146 on chain 7 (pclk), 7,655 flops in all, as stitched by location in
+  The latest sclk and lclk arrivals are 0.68 and 0.54 ns later than in
+  release 1.0, and the latest pclk arrival 0.12 ns earlier. The 76 lclk
+  flops (the fragment FIFO's read side and the output register) sit at
+  the east end of the north band, beside the east pins, 2.1 mm from the
+  port on average against 1.4 mm in 1.0.
+* The scan chains hold 696 (sclk), 76 (lclk), 1,150 on chains 2 to 6 and
+  1,146 on chain 7 (pclk), 7,668 flops in all, as stitched by location in
   the new placement. The longest chain takes 1,150 shift cycles.
 * The netlist, SPEF files, Liberty views, hand-off SDC, pin order, clock
   report and trunk plan report come from the compact layout. Its port
@@ -314,18 +314,18 @@ What changes for the top level:
   =====  =============  ===========  =========
   Clock  Earliest (ns)  Latest (ns)  Skew (ns)
   =====  =============  ===========  =========
-  sclk   2.096          2.256        0.160
-  pclk   2.927          3.318        0.392
-  lclk   0.940          0.961        0.021
+  sclk   2.456          2.659        0.204
+  pclk   2.837          3.161        0.324
+  lclk   1.187          1.213        0.026
   =====  =============  ===========  =========
 
-  sclk and lclk arrive 0.26 and 0.20 ns earlier than in release 1.1, and
-  pclk up to 0.22 ns later.
-* The power: sign-off gives 131.0 mW at the typical corner from the
-  workload with pclk at 10 ns, against 120.1 mW for release 1.1, both with
-  5 mW for each SRAM (the release notes give the groups). The static drop is
-  0.043% on each rail, against 0.040% for release 1.1, far inside the
-  block's 1.5% share. The grade's limits sign off the drop at 3%, so the
+  The latest sclk and lclk arrivals are 0.77 and 0.30 ns later than in
+  release 1.1, and the latest pclk arrival 0.06 ns earlier.
+* The power: sign-off gives 131.78 mW at the typical corner from the
+  workload with pclk at 10 ns, against 119.99 mW for release 1.1, both
+  with 5 mW for each SRAM. The static drop is 0.043% on VDD and 0.042% on
+  VSS, against 0.040% and 0.039% for release 1.1, far inside the block's
+  1.5% share. The grade's limits sign off the drop at 3%, so the
   top level must check the sum of the two levels, as for every release.
 * The window stamp counts 10 ns cycles, and the figures of the interface
   note that count pclk cycles shorten in time (the interface note, 100 MHz
@@ -333,8 +333,8 @@ What changes for the top level:
 
 What stays: the outline (3,916.8 x 1,958.4 um), the pins with their
 edges, layers, positions and order, the met5 straps on the 27.2 um grid,
-the clocks' entry at the north middle, the eight scan chains (694, 65,
-1,150 on chains 2 to 6 and 1,146 on chain 7, 7,655 flops), the function of
+the clocks' entry at the north middle, the eight scan chains (696, 76,
+1,150 on chains 2 to 6 and 1,146 on chain 7, 7,668 flops), the function of
 release 1.1, the port budgets and the reset behaviour. The abstract equals
 release 1.0's, which ``make fast-handoff`` checks.
 
@@ -363,12 +363,12 @@ same spot of the top level's floorplan.
   =====  =============  ===========  =========
   Clock  Earliest (ns)  Latest (ns)  Skew (ns)
   =====  =============  ===========  =========
-  sclk   2.228          2.465        0.237
-  pclk   2.825          3.085        0.259
-  lclk   1.047          1.097        0.050
+  sclk   2.053          2.203        0.149
+  pclk   2.940          3.242        0.302
+  lclk   1.105          1.128        0.023
   =====  =============  ===========  =========
 
-* The scan chains hold 694 (sclk), 65 (lclk), 1,149 on chains 2 to 6 and
+* The scan chains hold 696 (sclk), 76 (lclk), 1,149 on chains 2 to 6 and
   1,147 on chain 7 (pclk), as in release 1.0. The idle spare flops are in
   no chain.
 
@@ -403,31 +403,32 @@ What stays:
   the abstract equals release 1.0's but for the pins' antenna figures.
 * The spare map lists revision B's 19 clusters and 96 tap points, at
   their sites, all 1,658 spares free.
-* The scan chains hold 694 (sclk), 65 (lclk), 1,150 on chains 2 to 6 and
-  1,146 on chain 7 (pclk), 7,655 flops. In shift mode every local gate is
+* The scan chains hold 696 (sclk), 76 (lclk), 1,150 on chains 2 to 6 and
+  1,146 on chain 7 (pclk), 7,668 flops. In shift mode every local gate is
   open, as the regional gates are.
 
 What changes for the top level:
 
-* Power at the workload is 98.72 mW against 120.07 mW for release 1.1,
-  both with sign-off's 5 mW for each SRAM; 27.81 mW against 46.45 mW at
-  the requirements' average accept rate of 1 MHz without that allowance
-  (revision C's run record). A top level that sums the blocks' power for
-  its grid takes the lower figure.
+* Power at the workload is 99.55 mW against 119.99 mW for release 1.1,
+  both with sign-off's 5 mW for each SRAM. At the requirements' average
+  accept rate of 1 MHz, without that allowance, it is 27.81 mW against
+  46.45 mW, measured on the release 5.0 sources and layouts (revision C's
+  run record). A top level that sums the blocks' power for its grid takes
+  the lower figure.
 * The static IR drop is 0.033% on VDD and 0.032% on VSS, against 0.040%
-  for release 1.1, with ideal supplies at the met5 pins; the top level
-  checks the sum with its own grid as before.
+  and 0.039% for release 1.1, with ideal supplies at the met5 pins; the
+  top level checks the sum with its own grid as before.
 * Clock arrivals at the slow corner, SRAM clock pins included, come later
-  than release 1.1's, since every register behind a local gate has one
+  than release 1.1's, and every register behind a local gate has one
   more stage; the top level balances each clock port to the latest
   arrival as before:
 
   =====  =============  ===========  =========
   Clock  Earliest (ns)  Latest (ns)  Skew (ns)
   =====  =============  ===========  =========
-  sclk   2.277          2.697        0.420
-  pclk   3.043          3.398        0.355
-  lclk   1.138          1.146        0.008
+  sclk   2.699          3.107        0.408
+  pclk   2.990          3.458        0.468
+  lclk   1.321          1.348        0.027
   =====  =============  ===========  =========
 
 * The SRAM clocks are gated: an SRAM sees clock edges only in the cycles
@@ -480,7 +481,7 @@ What was checked on each view, and what was not:
        hand-off finds it present and not empty. Sign-off runs the kit's
        DRC and LVS on this same file.
      - The hand-off runs no DRC or LVS itself. Sign-off ran the kit's DRC
-       and LVS on the release layout's GDS and found it clean. No
+       and LVS on the release 5.1 layout's GDS and found it clean. No
        top-level merge has been tried.
    * - LEF abstract
      - Compared with the RTL ports and the routed DEF as above, and its
@@ -580,24 +581,25 @@ definition by hand on ``cmd_strobe`` in func mode at ss_100C_1v60, on the
 development snapshot of commit f1744c1. Its worst setup path for a
 falling input had 0.875 ns of data delay, 1.968 ns of early clock
 insertion and a setup time of 0.682 ns, which gives -0.411 ns, the first
-entry of that view's ``fall_constraint`` table. In the release view the
-entry is -0.9655 ns, and the hand check has not been repeated on it.
+entry of that view's ``fall_constraint`` table. In the view of the
+release 5.1 layout the entry is -0.4434 ns, and the hand check has not
+been repeated on it.
 
-The figures below come from the release layout of commit 4f1b93d. Each row
-is the summary line of one view in
+The figures below come from the release 5.1 layout (commit 83eb76e).
+Each row is the summary line of one view in
 ``build/handoff/work/view_comparison.txt``, which also holds every
 compared figure.
 
-=====  ============  ====  ==================  =========================
+=====  ============  ====  ==================  ==========================
 Mode   Corner        Arcs  Largest difference  Arc
-=====  ============  ====  ==================  =========================
-func   ss_100C_1v60  52    0.0071 ns           ``scan_out[2]`` late rise
-func   tt_025C_1v80  52    0.0032 ns           ``busy`` early fall
-func   ff_n40C_1v95  52    0.0012 ns           ``scan_out[2]`` late rise
-shift  ss_100C_1v60  52    0.0071 ns           ``scan_out[2]`` late rise
-shift  tt_025C_1v80  52    0.0032 ns           ``busy`` early fall
-shift  ff_n40C_1v95  52    0.0012 ns           ``scan_out[2]`` late rise
-=====  ============  ====  ==================  =========================
+=====  ============  ====  ==================  ==========================
+func   ss_100C_1v60  52    0.0044 ns           ``scan_out[2]`` early fall
+func   tt_025C_1v80  52    0.0022 ns           ``busy`` early rise
+func   ff_n40C_1v95  52    0.0015 ns           ``scan_out[2]`` early rise
+shift  ss_100C_1v60  52    0.0044 ns           ``scan_out[2]`` early fall
+shift  tt_025C_1v80  52    0.0022 ns           ``busy`` early rise
+shift  ff_n40C_1v95  52    0.0015 ns           ``scan_out[2]`` early rise
+=====  ============  ====  ==================  ==========================
 
 The check arcs agree to 0.1 ps. The output arcs differ by a few
 picoseconds, because the view tabulates delay at a few loads and the
@@ -641,9 +643,9 @@ arrival out as a number, taken at the register nearest the mean, and adds
 it to an input budget or takes it off an output budget. The -max delays
 carry the late arrival at ss_100C_1v60 and the -min delays the early
 arrival at ff_n40C_1v95, the corners where sign-off checks setup and hold.
-On the release layout sclk arrives at 2.624 ns (late, slow) and 0.906 ns
-(early, fast), so the 10.0 ns budget of ``smp_data`` is written as -max
-12.624 and -min 0.906. The comment above the port budgets of each file
+On the release 5.1 layout sclk arrives at 1.973 ns (late, slow) and
+0.711 ns (early, fast), so the 10.0 ns budget of ``smp_data`` is written
+as -max 11.973 and -min 0.711. The comment above the port budgets of each file
 lists the registers and arrivals.
 
 The file therefore holds for setup at the slow corner and for hold at the
@@ -679,111 +681,111 @@ hand-off SDC follows OpenROAD. In the router ``at_mean_arrival`` also
 picks other reference registers than in sign-off, but on the development
 snapshot their arrivals agreed within 0.5 ps.
 
-The table comes from the release layout of commit 4f1b93d. It is a copy of
-``build/handoff/sdc_readback.txt``, slacks in ns. Every row agrees within
-1 ps.
+The table comes from the release 5.1 layout (commit 83eb76e). It is a
+copy of ``build/handoff/sdc_readback.txt``, slacks in ns. Every row
+agrees within 1 ps.
 
 ::
 
   mode   check  row                        sign-off   hand-off     diff
-  func   setup  group sclk                    4.103      4.103    0.000
-  func   setup  group pclk                    0.643      0.643    0.000
-  func   setup  group lclk                    3.218      3.217   -0.001
-  func   setup  group asynchronous            3.974      3.974    0.000
-  func   setup  group path delay              0.743      0.743    0.000
+  func   setup  group sclk                    5.048      5.049    0.001
+  func   setup  group pclk                    0.549      0.549    0.000
+  func   setup  group lclk                    3.523      3.523    0.001
+  func   setup  group asynchronous            3.063      3.063    0.000
+  func   setup  group path delay              0.675      0.675    0.000
   func   setup  group gated clock              none       none        -
-  func   setup  internal sclk                13.179     13.179    0.000
-  func   setup  internal pclk                 0.643      0.643    0.000
-  func   setup  internal lclk                 5.625      5.625    0.000
-  func   setup  smp_*                        12.069     12.069    0.000
-  func   setup  cmd_*                         4.103      4.103    0.000
-  func   setup  busy                          9.890      9.890    0.001
-  func   setup  frg_data/frg_valid            4.481      4.482    0.001
-  func   setup  frg_ready                     3.218      3.217   -0.001
-  func   setup  scan_in                       3.680      3.680    0.000
-  func   setup  scan_out                      3.285      3.284    0.000
-  func   setup  resets                        9.650      9.650    0.000
-  func   hold   group sclk                    0.111      0.111    0.000
-  func   hold   group pclk                    0.041      0.041    0.000
-  func   hold   group lclk                    0.177      0.177    0.000
-  func   hold   group asynchronous            0.274      0.274    0.000
+  func   setup  internal sclk                14.660     14.660    0.000
+  func   setup  internal pclk                 0.549      0.549    0.000
+  func   setup  internal lclk                 5.766      5.766    0.000
+  func   setup  smp_*                        12.146     12.147    0.001
+  func   setup  cmd_*                         5.048      5.049    0.001
+  func   setup  busy                          9.820      9.819   -0.001
+  func   setup  frg_data/frg_valid            4.172      4.171   -0.001
+  func   setup  frg_ready                     3.523      3.523    0.001
+  func   setup  scan_in                       3.850      3.850    0.000
+  func   setup  scan_out                      3.206      3.206    0.000
+  func   setup  resets                        8.984      8.984    0.000
+  func   hold   group sclk                    0.110      0.110    0.000
+  func   hold   group pclk                    0.048      0.048    0.000
+  func   hold   group lclk                    0.180      0.180    0.000
+  func   hold   group asynchronous            0.102      0.102    0.000
   func   hold   group path delay               none       none        -
   func   hold   group gated clock              none       none        -
-  func   hold   internal sclk                 0.182      0.182    0.000
-  func   hold   internal pclk                 0.041      0.041    0.000
-  func   hold   internal lclk                 0.177      0.177    0.000
-  func   hold   smp_*                         0.111      0.111    0.000
-  func   hold   cmd_*                         0.115      0.114    0.000
-  func   hold   busy                          0.504      0.504    0.000
-  func   hold   frg_data/frg_valid            0.432      0.432    0.000
-  func   hold   frg_ready                     0.344      0.344    0.000
-  func   hold   scan_in                       0.173      0.173    0.000
-  func   hold   scan_out                      0.431      0.431    0.000
+  func   hold   internal sclk                 0.187      0.187    0.000
+  func   hold   internal pclk                 0.048      0.048    0.000
+  func   hold   internal lclk                 0.180      0.180    0.000
+  func   hold   smp_*                         0.110      0.110    0.000
+  func   hold   cmd_*                         0.128      0.128    0.000
+  func   hold   busy                          0.483      0.483    0.000
+  func   hold   frg_data/frg_valid            0.427      0.427    0.000
+  func   hold   frg_ready                     0.355      0.355    0.000
+  func   hold   scan_in                       0.092      0.091    0.000
+  func   hold   scan_out                      0.284      0.284    0.000
   func   hold   resets                         none       none        -
-  shift  setup  group sclk                   18.702     18.702   -0.001
-  shift  setup  group pclk                   15.609     15.609    0.000
-  shift  setup  group lclk                   27.367     27.367    0.001
+  shift  setup  group sclk                   19.647     19.648    0.001
+  shift  setup  group pclk                   15.640     15.640    0.000
+  shift  setup  group lclk                   28.392     28.392    0.000
   shift  setup  group asynchronous             none       none        -
-  shift  setup  group path delay              0.743      0.743    0.000
+  shift  setup  group path delay              0.675      0.675    0.000
   shift  setup  group gated clock              none       none        -
-  shift  setup  internal sclk                27.778     27.778    0.000
-  shift  setup  internal pclk                15.609     15.609    0.000
-  shift  setup  internal lclk                32.325     32.325    0.000
-  shift  setup  smp_*                        26.669     26.668   -0.001
-  shift  setup  cmd_*                        18.702     18.702   -0.001
-  shift  setup  busy                         24.489     24.489    0.001
-  shift  setup  frg_data/frg_valid           31.181     31.182    0.001
-  shift  setup  frg_ready                    29.918     29.918   -0.001
-  shift  setup  scan_in                      28.069     28.069    0.000
-  shift  setup  scan_out                     27.367     27.367    0.001
-  shift  setup  resets                        9.650      9.650    0.000
-  shift  hold   group sclk                    0.111      0.111    0.000
-  shift  hold   group pclk                    0.041      0.041    0.000
-  shift  hold   group lclk                    0.177      0.177    0.000
+  shift  setup  internal sclk                29.259     29.259    0.000
+  shift  setup  internal pclk                15.640     15.640    0.000
+  shift  setup  internal lclk                32.466     32.466    0.000
+  shift  setup  smp_*                        26.745     26.746    0.001
+  shift  setup  cmd_*                        19.647     19.648    0.001
+  shift  setup  busy                         24.419     24.418   -0.001
+  shift  setup  frg_data/frg_valid           30.872     30.871    0.000
+  shift  setup  frg_ready                    30.223     30.223    0.001
+  shift  setup  scan_in                      28.239     28.239    0.000
+  shift  setup  scan_out                     27.595     27.595    0.000
+  shift  setup  resets                        8.984      8.984    0.000
+  shift  hold   group sclk                    0.110      0.110    0.000
+  shift  hold   group pclk                    0.048      0.048    0.000
+  shift  hold   group lclk                    0.180      0.180    0.000
   shift  hold   group asynchronous             none       none        -
   shift  hold   group path delay               none       none        -
   shift  hold   group gated clock              none       none        -
-  shift  hold   internal sclk                 0.182      0.182    0.000
-  shift  hold   internal pclk                 0.041      0.041    0.000
-  shift  hold   internal lclk                 0.177      0.177    0.000
-  shift  hold   smp_*                         0.111      0.111    0.000
-  shift  hold   cmd_*                         0.115      0.114    0.000
-  shift  hold   busy                          0.504      0.504    0.000
-  shift  hold   frg_data/frg_valid            0.432      0.432    0.000
-  shift  hold   frg_ready                     0.344      0.344    0.000
-  shift  hold   scan_in                       0.173      0.173    0.000
-  shift  hold   scan_out                      0.431      0.431    0.000
+  shift  hold   internal sclk                 0.187      0.187    0.000
+  shift  hold   internal pclk                 0.048      0.048    0.000
+  shift  hold   internal lclk                 0.180      0.180    0.000
+  shift  hold   smp_*                         0.110      0.110    0.000
+  shift  hold   cmd_*                         0.128      0.128    0.000
+  shift  hold   busy                          0.483      0.483    0.000
+  shift  hold   frg_data/frg_valid            0.427      0.427    0.000
+  shift  hold   frg_ready                     0.355      0.355    0.000
+  shift  hold   scan_in                       0.092      0.091    0.000
+  shift  hold   scan_out                      0.284      0.284    0.000
   shift  hold   resets                         none       none        -
 
 Against the sign-off run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off extracts its own parasitics, and its figures differ from those
-of the hand-off SPEF: on the release layout its worst setup is 0.754 ns
-(path delay group) and its worst hold 0.064 ns (pclk, fast corner),
-against 0.643 ns (pclk) and 0.041 ns read with the hand-off SPEF. The
-hand-off SPEF is the more pessimistic. We read both sets of constraints
-once more with the sign-off run's own SPEF files in place of the
-hand-off ones (the same script, by hand). Our constraints then give
-exactly the sign-off run's worst slacks, 0.754 ns and 0.064 ns, and
-every path group between registers agrees with the hand-off SDC to the
-picosecond. The port groups differ, because the hand-off SDC carries the
-reference arrivals of the hand-off SPEF as numbers, and the two
-extractions put the clock trees' mean arrival at the port registers
-apart:
+of the hand-off SPEF: on the release 5.1 layout its worst setup is 0.691
+ns (path delay group, the crossing bounds) and its worst hold 0.056 ns
+(pclk, fast corner), against 0.549 ns (pclk) and 0.048 ns (pclk) read
+with the hand-off SPEF. The hand-off SPEF is the more pessimistic. We
+read both sets of constraints once more with the release 5.1 sign-off
+run's own SPEF files in place of the hand-off ones (the same script, by
+hand). Our constraints then give exactly the sign-off run's worst
+slacks, 0.691 ns and 0.056 ns, and every path group between registers
+agrees with the hand-off SDC to the picosecond. The port groups differ,
+because the hand-off SDC carries the reference arrivals of the hand-off
+SPEF as numbers, and the two extractions put the clock trees' mean
+arrival at the port registers apart:
 
 =====  ===============  ================  ================================
 Clock  Late, slow (ns)  Early, fast (ns)  Port groups that move
 =====  ===============  ================  ================================
-sclk   0.134            0.063             ``smp_*``, ``cmd_*``, ``busy``,
+sclk   0.059            0.034             ``smp_*``, ``cmd_*``, ``busy``,
                                           ``scan_in[0]``, ``scan_out[0]``
-lclk   0.026            0.016             ``frg_*``, chain 1
-pclk   0.035            0.025             chains 2 to 7
+lclk   0.025            0.015             ``frg_*``, chain 1
+pclk   0.033            0.026             chains 2 to 7
 =====  ===============  ================  ================================
 
 The numbers hold together with the hand-off SPEF, which the top level
 receives. With the sign-off parasitics the worst port hold slack of the
-hand-off SDC is 0.036 ns (``smp_*``), still met.
+hand-off SDC is 0.054 ns (``scan_in``), still met.
 
 We have not checked:
 
