@@ -8,10 +8,10 @@ channel. The read-out ASIC carries six copies, one for each eight channels
 of a 48-channel module. The block is built flat, as one level
 ``conon_fex``, in sky130hd at the slow corner (ss, 1.60 V, 100 C), with
 ten 512 x 32 SRAMs. The requirements estimate about 37,000 cells with the
-planned two fit engines. Synthesis of release 1.0 gives 32,336 cells with
+planned two fit engines. Synthesis of release 1.0 gives 32,907 cells with
 ``ENGINES`` at 3, the top of its range (the SRAMs and clock gates
 included), and trial synthesis gave 26,089 with two. The block comes in
-under the estimate because 4,833 of its 7,650 registers load under an
+under the estimate because 4,833 of its 7,664 registers load under an
 enable and map to one enable flip-flop each, with no multiplexer in
 front, and because each engine fits one channel at a time (about 6,800
 cells an engine), with one coefficient lookup shared by the three.
@@ -384,8 +384,8 @@ its own delay whatever the distance. The branches are balanced twice:
 * After the subtrees are built, from estimated wires, each branch gets
   delay cells until its latest sink lies within 0.10 ns of the latest
   regional branch. The ungated branch does not set this target, because
-  its long wires made its estimate 0.2 to 0.4 ns later than the routed
-  figure.
+  in the clock closure runs its long wires made its estimate 0.2 to
+  0.4 ns later than the routed figure.
 * On the routed layout, from extracted wires, every branch, the ungated
   one included, gets delay cells until it lies within 0.10 ns of the
   latest of all seven. The new cells touch only the nets beside the gates
@@ -394,7 +394,8 @@ its own delay whatever the distance. The branches are balanced twice:
 The smallest delay cell adds about 0.15 ns at the slow corner, which sets
 the 0.10 ns tolerance. The balancing adds nothing to the latest branch,
 which sets the insertion delay. The tree builder is told not to delay one
-subtree for another, since that waiting had added 0.5 ns to two subtrees.
+subtree for another, since on the first routed block that waiting had
+added 0.5 ns to two subtrees (the clock closure run record).
 
 Each enable is a flop on the ungated branch, placed beside its gate, and
 registered one cycle before its region's first edge from the derandomizer
@@ -424,14 +425,15 @@ ungated                   279    4 derandomizer read
 
 Clock budgets at the slow corner with 5% OCV: insertion delay at most
 3.5 ns per clock, SRAM clock pins included, and skew at most 0.6 ns within
-each domain across all regions. The trunk buffer and its wire take about
-0.53 ns to the gates, a gate about 0.45 ns, and a subtree over the centre
-column 1.6 to 2.1 ns, so the latest pclk sink comes at about 3.1 ns, and
-we aim at 3.2 ns. The farthest pclk sinks are the derandomizer read
-clocks on the ungated branch, up to x = 3,708 um and 3.2 mm from the port.
-The pipeline SRAM read clocks on the window branch lie up to 1.2 mm west
-of the branch point. sclk and lclk get conventional trees from the
-same north-middle entry. The far sclk sinks are about 3.6 mm away, so the
+each domain across all regions. In the layout of release 1.0 (commit
+b36a96b) the trunk buffer and its wire take about 0.53 ns to the gates, a
+gate about 0.45 ns, and a subtree over the centre column 1.6 to 2.1 ns,
+so the latest pclk sink comes at about 3.1 ns, and we aim at 3.2 ns. The
+farthest pclk sinks are the derandomizer read clocks on the ungated
+branch, up to x = 3,708 um and 3.2 mm from the port. The pipeline SRAM
+read clocks on the window branch lie up to 1.2 mm west of the branch
+point. sclk and lclk get conventional trees from the same north-middle
+entry. The far sclk sinks are about 3.6 mm away, so the
 first two levels of the sclk tree get the trunk's double width and
 spacing.
 
@@ -465,8 +467,9 @@ pclk insertion, skew                       3.097, 0.267    3.559, 0.408
 Hold, sign-off                             +0.059          +0.021
 =========================================  ==============  ==============
 
-The routed figures, sign-off's aside, come from the final extraction of
-each layout. The engine 2 path that the 85 MHz record names, +0.896 ns at
+The 85 MHz column is the release 1.1 layout of commit 2702356. The
+routed figures, sign-off's aside, come from the final extraction of each
+layout. The engine 2 path that the 85 MHz record names, +0.896 ns at
 sign-off there, was expected at about -0.8 ns by scaling the period. In
 the trial it has about 20 cells in place of 31 and +1.102 ns. The longest logic
 left is the engines' step and slice arithmetic, 7.7 to 7.9 ns of cells
@@ -492,9 +495,9 @@ RTL:
   write pointer bound at 2.0 ns like the accept pointer (the design
   review, DR-33). Synthesis reads them, so the netlist is built for 10 ns.
 * Sink clusters of up to 400 um in the tree builder. After the tree, the
-  ungated branch of the grade has 25 leaves and 7 levels, 1.71 ns below
+  ungated branch of the grade has 24 leaves and 8 levels, 2.16 ns below
   its gate by the same estimate. The grade's clock report decides the
-  result (pclk insertion 3.318 ns, skew 0.392 ns, the window branch the
+  result (pclk insertion 3.161 ns, skew 0.324 ns, the engine 0 branch the
   latest), and every rebuild is judged on its own report.
 * More of each layer kept back in global routing (FEX_ROUTING_RESERVES),
   which the grade's layout record derives.
@@ -504,29 +507,31 @@ RTL:
 Since the RTL is release 1.1's, the window latency (11 pclk edges
 measured, 14 allowed), the engines' 8 cycles a channel, the accept
 interval (24 cycles measured, 32 allowed), the flops, the gated share
-(96.0%) and the eight scan chains (694, 65, 1,150 x 5 and 1,146 flops)
+(96.0%) and the eight scan chains (696, 76, 1,150 x 5 and 1,146 flops)
 stay as they are. The bench measures the same latency and interval with
 pclk at 10.000 ns as at 11.764 ns. Synthesis for 10 ns adds 2,034
-standard cells in the trial and 2,080 in the grade (34,584 cells of
-387,985 um2, 6,627 um2 or 1.7% more), which leaves the starting
+standard cells in the trial and 1,904 in the grade (34,689 cells of
+388,357 um2, 5,339 um2 or 1.4% more), which leaves the starting
 utilization at 43.6%.
 
 The faster clock shortens four margins:
 
 * Each enable loses the ungated branch's delay below the trunk, about
-  2.7 ns, and keeps at least 5.90 ns of clock-gating setup slack in the
-  routed grade (7.75 ns at 85 MHz).
+  2.5 ns, and keeps at least 6.06 ns of clock-gating setup slack in the
+  routed grade (7.75 ns in the release 1.1 layout of the table).
 * The SRAM read data leave after the falling edge and are captured at the
   next rising edge, so the read path has half a period, 0.88 ns less than
-  at 85 MHz. Its worst slack falls from 2.37 to 1.73 ns. This path
-  rests on the typical-only view, so the grade tolerates an SRAM clock to
-  output of about 2.2 ns at the slow corner (2.8 ns at 85 MHz). No RTL
-  change recovers it within the 14-edge latency, since reading every
-  second cycle would put the last row in staging at edge 18. It stays a
-  risk of the grade until the macro has a slow-corner view.
+  at 85 MHz. Its worst slack falls from 2.37 ns in the release 1.1
+  layout of the table to 1.68 ns in the grade. This path rests on the
+  typical-only view, so the grade tolerates an SRAM clock to output of
+  about 2.1 ns at the slow corner (2.8 ns at 85 MHz). No RTL change
+  recovers it within the 14-edge latency, since reading every second
+  cycle would put the last row in staging at edge 18. It stays a risk of
+  the grade until the macro has a slow-corner view.
 * A pclk synchronizer's first stage has at least 8.2 ns to settle beyond
-  the second stage's setup, against 9.9 ns at 85 MHz. The kit's views give
-  no resolution time constant, so the failure rate is not computed.
+  the second stage's setup, against 9.9 ns in the release 1.1 layout of
+  the table. The kit's views give no resolution time constant, so the
+  failure rate is not computed.
 * Accepts at least four crossings apart are at least 9.98 pclk cycles
   apart, so windows start at least 8 edges apart after synchronization
   (7 at 85 MHz), and the staging argument of the fixed-latency section
@@ -547,9 +552,10 @@ target could apply a configuration write at the eighth pclk edge rather
 than the sixth or seventh that the interface gives. The grade bounds the
 pointer at 2.0 ns, which leaves 2.3 ns even at the sclk insertion target.
 
-Hold at the fast corner is thin: +0.021 ns in the trial and +0.034 ns in
-the grade's layout, on a scan input port's path. The flow keeps its 0.1 ns
-hold repair margin, and sign-off judges each layout.
+Hold at the fast corner is thin: +0.021 ns in the trial and +0.053 ns in
+the grade's layout, from engine 2's ``energy_out[13]`` to a packer flop's
+scan input. The flow keeps its 0.1 ns hold repair margin, and sign-off
+judges each layout.
 
 Floorplan
 ---------
@@ -587,7 +593,7 @@ Centre column       1,547 to 2,290    below 1,250     regional gates at the bran
                                                       derandomizer control, engine 1
 Centre column       1,450 to 2,400    above 1,250     configuration registers, read side of the
                                                       configuration FIFO, ``busy`` register, engines
-                                                      0 and 2 (engine 0 also over the pipeline array's
+                                                      0 and 2 (engine 2 also over the pipeline array's
                                                       north side), clock entry and trunk buffer at the
                                                       north edge
 Derandomizer array  2,290 to 3,717    460 to 1,415    2 columns x 2 rows, 120 um between rows
@@ -608,9 +614,9 @@ showed:
   registers.
 * Fences for the engines beside the derandomizer rows cost 0.52 ns of
   pclk slack and left 192 tracks over in the trial placement. A second
-  try with the present netlist left 7,452 tracks over, because the flat
-  netlist names only registers by unit, so the fences held the registers
-  away from their logic.
+  try in the congestion closure runs left 7,452 tracks over, because the
+  flat netlist names only registers by unit, so the fences held the
+  registers away from their logic.
 * The east strip holds 0.15 mm2, less than the packer and the
   configuration registers need at the placement density of 0.40.
 
@@ -637,14 +643,15 @@ clocks, modes, ports, port budgets, scan chains and targets are those of
 the block, and only the floorplan, the pin positions and the trunk's
 lengths change.
 
-Synthesis of the 1.1 sources gives 32,504 standard cells of 381,358 um2,
-which with the ten SRAMs is 3,226,743 um2. At 55% that needs a core of
-5.87 mm2, a 2:1 core of 3,425 x 1,713 um, or a die of 3,465 x 1,753 um
-with the 20 um margin. The 2:1 die on the 27.2 um grid nearest to it is
-128 x 64 pitches, 3,481.6 x 1,740.8 um (6,060,769 um2). Its core holds
-624 rows of 7,481 sites (20.24 to 3,461.50 by 21.76 to 1,719.04 um,
-5,840,781 um2), so the starting utilization is 55.2%. The neighbours on
-the grid, 126 x 63 and 130 x 65 pitches, give 57.1% and 53.5%.
+Synthesis of the release 1.1 sources of commit 2702356 gives 32,504
+standard cells of 381,358 um2, which with the ten SRAMs is 3,226,743
+um2. At 55% that needs a core of 5.87 mm2, a 2:1 core of 3,425 x 1,713
+um, or a die of 3,465 x 1,753 um with the 20 um margin. The 2:1 die on
+the 27.2 um grid nearest to it is 128 x 64 pitches, 3,481.6 x 1,740.8 um
+(6,060,769 um2). Its core holds 624 rows of 7,481 sites (20.24 to
+3,461.50 by 21.76 to 1,719.04 um, 5,840,781 um2), so the starting
+utilization is 55.2%. The neighbours on the grid, 126 x 63 and 130 x 65
+pitches, give 57.1% and 53.5%.
 
 The four SRAM columns and their two 60 um gaps take 2,852 um of the
 3,441 um core width, so 589 um is left for the west margin, the centre
@@ -710,21 +717,24 @@ gap.
 
 The busiest region is the centre column between y = 230 and 860 um,
 which holds the 1,344-bit staging register, gain select and the window
-reader. In the routed release 1.0 the box of 550 x 600 um that held the
-same logic used 13, 21, 18 and 17% of the met1 to met4 tracks. The
-compact column is 471.5 um wide, so if the logic keeps its wire and only
-narrows, it uses about 15, 25, 21 and 20%, against 80, 85, 90 and 90% of
-the tracks that the reserves (0.20, 0.15, 0.10, 0.10) leave. The averages
-therefore fit. The gcells that bind are those that straddle an SRAM edge,
-where half the gcell is blocked: release 1.0's tightest, at 99%, was such
-a gcell. We expect the compact block to bind at the west edge of the
-centre column, at the mouth of the first pipeline channel, where 140
-signals enter. Most of them run on east into the staging registers, but
-the read address of the east pipeline column turns there, since it is
-routed as one bus over three sides, so that mouth has no margin to
-spare: the routed layout puts it at 99%. The next row position on the
-SRAM pin grid would widen the first channel from 86.7 to 135.6 um at the
-cost of 49 um of the north band. It was tried (the floorplan run record,
+reader. In the routed layout of release 1.0 (commit b36a96b) the box of
+550 x 600 um that held the same logic used 13, 21, 18 and 17% of the met1
+to met4 tracks. The compact column is 471.5 um wide, so if the logic
+keeps its wire and only narrows, it uses about 15, 25, 21 and 20%,
+against 80, 85, 90 and 90% of the tracks that the reserves (0.20, 0.15,
+0.10, 0.10) leave. The averages therefore fit. The gcells that bind are
+those that straddle an SRAM edge, where half the gcell is blocked: that
+layout's tightest, at 99%, was such a gcell. We expect the compact block
+to bind at the west edge of the centre column, at the mouth of the first
+pipeline channel, where 140 signals enter. Most of them run on east into
+the staging registers, but the read address of the east pipeline column
+turns there, since it is routed as one bus over three sides, so that
+mouth has no margin to spare: the layout of the floorplan run record's
+attempt B puts it at 99%. The release 5.1 layout binds elsewhere, at
+100% in the north band above the derandomizer array, among the
+configuration registers and engine 0. The next row position on the SRAM
+pin grid would widen the first channel from 86.7 to 135.6 um at the cost
+of 49 um of the north band. It was tried (the floorplan run record,
 attempt E) and is not taken, for the reasons given there.
 
 The pins keep release 1.0's edges, layers and order, and their positions
@@ -776,9 +786,9 @@ furthest is the ungated one: the read clocks of the derandomizer's
 bottom row lie at its south-east corners, 2.4 mm from the gates, 0.18 mm
 further than in 1.0. The engines and the packer spread along the north
 band and reach up to 0.35 mm further than in 1.0. Every branch is
-balanced to the latest one, so the insertion delay is set by the
-ungated branch or by an engine or packer branch, not by the window
-branch.
+balanced to the latest one, so shortening the window branch does not
+lower the insertion delay, which the latest branch sets. In the release
+5.1 layout that is the window branch itself (3.095 ns).
 
 We aim at 3.0 ns, 0.1 ns below release 1.0's 3.094 ns, and the aim rests
 on two figures. The trunk saves about 0.03 ns. The ungated branch drives
@@ -823,7 +833,7 @@ that shift paths get hold repair, and holds it at 0 at sign-off.
 Spare cells
 -----------
 
-Release 1.0's base layers have no spare cells, so ECO 1 had to add 48
+Release 1.0's base layers have no spare cells, so ECO 1 had to add 49
 cells and take out fillers, which on silicon is a new set of base masks.
 Revision B of the base (``conon_fex-spare``) is release 1.0's RTL,
 constraints, outline, pins, pin order, straps, SRAM arrangement and trunk
@@ -868,24 +878,25 @@ take about 0.0125 ns of slew for each fF. A new load 200 um from such a
 register adds about 44 fF and took one from 0.34 to 0.89 ns against the
 0.75 ns limit in the first trial of the metal-only ECO. A fix must
 therefore tap a register's output with a buffer close by, which clusters
-a few hundred um apart cannot give. Tap points fill that gap: a tie cell,
-four buf_2 and one buf_8 (39 um2 in one row) in every 150 um square,
-on a grid from the die origin, that holds five or more of release 1.0's
-registers, 96 in all. On revision B's routed placement a register then
-has a tap point within 139 um in 99 cases of 100, counted along x and y
-as a route runs. Thirteen registers lie 287 to 744 um from the nearest
-tap, all of them read address and read base bits of the derandomizer in
-the channels of its array. A fix that reads one of them takes the
-derandomizer cluster's buf_8, about 985 um away, and a second buffer
-halfway. Without a buffer near it, ``read_address[5]`` would drive
-744 um of new wire at about 2.4 ns of slew against the 0.75 ns limit.
+a few hundred um apart cannot give. Tap points fill that gap: a tie
+cell, four buf_2 and one buf_8 (39 um2 in one row) in every 150 um
+square, on a grid from the die origin, that holds five or more of
+release 1.0's registers, 96 in all. On revision B's routed placement of
+release 4.0 a register then has a tap point within 139 um in 99 cases of
+100, counted along x and y as a route runs. Thirteen registers lie 287
+to 744 um from the nearest tap, all of them read address and read base
+bits of the derandomizer in the channels of its array. A fix that reads
+one of them takes the derandomizer cluster's buf_8, about 985 um away,
+and a second buffer halfway. Without a buffer near it,
+``read_address[5]`` would drive 744 um of new wire at about 2.4 ns of
+slew against the 0.75 ns limit.
 
-With the tap points the spares are 1,658 cells and 172 ties of
-13,328 um2, 3.4% of the 386,646 um2 of standard cells that synthesis of
-release 1.0 gives. The usual range for spare cells is 1% to 5%. We stay
-near the middle because most spares sit in the centre column, where
+With the tap points the spares are 1,658 cells and 172 ties of 13,328
+um2, 3.4% of the 386,646 um2 of standard cells that synthesis of release
+1.0 gave at RTL freeze. The usual range for spare cells is 1% to 5%. We
+stay near the middle because most spares sit in the centre column, where
 the cells are densest and the routing tightest. ECO 1, the only fix the
-block has needed, takes 55 spare gates and flops and 41 spare buffers
+block has needed, takes 55 spare gates and flops and 38 spare buffers
 and diodes (below).
 
 Sites
@@ -1010,29 +1021,29 @@ antenna repair                   diode_2                nearest
                                                         cluster
 ===============================  =====================  =============  ========
 
-ECO 1 takes 20 spares from config_0 (all 8 of its NOR2), 9 from
-engine_2_0, 21 from packer_0 (12 NAND2 of 12, 4 flops of 6), 3 from
+On paper, ECO 1 takes 20 spares from config_0 (all 8 of its NOR2), 9
+from engine_2_0, 21 from packer_0 (12 NAND2 of 12, 4 flops of 6), 3 from
 packer_1 and 2 from link. The tightest kinds are the NAND2 of the
-packer's clusters and the NOR2 of config_0, each with a second cluster of
-the same region within 330 um. The long new nets are the window start
+packer's clusters and the NOR2 of config_0, each with a second cluster
+of the same region within 330 um. The long new nets are the window start
 from the derandomizer's control to the packer (about 1,000 um), the
 coefficient write from config_0 to packer_0 (about 980 um), the three
-last-result terms (about 480 um) and the emitted slot's flag (about
-390 um). Each is driven through the spare buffer nearest its driver, so
-the fix takes at least six buffers. A net that a new gate reads more
-than 100 um from its pins is tapped by the free spare buffer nearest to
-it (to the register, where a register drives it) wherever that cuts the
-new stub by a quarter or more. A NAND2 can also be made
-from an AOI21 or OAI21 with one input tied, but a flop cannot be made
-from anything else.
+last-result terms (about 480 um) and the emitted slot's flag (about 390
+um). Each is driven through the spare buffer nearest its driver, so the
+fix takes at least six buffers. A net that a new gate reads more than
+100 um from its pins is tapped by the free spare buffer nearest to it
+(to the register, where a register drives it) wherever that cuts the new
+stub by a quarter or more. A NAND2 can also be made from an AOI21 or
+OAI21 with one input tied, but a flop cannot be made from anything else.
 
 Power
 -----
 
 At the bench's workload the block draws 120.07 mW in release 1.1
-(sign-off, typical corner). The SRAMs take 74.0 mW, of which 50.0 mW is
-the 5 mW per SRAM that sign-off adds to their own view, and the logic
-46.1 mW: sequential 20.9, clock tree 10.8 and combinational 14.3 mW.
+(sign-off of release 4.0 on the layout of commit 2702356, typical
+corner). The SRAMs take 74.0 mW, of which 50.0 mW is the 5 mW per SRAM
+that sign-off adds to their own view, and the logic 46.1 mW: sequential
+20.9, clock tree 10.8 and combinational 14.3 mW.
 Revision C of the base (``conon_fex-lp``) must come down to 110.0 mW
 with the release 1.1 function, so at least 10.1 mW has to go. The power
 analysis run record gives the figures below, from release 1.1's and
@@ -1120,8 +1131,9 @@ Clock tree with the local gates
 
 The seven regional gates stay as they are, at level 2 on the trunk's
 first branches, and the trunk is unchanged. No local gate hangs from the
-trunk. A local gate adds a stage under an insertion that was 3.09 ns of
-the 3.5 ns budget, and the trials showed what it costs:
+trunk. A local gate adds a stage under an insertion of 3.09 ns of the
+3.5 ns budget (the release 1.0 layout of commit b36a96b), and the trials
+showed what it costs:
 
 * Left to the tree builder, each local gate's clock pin was a plain sink
   of its regional tree, at the registers' depth, and the registers behind
@@ -1139,7 +1151,7 @@ itself, before the tree builder runs:
   longer side until no part holds more than 16, and each part gets a
   ``clkbuf_8`` at its middle. The gate stands in the middle of these
   leaves, behind a ``clkbuf_16`` where they span more than 150 um. A gate
-  and its leaves take 0.7 to 1.3 ns, 0.9 ns on average.
+  and its leaves take 0.6 to 1.5 ns, 0.9 ns on average.
 * Below each regional gate, and at the sclk port, ``clkbuf_8`` feeds
   stand beside the gate: one for each group of register gates, one for
   each group of SRAM gates and one for the other sinks. A group holds at
@@ -1165,13 +1177,13 @@ The latest pclk sink then comes at 3.46 ns in the routed layout, with
 and the tolerance of 0.10 ns applies at each level.
 
 Each gate's enable meets the gating check at a clock pin that comes
-earlier than its registers' by the gate and its leaves, 0.7 to 1.3 ns.
+earlier than its registers' by the gate and its leaves, 0.6 to 1.5 ns.
 The enables are decodes of registered signals, a few levels of logic,
-or the accept command from its port for the accept FIFO, and the worst
-register path of release 1.1 (+0.90 ns) does not pass through any of
-them. Release 1.1's least enable slack is 3.35 ns, in the fragment
-FIFO, so every enable keeps ns of slack. The gates' clock pins come
-earlier than the flops that launch their enables, so hold on the
+or the accept command from its port for the accept FIFO. In the release
+1.1 layout of commit 2702356 the worst register path (+0.90 ns) does not
+pass through any of them, and the least enable slack is 3.35 ns, in the
+fragment FIFO, so every enable keeps ns of slack. The gates' clock pins
+come earlier than the flops that launch their enables, so hold on the
 enables is easy.
 
 The clock report lists each local gate with its level, insertion and
@@ -1180,10 +1192,10 @@ before: a pclk flop is gated when it is behind a regional gate other
 than the always-enabled one, so the local gates do not change the 96%.
 The report also gives the share of pclk flops behind a local gate.
 
-The 120 gates take 2,703 um2, their 426 leaves, branches and roots
-10,311 um2 and the feeds with their delay cells 649 um2. The cell area
-of the routed block grows from revision B's 515,541 um2 to 532,070 um2
-(3.2%) in release 1.0's outline, and the flops stay enable flops.
+The 120 gates take 2,703 um2, their 419 leaves, branches and roots
+10,271 um2 and the feeds with their delay cells 1,508 um2. The cell area
+of the routed block grows from revision B's 518,505 um2 to 533,271 um2
+(2.8%) in release 1.0's outline, and the flops stay enable flops.
 Revision B's spare clusters and tap points stay at their sites.
 
 Measures left out
@@ -1208,13 +1220,14 @@ Risks
 -----
 
 * Insertion delay over a 3.9 x 1.9 mm die from one north-middle entry,
-  aimed at 3.2 ns of 3.5. The routed block has 3.09 ns, and changes of
-  the tree builder's options moved it up to 3.33 ns (the clock closure
-  run record).
+  aimed at 3.2 ns of 3.5. The routed block has 3.218 ns, above the aim
+  and within the target, and changes of the tree builder's options moved
+  it up to 3.33 ns (the clock closure run record).
 * Global-route congestion in the centre column. The tightest gcell reads
-  99% to 104% across clock-tree changes, so every layout change is
-  judged again at global route. The compact derivative's reads 99%, at
-  the mouth of the first pipeline channel.
+  99% to 104% across clock-tree changes (the congestion closure run
+  record), so every layout change is judged again at global route. The
+  compact derivative's reads 100%, in the north band above the
+  derandomizer array.
 * Enable paths into gates near the root. The enable flops sit beside
   their gates.
 * Staging fan-out through gain select into the 128-bit write path. The
