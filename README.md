@@ -125,7 +125,7 @@ power plan and its review (DR-49 to DR-56). `tb/pending` is empty.
 Open, in full under each release in the release note, with their reasons
 in the records:
 
-* The grade's SRAM read paths keep 1.73 ns on the typical-only view, and
+* The grade's SRAM read paths keep 1.68 ns on the typical-only view, and
   no slow-corner view of the macro exists (DR-34).
 * The grade's pclk insertion moved between 3.07 and 3.79 ns over runs
   with the same options, and its tightest gcell reads 103% at global
@@ -166,4 +166,4 @@ in the records:
   construction, the text check and the bench's catching of every gate
   held closed.
 * Revision B's tap points leave 13 derandomizer read address and base
-  registers 287 to 744 um from a tap (DR-52).
+  registers 287 to 744 um from a tap in release 4.0's layout (DR-52).
