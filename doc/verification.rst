@@ -381,10 +381,11 @@ the abort trailer. With the new bound every run passes with seeds 1 to 5.
 Two things seen in the runs are allowed by the interface note and are
 recorded here:
 
-* After an sclk reset of two cycles or more, ``busy`` stays 1 until about
-  13 sclk cycles after the assertion. After a one-cycle reset it falls 6
-  cycles after the assertion. An accept in the first cycle after either
-  reset therefore meets ``busy`` at 1 and is dropped and counted.
+* After an sclk reset, ``busy`` stays 1 until the fifth or sixth sclk
+  edge after the release, about 6 sclk cycles after the assertion of a
+  one-cycle reset and 7 after a two-cycle one. An accept in the first
+  cycle after the reset therefore meets ``busy`` at 1 and is dropped and
+  counted.
 * The lost-read bit of a read dropped behind a pending one is set in the
   pending read's own record.
 
@@ -397,26 +398,34 @@ reason that no test at the ports can see it. For each mutant in the second
 list we compared the words at the port and their times in every run, with
 and without the mutant. Only the packer gate moved anything.
 
+The seed rows were drawn on the RTL of commit 0743d7d, with the bench
+before and after the runs that commit added for the survivors in the
+first list below. The last row is sign-off's own draw in the release 5.1
+run.
+
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - All modules
      - Control logic
-   * - seed 1, before
+   * - seed 1, without those runs
      - 26 of 30
      - 17 of 20
-   * - seed 1, now
+   * - seed 1, with them
      - 28 of 30
      - 17 of 20
-   * - seed 2, before
+   * - seed 2, without those runs
      - 28 of 30
      - 17 of 20
-   * - seed 2, now
+   * - seed 2, with them
      - 29 of 30
      - 19 of 20
+   * - sign-off, release 5.1
+     - 28 of 30
+     - 17 of 20
 
-These survivors are now caught:
+The bench catches these survivors of the earlier draws:
 
 .. list-table::
    :header-rows: 1
@@ -425,23 +434,23 @@ These survivors are now caught:
    * - Mutant
      - Change
      - Caught by
-   * - fex_async_fifo.v:80
+   * - fex_async_fifo.v:82
      - ``read_closing`` of the accept FIFO is never set
      - ``pclk_reset``, reset pairs. A second reset inside the first one's
        handshake takes the old acknowledge, and the read side then pops
        stale slots. Those read after the run enable give fragments from
        before the reset.
-   * - fex_config_regs.v:105
+   * - fex_config_regs.v:104
      - the OFFSET limit 480 reads as 352
      - ``latency``. The write of 470 reads back 480.
-   * - fex_fit_engine.v:216
+   * - fex_fit_engine.v:192
      - ``time_sum[1]`` of engine 2 stuck at 1
      - ``fit``, the small-sum set. Sb is a few units high, which moves the
        time of channels 2 and 5 when Sa is small.
    * - fex_window_reader.v:177
      - the stamp is taken at every row but row 6
      - every run, through the latency floor. The stamp gives 10 edges.
-   * - fex_link_out.v:30
+   * - fex_link_out.v:32
      - a FIFO word is read while the abort trailer is loaded
      - ``pclk_reset``, the read behind the held word. Its status record
        is lost.
@@ -455,21 +464,21 @@ These cannot be seen at the ports:
    * - Mutant
      - Change
      - Reason
-   * - fex_link_out.v:36
+   * - fex_link_out.v:38
      - ``output_data`` is never reset
      - It changes ``frg_data`` only while ``frg_valid`` is 0, which the
        interface note leaves open.
-   * - conon_fex.v:70
+   * - conon_fex.v:80
      - the window region gate is always enabled
      - Every register in the region loads under its own condition, so the
-       extra edges load nothing. In the last seed 1 run the check set it
-       aside itself, as a change of idle SRAM pins.
+       extra edges load nothing. Sign-off's own draw sets it aside
+       itself, as a change of idle SRAM pins.
    * - fex_clock_control.v:37, fex_clock_gate.v:9
      - the packer gate is always enabled
      - A status record from an idle packer leaves one lclk cycle earlier,
        because the packer no longer waits two edges for its FIFO flags. The
        interface note sets no latency for status records.
-   * - fex_async_fifo.v:150
+   * - fex_async_fifo.v:153
      - the configuration FIFO's write pointer steps 0, 3, 4, 7
      - Slots 1 and 2 are never written, and each odd request is followed by
        two pops of them. From the all-ones start of the mutant runs they
@@ -484,7 +493,7 @@ These cannot be seen at the ports:
    * - fex_packer.v:280
      - ``settle`` counts 0, 3, 2 instead of 0, 1, 2
      - Only the value 2 is used, and it is still reached at the second edge.
-   * - fex_fit_engine.v:396
+   * - fex_fit_engine.v:372
      - ``channel_out`` of engine 2 is loaded in every cycle but the result
        cycle
      - ``post_channel`` does not change between a channel's sums and its
@@ -521,8 +530,9 @@ of the interface note from the stamp in header 1.
   force at F. A flagged fragment is checked for its frame, channel order,
   gains and trailer, and a channel's results are checked exactly only
   where every set that it may have read agrees on that channel's
-  registers (460 to 509 channels in a run). A bit that disagrees with a
-  decision of 1 or 0 fails the run.
+  registers (460 channels in Verilator and 509 in the team simulator in
+  the seed 1 run). A bit that disagrees with a decision of 1 or 0 fails
+  the run.
 
 Runs
 ~~~~
@@ -556,7 +566,7 @@ first because it reads the reset values; ``commands`` keeps its checks.
 
 Every run of the patched bench passes in Verilator and in the team
 simulator, and the new run passes with seeds 1 to 10. All twelve runs
-take about 1.3 s of processor time in Verilator.
+take about 1.4 s of processor time in Verilator.
 
 Mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -564,7 +574,7 @@ Mutants of the change
 Twelve mutants were drawn by hand in the changed logic and are kept in
 ``eco/mutants/``. ``make eco-mutants`` checks that the clean copy passes
 every run and then runs each mutant until a run fails. All twelve are
-caught by ``coefficient_write``, and two of them by another run as well.
+caught by ``coefficient_write``, and three of them by other runs as well.
 
 .. list-table::
    :header-rows: 1
@@ -608,7 +618,7 @@ caught by ``coefficient_write``, and two of them by another run as well.
      - ``coefficient_write``
    * - ``reads_counted``
      - reads set the bit
-     - ``coefficient_write``, ``config``
+     - ``coefficient_write``, ``config``, ``lclk_reset_record``
 
 Two more cannot be seen at the ports and stand in
 ``eco/mutants/unobservable/``. Given to the runner they survive, and it
@@ -636,8 +646,8 @@ command does not:
 * The scan flush (``make scan-sim``, bench in ``tests/scan_shift/``)
   simulates the placed or routed netlist in shift mode with every clock at
   40 ns. It shifts a 0011 pattern and then ones through all eight chains
-  and checks each chain's length against the stitch step's log (694 on
-  sclk, 65 on lclk, 1,147 to 1,149 on each of the six pclk chains, 7,651
+  and checks each chain's length against the stitch step's log (696 on
+  sclk, 76 on lclk, 1,147 to 1,149 on each of the six pclk chains, 7,664
   scan flops). A netlist with one link cut and one with two links swapped
   both failed it.
 * The four-state run (``make four-state``, bench in
@@ -658,18 +668,18 @@ routed layout in ``make own-checks``.
 On release 1.1 ``make eco-own-checks`` runs them on the ECO layout, the
 equivalence proof against the patched RTL and the scan flush with the
 lengths that the ECO script writes (chain 7 takes the four new flops and
-grows from 1,147 to 1,151, 7,655 scan flops). It also runs the floorplan
+grows from 1,147 to 1,151, 7,668 scan flops). It also runs the floorplan
 check on the routed ECO layout. That check had only run on placed
 layouts, where no signal net has a wire, and its wire-layer test did not
 run there: it now reads every signal wire with the wire decoder and
 compares with met4's routing level, and it leaves the filler cells out of
 the utilization. With met2 given in place of met4 it failed with 62,926
-shapes above the top layer.
+shapes above the top layer on the ECO layout of commit d8ebb05.
 
 The compact derivative runs the same three checks on its own layout
 (``make compact-own-checks``): the scan flush with the chain lengths of
-its own stitch (694, 65, 1,150 on chains 2 to 6 and 1,146 on chain 7,
-7,655 scan flops), the four-state run on the patched RTL, and the
+its own stitch (696, 76, 1,150 on chains 2 to 6 and 1,146 on chain 7,
+7,668 scan flops), the four-state run on the patched RTL, and the
 equivalence proof of its routed netlist against the patched RTL. Its
 bench is the locked release 1.1 bench, unchanged.
 
@@ -695,10 +705,10 @@ to test and no mutants of its own. Its checks:
   asked for. The netlist written from the layout runs the workload in the
   simulator with a second top that dumps the design's nets, and the timer
   reads that activity with the typical corner and a nominal extraction.
-  On release 1.1 every group lies within 0.5% of sign-off's own figures
-  once sign-off's 5 mW per SRAM is added, as sign-off adds it. Given a
-  scope that does not exist, a scope that annotates no pin, or a missing
-  DEF, it failed.
+  On release 1.1 the total lies within 0.1% of sign-off's own figure and
+  every group within 1.1%, once sign-off's 5 mW per SRAM is added, as
+  sign-off adds it. Given a scope that does not exist, a scope that
+  annotates no pin, or a missing DEF, it failed.
 * ``make fast-units`` gives setup by path group and by unit, the worst
   distinct paths with their logic, wire and SRAM delays, the clock-gating
   setup of each regional gate and the settling slack of the pclk
@@ -733,7 +743,11 @@ Revision C has the release 1.1 function in its own sources
 (``rtl/lp``) and the release 1.1 bench. Its 120 local clock gates are
 instances of the gate wrapper, and every register behind a gate keeps its
 own enable, so the gates add nothing to test at the ports but their
-closing. Four checks cover them, all on the locked release 1.1 bench:
+closing. Four checks cover them, all on the locked release 1.1 bench.
+The gate mutants, the open-gate equivalence and the bench on the
+synthesized netlist (below) last ran on the release 5.0 sources (commit
+a285717), before the reset mends, and the results given for them are of
+those sources.
 
 * ``make lp-gate-report`` runs the workload on revision C's RTL with a
   counter bound to every gate wrapper (``tests/power/gate_duty.v``). It
@@ -743,7 +757,7 @@ closing. Four checks cover them, all on the locked release 1.1 bench:
   from the specification's Power table, the upper end where the table
   gives a range). A gate fails above 1.25 times the plan plus half a point,
   or when its enable is never high. All 120 gates pass, and the local
-  gates remove 31.2% of the pclk flop-clock edges on the workload. The
+  gates remove 31.3% of the pclk flop-clock edges on the workload. The
   report fails on an empty or garbled log, a missing gate, and a gate or
   group that the plan file does not match.
 * ``make lp-gate-mutants`` holds each gate's enable at 0 and at 1 in a
@@ -791,12 +805,13 @@ against revision C's RTL, as for the other layouts.
 ``make setup-groups`` gives the worst setup slack of each path group in
 each mode from a sign-off run's own extraction, with the binding path,
 for all seven configurations. It runs in the sign-off command's timer on
-the routed DEF. Run in the router's timer, it had read the output ports
-96 to 251 ps below the sign-off items, because that timer takes an output
-delay's reference pin at its early arrival and credits the clock path
-shared with the launch. Now its worst setup, output, recovery and removal
-rows equal the sign-off items within 1 ps. Given a missing input file, or
-a mode whose expected group has no path, it fails.
+the routed DEF. Run in the router's timer on the layouts of releases 1.0,
+1.1 and 2.0, it had read the output ports 96 to 251 ps below the sign-off
+items, because that timer takes an output delay's reference pin at its
+early arrival and credits the clock path shared with the launch. In the
+sign-off timer its worst setup, output, recovery and removal rows equal
+the sign-off items within 1 ps. Given a missing input file, or a mode
+whose expected group has no path, it fails.
 
 Not checked
 -----------
@@ -827,8 +842,9 @@ Not checked
     backpressure. Under backpressure a write during fitting could only be
     decided "either".
   * Flagged fragments are checked loosely, and the bit is not checked in
-    the "either" cases (6 to 12 a run). The bench does not use the clock
-    phase to choose between the sixth and the seventh edge.
+    the "either" cases (8 to 12 a run with seeds 1 to 10). The bench
+    does not use the clock phase to choose between the sixth and the
+    seventh edge.
   * Words held back in the new run are dropped unchecked when a pclk
     reset cuts their fragment.
   * The stamp never wraps in a run with coefficient writes, and no run
