@@ -123,7 +123,7 @@ $(or $(4),$(BUILD))/stamps/$(1).sha: FORCE | $(3)
 	@mkdir -p $$(@D)
 	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
-$(eval $(call stamp,views,flow/sram_views.sh,,$(VIEWS_BUILD)))
+$(eval $(call stamp,views,flow/sram_views.sh scripts/sram_antenna.py,,$(VIEWS_BUILD)))
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC) $(VIEWS),$(VIEWS) $(RTL_SOURCE)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(NETLIST)))
 $(eval $(call stamp,place,$(DEFS)/2_floorplan.def $(CONFIG_FILES) flow/routing_layers.tcl flow/scan_stitch.tcl \

@@ -127,22 +127,43 @@ inputs at the rising edge and give read data after the falling edge
 while ``scan_en`` is 1, and a pipeline SRAM is not written during an sclk
 reset.
 
-The kit's LEF of the SRAM has no antenna gate area, so the flow and
-sign-off read a copy in which each input pin carries the gate area on its
-net, summed as W x L over the first transistors in the macro's SPICE
-netlist in the kit. A larger figure would hide antenna violations on the
-nets into the SRAMs. A layout extraction of the input flop and of the
-clock inverter gives the same transistor sizes.
+The kit's LEF of the SRAM has no antenna figures, and the antenna checks
+of the flow and of sign-off read a macro's gate areas but none of the
+metal inside it. That metal counts against the rule all the same: on
+``clk0`` the macro's own met3 behind the pin takes 56% of the 400 allowed.
+The flow and sign-off therefore read a copy of the LEF
+(``flow/sram_views.sh``) in which each input pin states the gate area
+that leaves the top level's wires only what the macro's metal does not
+already take, with a tenth of the rule kept back for the difference
+between a checker's wire areas and the drawn ones::
 
-==========================================  ====  ==========================  ===============
-Pins                                        Bits  First devices               Gate area (um2)
-==========================================  ====  ==========================  ===============
-``clk0``, ``clk1``                          1     clock buffer's inverter     0.222
-``csb0``, ``csb1``, ``web0``                1     input flop, D               0.600
-``wmask0``                                  4     input flop, D               0.600
-``addr0``, ``addr1``                        9     input flop, D               0.600
-``din0``                                    32    input flop, D               0.600
-==========================================  ====  ==========================  ===============
+  stated area = gate area x 0.9 - own area / allowed ratio
+
+The gate area is summed as W x L over the first transistors on the pin's
+net in the macro's SPICE netlist in the kit. ``scripts/sram_antenna.py``
+extracts the macro's GDS, measures the side area of the metal joined to
+each pin on the pin's layer and each layer above it while that layer is
+etched, takes the layer whose own area comes closest to its ratio with no
+diode, and checks that the gate area on the pin's net in the GDS equals
+the SPICE sum (it does on every input). A check of the top level's wires
+against the stated area within the rule then keeps the pin's whole net,
+the macro's part included, within 90% of it. A larger stated area would
+hide antenna violations on the nets into the SRAMs.
+
+==========================================  ====  ==========================  =========  ================  ============
+Pins                                        Bits  First devices               Gate area  Own metal, share  Stated area
+                                                                              (um2)      of the rule       (um2)
+==========================================  ====  ==========================  =========  ================  ============
+``clk0``                                    1     clock buffer's inverter     0.222      met3, 56.5%       0.0744
+``clk1``                                    1     clock buffer's inverter     0.222      met4, 38.1%       0.1153
+``csb0``, ``csb1``, ``web0``                1     input flop, D               0.600      met3, 10.0-10.5%  0.4771-0.4798
+``wmask0``                                  4     input flop, D               0.600      met4, 10.0%       0.4799
+``addr0``                                   9     input flop, D               0.600      met3 or met4,     0.2541-0.4799
+                                                                                         10.0-47.7%
+``addr1``                                   9     input flop, D               0.600      met3 or met4,     0.2650-0.4772
+                                                                                         10.5-45.8%
+``din0``                                    32    input flop, D               0.600      met4, 10.0%       0.4799
+==========================================  ====  ==========================  =========  ================  ============
 
 Pipeline row and fill counter
 -----------------------------

@@ -27,5 +27,15 @@ awk '
     }
     print "      ANTENNAGATEAREA " area " ;"
   }
-' "$kit/lef/$name.lef" > "$out/$name.lef.new"
+' "$kit/lef/$name.lef" > "$out/$name.gates.lef"
+
+# The macro's own wiring on each input's net counts against the rule too: it takes 226 of the
+# 400 allowed on clk0's met3. The antenna checks read no partial metal areas of a macro, so
+# scripts/sram_antenna.py measures that wiring in the macro's GDS, checks the gate areas above
+# against the GDS, and states as each input's gate area what is left for the top's wires, with
+# a tenth of the rule kept back: 0.0744 um2 on clk0. Its table of each pin's figures is written
+# beside the copy.
+${PYTHON_EXE:-python3} scripts/sram_antenna.py "${PLATFORM_DIR:-$FLOW_HOME/platforms/sky130hd}/lef/sky130_fd_sc_hd.tlef" \
+  "$kit/gds/$name.gds" "$out/$name.gates.lef" "$out/$name.lef.new" --report "$out/$name.antenna.txt"
+rm "$out/$name.gates.lef"
 mv "$out/$name.lef.new" "$out/$name.lef"

@@ -1,5 +1,6 @@
 # The run-time copy of the SRAM's LEF carries antenna gate areas on its inputs, which the kit's
-# LEF lacks, so the antenna check also covers the nets into the SRAMs.
+# LEF lacks, reduced by the share of the rule that the macro's own metal on each pin's net takes,
+# so the antenna check also covers the nets into the SRAMs, the metal inside the macro included.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
