@@ -125,16 +125,16 @@ $(or $(4),$(BUILD))/stamps/$(1).sha: FORCE | $(3)
 endef
 $(eval $(call stamp,views,flow/sram_views.sh scripts/sram_antenna.py,,$(VIEWS_BUILD)))
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC) $(VIEWS),$(VIEWS) $(RTL_SOURCE)))
-$(eval $(call stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(NETLIST)))
+$(eval $(call stamp,floorplan,$(NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(VIEWS),$(NETLIST)))
 $(eval $(call stamp,place,$(DEFS)/2_floorplan.def $(CONFIG_FILES) flow/routing_layers.tcl flow/scan_stitch.tcl \
-  flow/detail_place.tcl,$(DEFS)/2_floorplan.def))
+  flow/detail_place.tcl $(VIEWS),$(DEFS)/2_floorplan.def))
 $(eval $(call stamp,cts,$(DEFS)/3_place.def $(CONFIG_FILES) tools/tools.mk $(FUNC_SDC) \
-  flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl,$(DEFS)/3_place.def))
+  flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_branches.tcl $(VIEWS),$(DEFS)/3_place.def))
 $(eval $(call stamp,grt,$(DEFS)/4_cts.def $(CONFIG_FILES) flow/global_route.tcl flow/routing_layers.tcl \
-  flow/antennas.tcl,$(DEFS)/4_cts.def))
+  flow/antennas.tcl $(VIEWS),$(DEFS)/4_cts.def))
 $(eval $(call stamp,route,$(DEFS)/5_1_grt.def $(CONFIG_FILES) flow/clock_trim.tcl flow/clock_branches.tcl \
-  flow/routing_layers.tcl,$(DEFS)/5_1_grt.def))
-$(eval $(call stamp,final,$(DEFS)/5_route.def $(CONFIG_FILES) flow/gds_pins.py,$(DEFS)/5_route.def))
+  flow/routing_layers.tcl $(VIEWS),$(DEFS)/5_1_grt.def))
+$(eval $(call stamp,final,$(DEFS)/5_route.def $(CONFIG_FILES) flow/gds_pins.py $(VIEWS),$(DEFS)/5_route.def))
 $(eval $(call stamp,reports,$(DEFS)/3_place.def $(FUNC_SDC) constraints/shift.sdc flow/report_timing.tcl \
   flow/congestion.tcl,$(DEFS)/3_place.def))
 
@@ -359,7 +359,7 @@ eco-clock-report: $(ECO_REPORTS)/clock_report.txt
 $(eval $(call stamp,eco_src,$(ECO_SOURCES) eco/eco1.patch,,$(ECO_BUILD)))
 $(eval $(call stamp,eco_synth,$(ECO_RTL) tools/synth.tcl constraints/func.sdc $(VIEWS),$(ECO_SRC)/patched $(VIEWS),$(ECO_BUILD)))
 $(eval $(call stamp,eco_layout,$(DEFS)/6_final.def eco/eco1.tcl flow/routing_layers.tcl constraints/func.sdc \
-  flow/gds_pins.py,$(DEFS)/6_final.def))
+  flow/gds_pins.py $(VIEWS),$(DEFS)/6_final.def))
 
 # PATCHED SOURCES
 $(ECO_SRC)/patched: $(ECO_BUILD)/stamps/eco_src.sha
@@ -568,7 +568,7 @@ spare-eco1-layout spare-eco1-own-checks spare-eco1-clock-report: eco-src
 	$(MAKE) --no-print-directory VARIANT=spare $(subst spare-eco1-,metal-eco-,$@)
 
 $(eval $(call stamp,metal_eco,$(DEFS)/6_final.def eco/spare_eco1.tcl $(ECO_ROUTE_TCL) flow/routing_layers.tcl \
-  constraints/func.sdc flow/gds_pins.py,$(DEFS)/6_final.def))
+  constraints/func.sdc flow/gds_pins.py $(VIEWS),$(DEFS)/6_final.def))
 
 metal-eco-layout: $(METAL_ECO_DEFS)/6_final.def
 $(METAL_ECO_DEFS)/6_final.def $(METAL_ECO_DEFS)/6_final.gds &: $(BUILD)/stamps/metal_eco.sha
