@@ -23,3 +23,7 @@ export FEX_KEEP_PORT_BUFFERS = 1
 
 # As in release 1.0; the Makefile reads it from this file.
 export FEX_BALANCE_TOLERANCE = 0.10
+# A delay cell that puts its branch past the balance target is taken out again, before and after
+# routing, as in revision C: left in, a clkbuf_1 taken for 0.14 ns below the window gate gave
+# 0.51 ns and a pclk insertion of 3.521 ns.
+export FEX_BALANCE_UNDO = 1
