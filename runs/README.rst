@@ -87,4 +87,13 @@ mends-lp 1-5        GDS, clock        +0.750  0.00   +0.072  2 (96%)   0    533,
 release-5.1         seven PASS        +0.650  0.00   +0.050  1 to 55   0    502,776  ``release-5.1.rst``
                                                              (96% to        to
                                                              103%)          533,271
+sram-antennas       GDS, sign-off     +0.656  0.00   +0.050  1 to 55   n/a  n/a      ``sram-antennas.rst``
+                    groups of four                           (96% to
+                                                             103%)
+release-5.2 first   four PASS, two    +0.656  0.00   +0.050  1 to 55   0    n/a      ``release-5.2.rst``
+                    own clock                                (96% to
+                    reports failed                           103%)
+release-5.2         seven PASS        +0.656  0.00   +0.050  1 to 55   0    502,776  ``release-5.2.rst``
+                                                             (96% to        to
+                                                             103%)          533,271
 ==================  ================  ======  =====  ======  ========  ===  =======  ==========================
