@@ -6,6 +6,15 @@ on the read-out ASIC. The block is one flat sky130hd level with its own
 three clocks and resets, ten SRAMs inside, and its supply on met5 straps
 that continue the top-level grid.
 
+The layout figures and hand-off views described here are those of the
+release 5.1 layouts (commit 83eb76e) and their views. Release 5.2
+(commit 8484edb) laid every configuration out again, with the SRAM
+inputs' antenna areas of the specification (Memories), and its
+hand-off views were not written or read back; a top level takes the
+views of the release it places (``make handoff`` and the other hand-off
+targets). Release 5.2's sign-off and clock-report figures are in the
+release note.
+
 Outline and supply
 ------------------
 

@@ -20,7 +20,9 @@ a285717), with the project's own clock report and setup report per path
 group. In the release 5.1 run (``runs/release-5.1.rst``, commit 83eb76e),
 which laid every configuration out again with the reset mends, all seven
 configurations ended in SIGNOFF PASS, the grade with its power and IR at
-pclk 10 ns. The runs of
+pclk 10 ns, and so they did in the release 5.2 run (``runs/release-5.2.rst``,
+commit 8484edb), which laid every configuration out again with the SRAM
+inputs' antenna areas. The runs of
 releases 3.0, 3.1 and 4.0 and the run of commit a40273e between the first
 two (``runs/bench-periods.rst``) rebuilt the 1.0, 1.1 and compact layouts
 byte for byte, the later three the grade's too, and gave the same
@@ -38,6 +40,80 @@ early arrival and credits the clock path it shares with the launch, and
 read the output ports 0.17 ns (1.0) and 0.25 ns (1.1) lower, with
 ``u_engine_0.quality_sum[47]`` to ``scan_out[2]`` as the binding path
 (the tools README, Steps).
+
+Release 5.2
+-----------
+
+Release 5.2 is commit 8484edb: the nets into the SRAMs held within the
+antenna rule with the macros' own metal counted, and every configuration
+laid out again. The antenna checks of the router and of sign-off count a
+macro's gate areas but no metal inside it, and the macro's own met3 on
+``clk0`` takes 226 of the 400 allowed (the specification, Memories). A
+layout of release 1.0 built from the earlier sources read 556.97 on
+``u_pipe_ram_1``'s ``clk0`` in the router's check with the macro's metal
+stated as partial areas. The run-time SRAM LEF now states each input's
+gate area less the share of the rule that the macro's metal takes, with
+a tenth kept back (``scripts/sram_antenna.py``), so that the flow repairs
+those nets and sign-off judges them; with it, sign-off's antenna check
+fails that earlier layout. Every layout stage and both ECOs now redo when
+the SRAM views change. Revision B's balance after routing takes a delay
+cell out again where it overshoots its target, as revision C's did: on
+the new wires a ``clkbuf_1`` had taken its pclk insertion to 3.521 ns.
+The measurement and the layouts are in ``runs/sram-antennas.rst``.
+
+``make signoff NUM_CORES=8`` from a clean checkout of 8484edb took 138
+minutes and ended with all seven configurations in SIGNOFF PASS
+(``runs/release-5.2.rst``)::
+
+  SIGNOFF PASS conon_fex: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-eco1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS conon_fex-spare-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Worst slack by path group, func mode, slow corner with OCV, from the same
+run (ns; estimates on the typical-only SRAM view):
+
+====================  ==============  ===============  ===========  ============  ===========
+Configuration         pclk registers  crossing bounds  input ports  output ports  Hold, worst
+====================  ==============  ===============  ===========  ============  ===========
+conon_fex             +0.758          +0.691           +3.538       +3.184        +0.051
+conon_fex-eco1        +0.758          +0.691           +3.538       +3.183        +0.051
+conon_fex-compact     +0.818          +0.707           +3.558       +3.019        +0.050
+conon_fex-fast        +0.656          +0.671           +2.047       +1.711        +0.055
+conon_fex-spare       +0.977          +0.755           +3.485       +3.485        +0.086
+conon_fex-spare-eco1  +0.977          +0.755           +3.485       +3.487        +0.085
+conon_fex-lp          +0.951          +0.750           +3.447       +3.308        +0.072
+====================  ==============  ===============  ===========  ============  ===========
+
+Power at the workload (typical corner, 5 mW for each SRAM): 119.97 mW
+(release 1.0), 119.99 (1.1), 119.65 (compact), 131.78 (grade at 100 MHz),
+120.54 (revision B), 120.59 (metal-only ECO 1) and 99.55 mW (revision C,
+goal at most 110.0). pclk insertion: 3.228 ns (release 1.0), 3.095
+(compact), 3.160 (grade), 3.131 (revision B) and 3.458 ns (revision C).
+
+Closed in release 5.2: the nets into the SRAMs within the antenna rule
+with the macros' own metal counted, in every configuration (worst 307.7
+of 400 in the router's check with that metal as partial areas, revision
+C's ``u_pipe_ram_5`` ``addr1[5]``).
+
+Open:
+
+* No check of a top-level GDS with the macros' metal has been run; the
+  router's check with the partial areas, measured on the macro's GDS,
+  stands for it. Sign-off reads no partial areas and judges the reduced
+  gate areas instead.
+* In revision B's mutant draw ``u_clock_control.want_window`` stuck at 1
+  survived (27 of 30, at least 85%): a window gate held open changes no
+  port. The other draws set it aside.
+* The hand-off views and the layout pictures were not made again; those
+  in the documents, and the layout figures of the integration notes, the
+  trunk plan and the specification, are of the release 5.1 layouts.
+* The items left open at release 5.1 stand, with release 1.0's pclk
+  insertion now 3.228 ns against its 3.2 ns aim and the grade's SRAM read
+  slack 1.66 ns.
 
 Release 5.1
 -----------

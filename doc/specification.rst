@@ -19,7 +19,11 @@ cells an engine), with one coefficient lookup shared by the three.
 What is seen at the ports and registers is defined in the interface note
 (Conon-FEX interface). This document is the plan: data flow, units,
 memories, clocks, fixed latency, resets, floorplan, power grid and scan,
-with the sizes and margins derived.
+with the sizes and margins derived. Figures measured on a layout name the
+layout. Release 5.2 (commit 8484edb) laid every configuration out again,
+with the SRAM inputs' antenna areas of section Memories; its sign-off
+and clock-report figures are in the release note, and the figures here
+measured on the release 5.1 layouts were not measured again on it.
 
 Clocks and modes
 ----------------

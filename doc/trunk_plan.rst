@@ -20,7 +20,10 @@ structure. The plan itself is in the Conon-FEX specification, section
 Clocks and regional gating.
 
 The tables below come from the release 5.1 layouts, routed from commit
-83eb76e.
+83eb76e. Release 5.2 (commit 8484edb) laid every configuration out again,
+with the SRAM inputs' antenna areas of the specification (Memories);
+its clock reports are in the release note, and the trunk plan reports
+were not read again for it.
 
 Coordinates are in um from the die origin. The core starts at
 (20.24, 21.76). Times are late rising arrivals at the slow corner
