@@ -12,8 +12,8 @@ release 5.1 layouts (commit 83eb76e) and their views. Release 5.2
 inputs' antenna areas of the specification (Memories), and its
 hand-off views were not written or read back; a top level takes the
 views of the release it places (``make handoff`` and the other hand-off
-targets). Release 5.2's sign-off and clock-report figures are in the
-release note.
+targets). Release 5.2's sign-off figures and clock reports are in the
+release 5.2 run record, section Figures from sign-off.
 
 Outline and supply
 ------------------

@@ -22,8 +22,9 @@ memories, clocks, fixed latency, resets, floorplan, power grid and scan,
 with the sizes and margins derived. Figures measured on a layout name the
 layout. Release 5.2 (commit 8484edb) laid every configuration out again,
 with the SRAM inputs' antenna areas of section Memories; its sign-off
-and clock-report figures are in the release note, and the figures here
-measured on the release 5.1 layouts were not measured again on it.
+figures and clock reports are in the release 5.2 run record, section
+Figures from sign-off, and the figures here measured on the release 5.1
+layouts were not measured again on it.
 
 Clocks and modes
 ----------------

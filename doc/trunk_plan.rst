@@ -22,8 +22,8 @@ Clocks and regional gating.
 The tables below come from the release 5.1 layouts, routed from commit
 83eb76e. Release 5.2 (commit 8484edb) laid every configuration out again,
 with the SRAM inputs' antenna areas of the specification (Memories);
-its clock reports are in the release note, and the trunk plan reports
-were not read again for it.
+its clock reports are in the release 5.2 run record, section Figures
+from sign-off, and the trunk plan reports were not read again for it.
 
 Coordinates are in um from the die origin. The core starts at
 (20.24, 21.76). Times are late rising arrivals at the slow corner
@@ -200,8 +200,8 @@ pclk    6892   14     11     2.765     3.218     3.500   0.453      0.600       
 lclk    76     0      4      0.888     0.917     3.500   0.029      0.600        met
 ======  =====  =====  =====  ========  ========  ======  =========  ===========  ======
 
-These are the figures of the release layout, and the top level can
-balance to them rather than to the 3.5 ns limit.
+These are the figures of the release 5.1 layout, and a top level that
+places it can balance to them rather than to the 3.5 ns limit.
 
 Agreement with the specification
 --------------------------------
@@ -222,8 +222,8 @@ when it does not hold:
   branch that the specification gives it, that every enable comes from a
   register on the ungated branch, and that the ungated gate is tied on.
 
-Both passed on the release layout. Set against the specification, its
-figures are:
+Both passed on the release 5.1 layout. Set against the specification,
+its figures are:
 
 * The trunk is one ``clkbuf_16`` stage over 949 um of met4, and the clock
   reaches the gates at 0.528 to 0.529 ns, as estimated.
@@ -243,7 +243,7 @@ figures are:
   from the port. The middle 90% of each engine's sinks spans the line
   y = 1,250 between the two parts of the centre column, and it is
   ``engine_2`` whose sinks reach west over the pipeline array's north
-  side, where the table puts engine 0.
+  side, as the table gives.
 * The flop count of every branch is the one in the specification's
   table, 6,892 in all.
 
