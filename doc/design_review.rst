@@ -545,8 +545,8 @@ gates over all 1,024 input cases. Eight faults were shown:
        nearest pin cannot hold.
      - minor
      - A start net gets a tap only where a spare buffer lies within 80 um
-       of its nearest pin; the ECO's record lists the rest with their
-       added wire.
+       of its nearest pin; the ECO script's log names the rest with the
+       distance to their new loads.
      - the ECO's record
    * - DR-44
      - The mapping table gave 55 spare gates where its rows give 51, about
@@ -554,8 +554,9 @@ gates over all 1,024 input cases. Eight faults were shown:
        and 6 um for ``close_low`` where ``result_slot`` lies 203 um from
        packer_0. The distances were taken on release 1.0's placement.
      - minor
-     - The counts are corrected, and the ECO's record gives the distances
-       on revision B.
+     - The counts are corrected, and the ECO's spare report gives each
+       used spare with the distance to the farthest pin it joins on
+       revision B.
      - the ECO's record
    * - DR-45
      - Four mapped rows produce the complement of the gate they replace

@@ -355,8 +355,8 @@ Open:
 * After the metal-only ECO, packer_0 has no NAND2 left and two of its six
   flops; the packer's next fix takes them from packer_1, 215 um away.
   One register read by the ECO, ``u_engine_0.valid_out``, takes its new
-  loads 181 um away without a tap, within the slew limit
-  (``runs/spare-eco1.rst``).
+  loads 181 um away without a tap, within the slew limit. No run record
+  gives that figure; the ECO script names each such net in its log.
 * Revision B's pclk insertion read 3.04 to 3.37 ns over its four layouts
   with the same tree options; the layout has 3.085 ns. Its recovery
   margin in func is 3.28 ns against release 1.0's 4.19 ns, from a

@@ -922,8 +922,8 @@ um2, 3.4% of the 386,646 um2 of standard cells that synthesis of release
 1.0 gave at RTL freeze. The usual range for spare cells is 1% to 5%. We
 stay near the middle because most spares sit in the centre column, where
 the cells are densest and the routing tightest. ECO 1, the only fix the
-block has needed, takes 55 spare gates and flops and 38 spare buffers
-and diodes (below).
+block has needed, takes 55 spare gates and flops (below) and, in the
+release 5.1 layout, 38 spare buffers and diodes.
 
 Sites
 ~~~~~
@@ -1007,7 +1007,10 @@ table is a spare whose output is the complement of the gate it replaces,
 which the next row takes as it is. The distances were written before
 revision B existed and run from the cluster centre to the mean position
 of the registers that the gate reads or drives, in release 1.0's routed
-placement. The metal-only ECO's record gives them on revision B.
+placement. On revision B, the metal-only ECO's spare report
+(``build/spare-eco1/reports/eco_spares.txt``, from
+``make spare-eco1-layout``) gives each used spare with the distance to
+the farthest pin it joins.
 
 ===============================  =====================  =============  ========
 ECO 1 gate (cell)                Spares                 Cluster        Distance

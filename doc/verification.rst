@@ -334,7 +334,7 @@ excluded. Before the reset mends it read 764 lines and 387 branches, and
 without the ``drop_saturation`` run the sclk-side saturation branch was
 the one point left uncovered (386 of 387 branches). Its mutant check
 catches 28 of 30 mutants and 17 of 20 in control logic on the mended
-RTL; the survivors are listed in the release record.
+RTL; the survivors are listed in the release 5.2 run record.
 
 Sign-off takes at most twelve entries, so the four reset runs follow
 earlier runs in the same simulation through ``+then`` (a comma-separated
@@ -471,8 +471,9 @@ These cannot be seen at the ports:
    * - conon_fex.v:80
      - the window region gate is always enabled
      - Every register in the region loads under its own condition, so the
-       extra edges load nothing. Sign-off's own draw sets it aside
-       itself, as a change of idle SRAM pins.
+       extra edges load nothing. Sign-off's draws of release 1.0, ECO 1
+       and the metal-only ECO set it aside themselves, as a change of
+       idle SRAM pins; in revision B's draw it survives.
    * - fex_clock_control.v:37, fex_clock_gate.v:9
      - the packer gate is always enabled
      - A status record from an idle packer leaves one lclk cycle earlier,
