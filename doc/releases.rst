@@ -259,8 +259,9 @@ moved or resized, and only the contact, metal 1 to 4 and via 1 to 3
 layers changed (``runs/spare-eco1.rst``). Releases 1.0 to 3.1 are
 unchanged and build as before.
 
-Revision B's layout is ``doc/figures/spare/layout.png`` (layout D,
-``runs/spare-revision-b.rst``). ``runs/figures/spare-cells.png`` marks
+Revision B's layout (layout D, ``runs/spare-revision-b.rst``) is
+``doc/figures/spare/layout.png`` as committed in 604df74.
+``runs/figures/spare-cells.png`` marks
 its 19 spare clusters and 96 tap points, and
 ``runs/figures/spare-eco1-used.png`` the 96 spares that the metal-only
 ECO wired, both drawn from the layouts of commit 2996c7b.
@@ -422,8 +423,9 @@ in the tree builder, larger routing reserves, and holds every port's
 buffer through the repair after the tree. Its release run ended in
 SIGNOFF OPEN, with power and IR open, and release 3.1 signed it off.
 
-The grade's layout is ``doc/figures/fast/layout.png`` (reserves 0.20,
-0.20, 0.20 and 0.15, ``runs/fast-layout.rst``).
+The grade's layout (reserves 0.20, 0.20, 0.20 and 0.15,
+``runs/fast-layout.rst``) is ``doc/figures/fast/layout.png`` as committed
+in 9c20c9a.
 
 Setup per path group
 ~~~~~~~~~~~~~~~~~~~~
@@ -503,8 +505,8 @@ lengths (the specification, Floorplan, Compact derivative;
 constraints, scan chains and targets are release 1.1's. The outline is
 21% smaller than release 1.0's.
 
-The compact derivative's layout is ``doc/figures/compact/layout.png``
-(attempt B, ``runs/compact-floorplan.rst``).
+The compact derivative's layout (attempt B, ``runs/compact-floorplan.rst``)
+is ``doc/figures/compact/layout.png`` as committed in 2ff373a.
 
 Setup per path group
 ~~~~~~~~~~~~~~~~~~~~
@@ -620,8 +622,9 @@ with release 1.0's periods as defaults, and every run of releases 1.0,
 their SRAM and pin procedures with the derivative, and ``make`` still
 rebuilds its layout byte for byte.
 
-Its layout, ``doc/figures/layout.png``, is the routed layout of run I
-(``runs/closure-clock.rst``, built from commit 4f1b93d).
+Its layout, the routed layout of run I (``runs/closure-clock.rst``,
+built from commit 4f1b93d), is ``doc/figures/layout.png`` as committed in
+a95fe47.
 
 Setup per path group
 ~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ with routability off. All logic sat in the centre column, and the trial
 placement record named the coefficient buses from the configuration
 registers to the engines as the cause. The map of that route is
 ``runs/figures/congestion-first-route.png``; the map of the released
-layout is ``doc/figures/congestion.png`` (run I).
+layout (run I) is ``doc/figures/congestion.png`` as committed in a95fe47.
 
 Placement congestion is compared with one estimate throughout: a global
 route of the placed block with the stock 0.2 cut on every layer

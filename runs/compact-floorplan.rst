@@ -63,8 +63,9 @@ which had carried its read data before.
 The tightest gcell moved to where the plan expected it, the west edge of
 the centre column at the mouth of the first pipeline channel, and fell
 to 99%, at (1,504.2 to 1,531.8, 469.2 to 496.8) um
-(``doc/figures/compact/congestion.png`` is the global route of attempt
-B, ``doc/figures/compact/placed.png`` its placement).
+(``doc/figures/compact/congestion.png`` as committed in 2ff373a is the
+global route of attempt B, and ``doc/figures/compact/placed.png`` of the
+same commit its placement).
 
 ==============================  ==============  ==============
 Figure                          A               B

@@ -103,8 +103,8 @@ Afterwards, in the same clone
   bench; 120 held open, all passing the bench and failing the gate
   report for that gate alone; no survivor.
 
-The pictures of revision C (``doc/figures/lp/``) were drawn from the same
-layout in the work tree at commit 073d740.
+The pictures of revision C (``doc/figures/lp/`` as committed in 7b24237)
+were drawn from the same layout in the work tree at commit 073d740.
 
 Not run
 -------
