@@ -246,6 +246,19 @@ views were then written and read back (``runs/release-5.0.rst``)::
   SIGNOFF PASS conon_fex-fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS conon_fex-spare-eco1: 31 passed; not applicable: rebuilt, levels, faults
 
+Open:
+
+* Revision C's SRAM gates hold an SRAM's clock low right after an
+  access, with its chip select still latched, which the typical-only
+  view cannot show to be safe (``runs/revision-c.rst``, Not checked).
+* The project's own bench on revision C's synthesized netlist fails
+  ``lclk_reset`` on its 0.5 ns check against the cell models' 1 ns flop
+  delay, as on release 1.1's netlist; it stays a listed miss (the
+  verification note, Not checked).
+* Revision B's tap points leave 13 derandomizer read address and base
+  registers 287 to 744 um from a tap in release 4.0's layout (design
+  review, DR-52).
+
 Release 4.0
 -----------
 
@@ -683,7 +696,10 @@ Open:
 Commands
 --------
 
-The commands of every configuration, with their build folders:
+The commands of every configuration, with their build folders. Release
+1.0 builds under ``build/flow/``; every target of its flow and checks
+runs for a derivative or revision under that configuration's prefix and
+folder (``compact-``, ``fast-``, ``fast-trial-``, ``spare-``, ``lp-``).
 
 ==========================================================  ================================================================
 Command                                                     What it does
@@ -693,28 +709,48 @@ Command                                                     What it does
                                                             floorplan check, scan flush, four-state run, the ECO's patched
                                                             sources through the sign-off front end with the release 1.1
                                                             bench, and for the compact derivative, the 100 MHz grade and
-                                                            revision B their lock and design checks, flow to placement,
-                                                            equivalence, early sign-off and floorplan check; the grade's
-                                                            generated constraints and its bench with pclk at 10 ns; the
-                                                            check of revision B's spares on its placed layout; the
+                                                            revisions B and C their lock and design checks, flow to
+                                                            placement, equivalence, early sign-off and floorplan check; the
+                                                            grade's generated constraints and its bench with pclk at 10 ns;
+                                                            the check of the spares on revision B's and revision C's placed
+                                                            layouts; revision C's gate report and gate-enable check; the
                                                             metal-only ECO's lock and design checks
-``make place``                                              synthesis through detailed placement, a DEF per stage under
-                                                            ``build/flow/results/``
-``make final``                                              clock tree, routing, fill, the final DEF and the GDS of release
-                                                            1.0
-``make own-checks``                                         clock report, floorplan check, four-state run, scan flush and
-                                                            equivalence on the routed block
+``make synth``, ``floorplan``, ``place``                    synthesis, the floorplan, and synthesis through detailed
+                                                            placement, a DEF per stage under ``build/flow/results/``;
+                                                            ``make all`` is ``place``, ``picture`` and ``check-floorplan``,
+                                                            and ``ci-place`` the placement alone, as CI runs it
+``make cts``, ``grt``, ``route``, ``final``                 clock tree, global route, detailed route with fill and the trim
+                                                            of the branches, and the final DEF and GDS of release 1.0
+``make own-checks``                                         ``final``, ``clock-report``, ``check-floorplan``,
+                                                            ``four-state``, ``scan-sim`` and ``equivalence`` on the routed
+                                                            block
+``make clock-report``, ``trunk-plan``, ``unit-regions``     the clock report, and the reports behind the trunk plan and the
+                                                            floorplan table
+``make check-floorplan``                                    the floorplan check on the placed block
+``make scan-sim``, ``four-state``, ``equivalence``          the scan flush on a netlist, the four-state run of the RTL, and
+                                                            the equivalence proof of a netlist against the RTL
+``make units``                                              setup by path group and unit, the worst distinct paths with
+                                                            their stages, each gate's enable and the synchronizers'
+                                                            settling, after placement and routing (``fast-units`` and
+                                                            ``fast-trial-units`` for the grade and its trial)
+``make picture``, ``layout-pictures``                       the placement picture, and the routed layout and global-route
+                                                            congestion pictures, under ``doc/figures/``
+``make clean``                                              removes the configuration's build folder
+``make eco-src``, ``eco-synth``                             the patched copy of the sources (release 1.1) and its netlist
 ``make eco-layout``                                         ECO 1 on the routed 1.0 database: the release 1.1 layout, DEF
                                                             and GDS under ``build/eco1/results/``
-``make eco-own-checks``                                     the same own checks on the ECO layout, against the patched RTL
-``make eco-mutants``                                        the mutants of the changed logic against the patched testbench
-``make trunk-plan``, ``make unit-regions``                  the reports behind the trunk plan and the floorplan table
-``make handoff``, ``make eco-handoff``                      GDS, LEF abstract, netlist, SPEF per corner, Liberty per mode
+``make eco-clock-report``, ``eco-own-checks``               the same clock report and own checks on the ECO layout, against
+                                                            the patched RTL
+``make eco-mutants``                                        the mutants of the changed logic against the patched testbench,
+                                                            through ``mutant-runs``
+``make eco-picture``                                        the ECO's cells on the release layout,
+                                                            ``runs/figures/eco-1-cells.png``
+``make handoff``, ``eco-handoff``                           GDS, LEF abstract, netlist, SPEF per corner, Liberty per mode
                                                             and corner, SDC, pin order, clock report and trunk plan report
                                                             of release 1.0 under ``build/handoff/``, or of release 1.1 under
                                                             ``build/eco1/handoff/``, read back and checked; the ECO's
-                                                            abstract must equal the released one. ``make compact-handoff``
-                                                            writes the compact derivative's under ``build/compact/handoff/``
+                                                            abstract must equal the released one. ``handoff-sdc-readback``
+                                                            is the read-back of the hand-off SDC alone
 ``make compact-NAME``                                       any target above for the compact derivative, under
                                                             ``build/compact/`` (``compact-place``, ``compact-final``,
                                                             ``compact-own-checks``, ``compact-handoff``, ...)
@@ -722,20 +758,18 @@ Command                                                     What it does
                                                             (``fast-place``, ``fast-final``, ``fast-own-checks``,
                                                             ``fast-trunk-plan``, ...); ``make fast-trial-NAME`` builds the
                                                             trial under ``build/fast-trial/``
-``make fast-units``, ``make fast-trial-units``              setup by path group and unit, the worst distinct paths with
-                                                            their stages, each gate's enable and the synchronizers'
-                                                            settling, after placement and routing
 ``make fast-bench-periods``                                 the release 1.1 bench's twelve runs at pclk 11.764 ns and at
-                                                            10.000 ns, through ``+pclk_period_ns``
+                                                            10.000 ns, through ``bench-periods`` and ``+pclk_period_ns``
 ``make fast-power-report``, ``make eco-power-report``       power of the grade at 100 MHz and of release 1.1 at 85 MHz from
-                                                            the same workload, by group
+                                                            the same workload, by group, through ``power-report``
 ``make fast-handoff``                                       the grade's views under ``build/fast/handoff/``, read back, with
                                                             an abstract that must equal release 1.0's
 ``make fast-sdc-check``                                     the grade's committed constraints against their generator,
                                                             ``scripts/fast_sdc.sh``
 ``make spare-NAME``                                         any target above for revision B, under ``build/spare/``
                                                             (``spare-place``, ``spare-final``, ``spare-own-checks``,
-                                                            ``spare-check-spares``, ...)
+                                                            ``spare-check-spares``, ...); ``check-spares`` is the spares'
+                                                            own check
 ``make spare-plan``                                         the spare clusters' sites and tap points again, from release
                                                             1.0's routed placement and congestion map, compared with
                                                             ``flow/spare/clusters.tcl``
@@ -743,22 +777,48 @@ Command                                                     What it does
                                                             ``build/spare-eco1/``, and its own checks: clock report,
                                                             floorplan check, spares check, scan flush, equivalence with the
                                                             release 1.1 RTL and the GDS comparison of its layers with
-                                                            revision B's
+                                                            revision B's (``spare-eco1-clock-report`` alone; the
+                                                            ``metal-eco-*`` targets are their steps)
 ``make spare-handoff``, ``make spare-eco1-handoff``         revision B's views and spare map, read back, with an abstract
                                                             that must equal release 1.0's but for the pins' antenna figures;
                                                             the metal-only ECO's GDS, netlist and spare map
 ``make spare-pictures``                                     revision B with its spares marked, and the spares that the
                                                             metal-only ECO wired
-``make signoff``                                            all of the above but the hand-off, from a clean checkout, in two
-                                                            lanes side by side (release 1.0, 1.1 and revision B; the compact
-                                                            derivative, the grade and the metal-only ECO), then the setup
+``make power-analysis``                                     power by group, unit, cell kind, enable duty, clock branch and
+                                                            SRAM port from the sign-off power runs of release 1.1 and
+                                                            revision B
+``make lp-NAME``                                            any target above for revision C, under ``build/lp/``
+                                                            (``lp-place``, ``lp-final``, ``lp-own-checks``,
+                                                            ``lp-check-spares``, ``lp-trunk-plan``, ...)
+``make lp-gate-report``, ``lp-gate-enables``                each local gate's enable duty on the workload against its
+                                                            group's plan, and the check that every register block and SRAM
+                                                            port behind a local gate loads on that gate's enable
+``make lp-gate-mutants``                                    each local gate's enable held at 0 and at 1, against the bench
+                                                            and the gate report
+``make lp-open-equivalence``                                revision C with its local gates held open, proved equal to
+                                                            release 1.1's RTL and to its own
+``make lp-netlist-bench``                                   the bench's runs on revision C's synthesized netlist with the
+                                                            kit's cell models
+``make accept-rate-power``, ``make lp-accept-rate-power``   power at the requirements' average accept rate of 1 MHz, on
+                                                            release 1.1's or revision C's layout; ``accept-rate-rtl`` runs
+                                                            the same stimulus on the RTL
+``make lp-handoff``, ``make lp-gates-picture``              revision C's views and spare map, read back, with an abstract
+                                                            that must equal release 1.0's but for the pins' antenna figures;
+                                                            its local gates, leaves, feeds and regional gates drawn over its
+                                                            placed cells
+``make signoff``                                            the seven configurations from synthesis, each with its own
+                                                            checks and its sign-off run, from a clean checkout, in two
+                                                            lanes side by side (release 1.0, 1.1 and revisions B and C;
+                                                            the compact derivative, the grade and the metal-only ECO;
+                                                            ``signoff-lane-1`` and ``signoff-lane-2``), then the setup
                                                             report per path group; fails unless every configuration ends
                                                             PASS or OPEN
-``make setup-groups``                                       setup slack per path group and mode from the six sign-off runs
+``make setup-groups``                                       setup slack per path group and mode from the seven sign-off
+                                                            runs
 ``signoff run signoff/NAME.toml``                           the project's sign-off of ``conon_fex`` (release 1.0),
                                                             ``conon_fex-eco1`` (1.1), ``conon_fex-compact`` (2.0),
                                                             ``conon_fex-fast`` (3.0), ``conon_fex-spare`` and
-                                                            ``conon_fex-spare-eco1`` (4.0)
+                                                            ``conon_fex-spare-eco1`` (4.0) and ``conon_fex-lp`` (5.0)
 ==========================================================  ================================================================
 
 Folders
@@ -767,26 +827,30 @@ Folders
 ===================  ================================================================
 Folder               Contents
 ===================  ================================================================
-``rtl/``             the Verilog of release 1.0, one module per file
-``model/``, ``tb/``  the reference model and the testbench of release 1.0
+``rtl/``             the Verilog of release 1.0, one module per file; ``rtl/lp/``
+                     revision C's changed modules
+``model/``, ``tb/``  the reference model and the testbench of release 1.0;
+                     ``tb/pending`` holds the open items (none at present)
 ``eco/``             ECO 1: the patch to the RTL, model and testbench, the script on
                      the routed database, the design description of the patched copy,
                      the mutants of the change, and the metal-only script on
                      revision B
-``tests/``           the scan flush and four-state benches, and the activity dump of
-                     the power report
+``tests/``           the scan flush and four-state benches, the activity dump,
+                     accept-rate stimulus and gate-duty counter of the power
+                     reports, the open-gate wrapper of revision C's equivalence, and
+                     its gates' planned duties (``tests/cases/``)
 ``constraints/``     SDC for the ``func`` and ``shift`` modes;
                      ``constraints/fast/func.sdc``, generated, for the grade
-``flow/``            floorplan, pins, power grid, scan, clock trunk, routing hooks;
-                     ``flow/compact/`` holds the compact derivative's settings,
-                     floorplan and design description, ``flow/fast/`` the grade's and
-                     its trial's settings and design description, ``flow/spare/``
-                     revision B's settings, spare-cell contents and sites
+``flow/``            floorplan, pins, power grid, scan, clock trunk, routing hooks,
+                     SRAM views; ``flow/compact/`` holds the compact derivative's
+                     settings, floorplan and design description, ``flow/fast/`` the
+                     grade's and its trial's settings and design description,
+                     ``flow/spare/`` revision B's settings, spare-cell contents and
+                     sites, ``flow/lp/`` revision C's settings
 ``tools/``           everything that names the team's tools: make includes, synthesis
                      script, versions
 ``scripts/``         the project's own checks and the landing check
-``signoff/``         the six sign-off configurations and locked limits;
-                     ``tb/pending`` holds the open items (none at present)
+``signoff/``         the seven sign-off configurations and the locked limits
 ``doc/``             specification, interface note, design review, verification,
                      integration notes, clock trunk plan, release notes
 ``runs/``            run table and run records

@@ -42,8 +42,9 @@ the nets into the SRAMs and, in revision B, by the clock balance.
 The verdict is that of the release's own run. In the release 5.2 run, from
 a clean checkout of 8484edb, all seven configurations ended in SIGNOFF
 PASS on layouts rebuilt with the SRAM inputs' antenna areas.
-Each release's narrative, setup tables per path group and power by
-group are in the release note, `doc/releases.rst`.
+The release note, `doc/releases.rst`, gives each release's narrative,
+the setup per path group of releases 1.0 to 3.0, 5.1 and 5.2, and the
+power by group of release 1.1 and the grade.
 
 ## Targets and results
 
